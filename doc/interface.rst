@@ -1,0 +1,345 @@
+==================
+dsfec interface
+==================
+
+This document gives what is seen at the ports and registers of ``dsfec``. The
+line format, the code and the cycle schedule are in the specification. All
+inputs are sampled and all outputs are launched on the rising edge of the
+clock named in the table.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_word``
+     - in
+     - 1
+     -
+     - west
+     - recovered word clock, 777.6 MHz
+   * - ``rst_word_n``
+     - in
+     - 1
+     -
+     - west
+     - word domain reset, active low, asynchronous at the pin
+   * - ``dsp_valid``
+     - in
+     - 1
+     - ``clk_word``
+     - west
+     - ``dsp_data`` and ``dsp_mark`` hold a line word
+   * - ``dsp_data``
+     - in
+     - 32
+     - ``clk_word``
+     - west
+     - line bits, first bit in bit 31
+   * - ``dsp_mark``
+     - in
+     - 8
+     - ``clk_word``
+     - west
+     - quality mark of byte b (bits 31 - 8b to 24 - 8b of ``dsp_data``) in
+       bits 2b + 1 and 2b; 0 is the worst quality, 3 the best
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 855.36 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     -
+     - south
+     - core domain reset, active low, asynchronous at the pin
+   * - ``fs_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - ``fs_data`` holds a corrected payload word
+   * - ``fs_data``
+     - out
+     - 32
+     - ``clk_core``
+     - east
+     - payload bytes, first byte in bits 31 to 24
+   * - ``fs_fixed``
+     - out
+     - 4
+     - ``clk_core``
+     - east
+     - bit 3 - b: byte b of ``fs_data`` was changed by the correction
+   * - ``fs_erased``
+     - out
+     - 4
+     - ``clk_core``
+     - east
+     - bit 3 - b: byte b was one of the codeword's erasures
+   * - ``fs_first``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - first data word of a codeword
+   * - ``fs_last``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - last data word of a codeword
+   * - ``fs_sof``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - with ``fs_first`` on the first codeword of a frame
+   * - ``fs_status_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - ``fs_status`` holds the status of the last codeword; exactly 8 cycles
+       after that codeword's ``fs_last``
+   * - ``fs_status``
+     - out
+     - 12
+     - ``clk_core``
+     - east
+     - codeword status, below
+   * - ``fs_sync``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - delineation is in SYNC
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - north
+     - register ring clock, 100 MHz
+   * - ``rst_ring_n``
+     - in
+     - 1
+     -
+     - north
+     - ring domain reset, active low, asynchronous at the pin
+   * - ``ring_in``
+     - in
+     - 1
+     - ``clk_ring``
+     - north
+     - serial data from the previous segment
+   * - ``ring_shift``
+     - in
+     - 1
+     - ``clk_ring``
+     - north
+     - shift the segment by one bit
+   * - ``ring_capture``
+     - in
+     - 1
+     - ``clk_ring``
+     - north
+     - load the segment from the counters and held thresholds
+   * - ``ring_update``
+     - in
+     - 1
+     - ``clk_ring``
+     - north
+     - copy the segment's threshold fields into the held thresholds
+   * - ``ring_out``
+     - out
+     - 1
+     - ``clk_ring``
+     - north
+     - serial data to the next segment, bit 0 of the segment
+   * - ``scan_en``
+     - in
+     - 1
+     - each chain's clock
+     - south
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 8
+     - each chain's clock
+     - south
+     - chain inputs: bits 5 to 0 ``clk_core``, bit 6 ``clk_word``, bit 7 ``clk_ring``
+   * - ``scan_out``
+     - out
+     - 8
+     - each chain's clock
+     - south
+     - chain outputs, numbered as ``scan_in``
+
+Output stream
+=============
+
+``fs_valid`` is high for each data word: 54 words for a full codeword and 32
+for the shortened one. The words of one codeword come on consecutive cycles,
+from ``fs_first`` to ``fs_last``. There is no backpressure. Between codewords
+``fs_valid`` is low for at least 8 cycles. While ``fs_valid`` is low,
+``fs_data``, ``fs_fixed``, ``fs_erased``, ``fs_first``, ``fs_last`` and
+``fs_sof`` are 0, and while ``fs_status_valid`` is low, ``fs_status`` is 0.
+
+The first data word of a codeword is on ``fs_data`` 102 core cycles after
+the codeword's first raw word leaves the input FIFO. The specification's
+codeword schedule defines that instant.
+
+Codeword status
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11
+     - ``uncorrectable``
+     - the codeword could not be corrected, or was not received whole
+   * - 10
+     - ``erase_over``
+     - the codeword had more than 16 erasure candidates
+   * - 9:5
+     - ``errors``
+     - errors corrected (L - f), 0 when uncorrectable
+   * - 4:0
+     - ``erasures``
+     - erasures used (f, 0 to 16)
+
+The specification's table "Outcome of a codeword" gives the data and
+``fs_fixed`` for each case.
+
+Register ring
+=============
+
+The segment has 96 bits. Bit 0 drives ``ring_out`` through a flip-flop, so it
+is the first bit that a master reads after a capture. On each ``clk_ring``
+edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_capture``
+     - ``ring_shift``
+     - Segment
+   * - 1
+     - any
+     - loaded from the counter copy and the held thresholds
+   * - 0
+     - 1
+     - {``ring_in``, bits 95 to 1}
+   * - 0
+     - 0
+     - held
+
+``ring_update`` copies bits 15 to 0 of the segment as they stand before the
+edge into the held thresholds, whatever the other controls do at that edge.
+The held thresholds reach the core within 40 ns and take effect at the next
+codeword start. The read-only fields are ignored by an update.
+
+.. list-table:: Segment
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Default
+     - Meaning
+   * - 1:0
+     - ``erase_threshold``
+     - read, write
+     - 0
+     - a byte whose mark is below this is an erasure candidate; 0 turns erasures off
+   * - 5:2
+     - ``enter_count``
+     - read, write
+     - 2
+     - correctable codewords in a row to go from PRESYNC to SYNC; 0 acts as 1
+   * - 9:6
+     - ``miss_limit``
+     - read, write
+     - 2
+     - PSync misses in a row that end SYNC; 0 turns the rule off
+   * - 15:10
+     - ``uncorr_limit``
+     - read, write
+     - 8
+     - uncorrectable codewords in a row that end SYNC; 0 turns the rule off
+   * - 39:16
+     - ``codewords``
+     - read
+     - 0
+     - codewords decoded in PRESYNC and SYNC
+   * - 55:40
+     - ``uncorrectable``
+     - read
+     - 0
+     - codewords with the uncorrectable status
+   * - 79:56
+     - ``corrected_bytes``
+     - read
+     - 0
+     - bytes changed by the correction
+   * - 87:80
+     - ``sync_losses``
+     - read
+     - 0
+     - returns from SYNC to HUNT
+   * - 95:88
+     - ``sfc_mismatches``
+     - read
+     - 0
+     - frames whose superframe counter passed its check but differed from the local count
+
+Counters wrap. They count in the core and are copied to the ring domain once
+per codeword, so a capture shows them as they were at most one codeword and
+about 50 ns earlier. A core reset clears them; a ring reset clears only the
+ring-domain copy until the next refresh.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``ring_update`` while a codeword is in flight
+     - the codeword finishes with the thresholds it started with; the new
+       ones apply from the first codeword that starts after they reach the core
+   * - ``ring_capture`` while counters increment
+     - the capture takes the last complete copy; an increment in the same
+       codeword shows at the next capture
+   * - ``ring_capture`` and ``ring_shift`` at one edge
+     - the capture wins, no bit is shifted
+   * - ``ring_update`` and ``ring_capture`` or ``ring_shift`` at one edge
+     - the update takes the segment before the edge
+   * - a reset of one domain in mid-burst
+     - as in the specification's table of resets; the codeword in flight ends
+       uncorrectable or, for a core reset, is dropped
+   * - delay-line slot reuse
+     - codeword k and k + 4 share a slot; k's reads end before k + 4 writes,
+       so no order needs to be chosen
+   * - ``dsp_valid`` during a word or core reset
+     - the word is dropped
+   * - ring controls during a ring reset
+     - ignored
+
+No port accepts a transfer while the logic behind it is in reset. A reset
+ends at the second edge of its own clock after its pin rises, when the
+synchronizer releases it. From the next edge on, ``dsp_valid`` writes a word
+(once the core is also out of reset) and a ring control acts on the segment.

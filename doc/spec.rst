@@ -1,0 +1,596 @@
+=====================================
+dsfec specification
+=====================================
+
+``dsfec`` is the downstream FEC block of the ONU. It takes the line from the
+receiver DSP as 32-bit words on the recovered word clock, finds the PHY frame,
+descrambles the payload and decodes every RS(248,216) codeword with errors and
+erasures. The corrected payload goes to the framing sublayer as a valid-only
+32-bit stream, with parity stripped, per-byte marks and a status for each
+codeword. The block is one flat level on ASAP7 with eight ``fakeram_32x46``
+macros and runs its decoder on ``clk_core`` at 855.36 MHz.
+
+The ports and ring registers are specified in the interface document
+(``interface.rst``). This document gives the line format, the units, the cycle
+schedule, the memories, clocking and resets, test, and the floorplan.
+
+Line format
+===========
+
+A PHY frame lasts 125 us, which is 97,200 words of 32 bits (388,800 bytes).
+The first bit on the line is bit 31 of ``dsp_data``, and within a byte the
+first bit is the most significant one.
+
+.. list-table:: PHY frame
+   :header-rows: 1
+
+   * - Part
+     - Bytes
+     - Words
+     - Content
+   * - PSync
+     - 8
+     - 2
+     - 0xC5E51840FD59BB49, first bit is the MSB
+   * - Superframe counter structure
+     - 8
+     - 2
+     - 51-bit counter, 12 check bits, 1 parity bit
+   * - PON-ID structure
+     - 8
+     - 2
+     - not used by this block
+   * - Codewords 0 to 1566
+     - 248 each
+     - 62 each
+     - RS(248,216), scrambled
+   * - Codeword 1567 (shortened)
+     - 160
+     - 40
+     - RS(160,128), scrambled
+
+The first 24 bytes are the PSBd, which is neither scrambled nor coded. The
+remaining 388,776 bytes are the payload.
+
+Superframe counter structure
+----------------------------
+
+Bits 63 to 13 of the structure hold the superframe counter ``sfc`` (MSB
+first), bits 12 to 1 hold the check bits and bit 0 holds the parity. Bits 63
+to 1, read as a polynomial whose highest term is bit 63 (degree 62), are a
+multiple of g(x) = x^12 + x^10 + x^8 + x^5 + x^4 + x^3 + 1. Bit 0 makes the
+number of ones in all 64 bits even. The structure passes its check when both
+hold. The counter increments by one from frame to frame and wraps at 2^51.
+
+Scrambler
+---------
+
+The payload is scrambled with the sequence s(n) of x^58 + x^39 + 1:
+
+* s(n) = P[57 - n] for n = 0 to 57, where P = {sfc[50:0], 7'b1111111}, using
+  the counter of the frame's own PSBd;
+* s(n) = s(n - 58) XOR s(n - 19) for n >= 58.
+
+Payload bit n (n = 0 is the first bit after the PSBd) is XORed with s(n). The
+sequence runs without a break across all 1,568 codewords of the frame, so the
+shortened codeword's first bit is payload bit 3,108,992 (1567 x 248 x 8).
+
+Code
+----
+
+The field is GF(2^8) with p(x) = x^8 + x^4 + x^3 + x^2 + 1 (0x11D), and alpha
+is 0x02. The generator has the roots alpha^0 to alpha^31. A codeword of n bytes
+(n = 248, or 160 for the shortened codeword) is c(x) = c_0 x^(n-1) + ... +
+c_(n-1), where c_0 is the first byte on the line. The last 32 bytes are parity
+and the first n - 32 bytes are data. Byte i of a codeword has the locator
+X_i = alpha^(n-1-i).
+
+The code corrects e errors and f erasures when 2e + f <= 32.
+
+Erasures
+--------
+
+A byte is an erasure candidate when its 2-bit quality mark is below the
+programmed ``erase_threshold``. The first 16 candidates of a codeword, in
+arrival order, become erasures; later candidates are ignored and the status
+says that there were more than 16. A threshold of 0 turns erasures off.
+
+Payload bytes are not aligned with the DSP's words at most bit offsets. An
+aligned byte that spans two received bytes takes the lower of their two marks.
+
+Decoding
+========
+
+Each codeword passes through the same fixed schedule. The syndromes are
+
+    S_j = r(alpha^j),  j = 0 to 31,
+
+computed by Horner's rule over four bytes a cycle. The erasure list holds the
+locators X of the first 16 candidates, X_0 first. Let f be its length.
+
+Key-equation solver
+-------------------
+
+The solver is a reformulated inversionless Berlekamp-Massey array of 57
+elements, delta_0 to delta_56, with a second array theta_0 to theta_56 and the
+scalars gamma and k. It is loaded with
+
+* delta_i = theta_i = S_i for i = 0 to 31, delta_56 = theta_56 = 1, all others 0;
+* gamma = 1, k = 0.
+
+It then runs exactly 32 iterations r = 0 to 31, one a cycle. Iterations 0 to
+f - 1 multiply in the erasure factors, one each:
+
+* delta_i <- delta_(i+1) + X_r delta_i (delta_57 is taken as 0);
+* theta_i <- the new delta_i;
+* gamma is unchanged, k <- k - 1.
+
+Iterations f to 31 are ordinary riBM steps:
+
+* delta_i <- gamma delta_(i+1) + delta_0 theta_i;
+* if delta_0 != 0 and k >= 0: theta_i <- delta_(i+1), gamma <- delta_0,
+  k <- -k - 1;
+* otherwise theta_i is unchanged, gamma is unchanged and k <- k + 1.
+
+After 32 iterations the errata locator is Lambda_j = delta_(24+j) for j = 0 to
+24, and the high-order evaluator is Omega_j = delta_j for j = 0 to 23. Both
+carry the same nonzero scale factor, which cancels in the error values. The
+locator's degree is L = (32 - k) / 2. The array is seeded at x^56 rather than
+x^48 because an errata locator reaches degree 24 (f = 16, e = 8); with 49
+elements the evaluator and locator would overlap.
+
+The solver declares the codeword uncorrectable when 2L - f > 32.
+
+Chien search and Forney
+-----------------------
+
+With x_i = X_i^(-1) = alpha^(256 - n + i), byte i is an errata position when
+Lambda(x_i) = 0. Its error value is
+
+    e_i = x_i^32 Omega(x_i) / Lambda_odd(x_i),
+
+where Lambda_odd holds the odd-degree terms of Lambda. The search covers only
+the codeword's own positions i = 0 to n - 1, four per cycle, and counts the
+roots over those positions alone. Positions of the full-length code beyond the
+shortened codeword are never tested, so a root there is not counted.
+
+A codeword is correctable when it was received whole, the solver did not flag
+it and the number of roots found equals L. Then e = L - f errors and f
+erasures were corrected. Data bytes at roots are XORed with e_i as they leave
+the delay line.
+
+Outcome of a codeword
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Data out
+     - ``fs_fixed``
+     - Status
+   * - correctable
+     - corrected
+     - bytes whose value changed
+     - errors L - f, erasures f
+   * - solver flag (2L - f > 32), or codeword not received whole
+     - as received
+     - 0
+     - uncorrectable, errors 0, erasures f
+   * - root count differs from L
+     - corrected at the roots found
+     - bytes whose value changed
+     - uncorrectable, errors 0, erasures f
+
+The last case is only known after the parity positions have been searched,
+when the data is already out. The framing sublayer discards every codeword
+whose status says uncorrectable.
+
+Frame delineation
+=================
+
+Delineation has three states, HUNT, PRESYNC and SYNC. It works on raw words
+from the input FIFO and a window of the last three raw words (96 bits). A lane
+compares the 64-bit PSync at one bit offset o (0 to 31) and matches when at
+most two bits differ. Offset o means that the PSync's first bit is bit 31 - o
+of the first raw word.
+
+HUNT
+   The FIFO is read whenever it holds a word, and ``PSYNC_LANES`` lanes
+   search one group of offsets. With 32 lanes every offset is searched in
+   every cycle. With fewer lanes the group moves on after 97,200 raw words
+   without a match, so acquisition can take 32 / ``PSYNC_LANES`` frames (four
+   at 8 lanes). When a lane matches and the superframe counter structure that
+   follows passes its check, the lowest matching offset is locked, the local
+   superframe counter is loaded from the line, and delineation enters
+   PRESYNC. The codewords of that frame are decoded.
+PRESYNC
+   Codewords are decoded and output. After ``enter_count`` correctable
+   codewords in a row, delineation enters SYNC. An uncorrectable codeword, or
+   a PSync miss at the next frame start, returns it to HUNT.
+SYNC
+   At each frame start the PSync is compared at the locked offset only. A
+   miss is a PSync with more than two bit errors. After ``miss_limit`` misses
+   in a row, or ``uncorr_limit`` uncorrectable codewords in a row,
+   delineation returns to HUNT and ``sync_losses`` counts one. A limit of 0
+   turns that rule off. ``fs_sync`` is high in SYNC.
+
+In PRESYNC and SYNC the descrambler is preset at each frame from the local
+superframe counter, which increments at every PSBd. The counter read from the
+line is used only in HUNT. A frame whose structure passes its check but holds
+another value counts in ``sfc_mismatches``. A single bit error in the PSBd
+therefore costs no codeword.
+
+Codewords whose schedule has started are always finished and output, so a
+return to HUNT never cuts a codeword at the output. No codeword starts in
+HUNT.
+
+Input FIFO and read bursts
+==========================
+
+The FIFO holds 32 entries of 40 bits (32 data bits and eight mark bits). The
+write side runs on ``clk_word``, the read side on ``clk_core``, and the
+pointers cross as 6-bit Gray counts through two-flop synchronizers. The read
+side sees the level
+
+    level = gray_to_binary(write pointer after its synchronizer) - read pointer
+
+and never removes a word when the level is 0. The head entry is visible
+without removing it.
+
+In PRESYNC and SYNC the FIFO is read in bursts. A burst of N words (6 for the
+PSBd, 62 for a codeword, 40 for the shortened one) removes a word in each of
+its cycles 0 to N - 1 and reads the head once more in cycle N without removing
+it. At a nonzero offset the last aligned word of the burst needs that word,
+which is also the first raw word of the next part. The next burst removes it
+again in its own cycle 0, and when it starts in cycle N of the previous one
+that single read serves both.
+
+A burst starts in a cycle in which the level is at least 9 and
+
+* a codeword burst starts no earlier than 62 cycles after the previous
+  codeword burst started, so the shortened codeword keeps a full 62-cycle
+  slot;
+* every burst starts no earlier than cycle N of the previous burst.
+
+The order is PSBd, codewords 0 to 1567, PSBd of the next frame.
+
+In HUNT a word is removed in every cycle in which the level is nonzero.
+Suppose a lane matches in the window of raw words r to r + 2, and raw word
+r + 2 was removed in cycle c. Raw words r + 3 to r + 5 (the rest of the PSBd)
+are then removed as in HUNT, one in each cycle with a nonzero level, and raw
+word r + 6 is the first raw word of codeword 0. If the superframe counter
+structure passes its check, codeword 0's burst starts in the first cycle
+that is at least c + 8, in which raw words up to r + 5 have been removed and
+the level is at least 9. Otherwise delineation stays in HUNT and goes on
+reading. If the level
+drops to 0 inside a burst (``dsp_valid`` low, or a word reset), the burst stops
+removing words, the codeword is finished on its schedule with zero words and
+flagged uncorrectable, and delineation returns to HUNT.
+
+FIFO size
+---------
+
+The write side adds 1,286 / 1,169.09 = 0.909 words per core cycle while a
+burst reads one. A burst starts at 9 words seen, and the synchronizer shows a
+word two to three core cycles after it is written, so at most about 12 words
+are held when a burst starts. A 62-word burst then ends with about
+12 + 0.909 x 63 - 62 = 7 words. The shortened codeword removes 40 words in its
+62-cycle slot and the PSBd 6 more, while 56.4 words arrive, so the level climbs
+by about 10 over those slots and peaks near 22 to 26 words, below 32. One
+frame needs 1,568 slots of 62 cycles plus the PSBd, 97,222 core cycles,
+against 106,920 core cycles in 125 us, so bursts keep up with the line with
+9% to spare. The sustained-workload run asserts the peak level.
+
+Codeword schedule
+=================
+
+Cycle 0 is the core cycle in which a codeword's first raw word leaves the
+FIFO, and edge c is the rising edge of ``clk_core`` at the end of cycle c. Word
+w of the codeword (w = 0 to 61, or 0 to 39 for the shortened codeword) moves
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0 to 62
+     - raw words into the window (the last is the look-ahead read)
+   * - 2 + w
+     - aligned word w registered (window and barrel shift)
+   * - 3 + w
+     - descrambled word w registered
+   * - 4 + w
+     - syndromes updated with word w; word w and its erasure marks registered
+       for the delay line
+   * - 6 + w
+     - word w written into the delay line
+   * - 65
+     - syndromes and erasure list complete (also for the shortened codeword)
+   * - 66
+     - solver loaded
+   * - 67 to 98
+     - solver iterations 0 to 31
+   * - 99 + w
+     - Chien and Forney sums for word w (four positions)
+   * - 100 + w
+     - roots and inverse of Lambda_odd
+   * - 101 + w
+     - error values registered, delay-line read of word w issued
+   * - 102 + w
+     - corrected word w registered on ``fs_data``
+
+The first corrected word is on ``fs_data`` after edge 102, which is the
+block's latency in core cycles, one cycle inside the limit of 103. It does not
+depend on the codeword, the offset or the number of errors and erasures.
+Parity words are searched but not output. The status of a codeword is
+registered on ``fs_status`` after edge 101 + n/4, which is 8 cycles after its
+``fs_last`` word for both codeword lengths.
+
+A new codeword may start every 62 cycles. The syndrome unit hands over at
+edge 65 while the next codeword enters, the solver is busy in 33 cycles of
+62, and the Chien lanes run back to back.
+
+Memories
+========
+
+The delay line holds four codeword slots. Codeword k is written to slot
+k mod 4. Slot s is a pair of ``fakeram_32x46`` macros: ``u_dl[s].lo`` holds
+words 0 to 31 at addresses 0 to 31, ``u_dl[s].hi`` holds words 32 to 61 at
+addresses 0 to 29. A macro word holds the 32 data bits in bits 31 to 0 and the
+four erasure marks (one per byte, bit 32 for byte 0) in bits 35 to 32. Bits 45
+to 36 are written as 0.
+
+Codeword k writes its slot during edges 6 to 67 and reads it during edges 101
+to 155. The next codeword that uses slot k mod 4 is k + 4, which starts at
+edge 248 or later, so a write and a read never meet in one macro.
+
+The build takes the memory list from the installed kit and leaves out both
+128x64 macros (``fakeram7_128x64`` and ``fakeregfile_128x64``). The macro's
+Liberty view is typical only, so its arcs carry a 10% derate and timing
+figures that rest on it are estimates. For IR analysis each macro draws 2 mW.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 855.36 MHz
+     - 1.16909 ns
+     - FIFO read side, delineation, decoder, delay line, output, core side of the ring crossings
+   * - ``clk_word``
+     - 777.6 MHz
+     - 1.28600 ns
+     - FIFO write side
+   * - ``clk_ring``
+     - 100 MHz
+     - 10 ns
+     - register ring
+
+The three clocks are asynchronous to each other. Each reset is asserted low
+at its pin without regard to the clock, passes through a two-flop
+synchronizer in its own domain, and acts as a synchronous reset there. A
+reset must be held for at least three cycles of its clock. Each domain also
+sends a synchronized in-reset flag to the domains that need it.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n``
+     - Delineation returns to HUNT, codewords in flight are dropped and
+       ``fs_valid`` stays low. The FIFO write side drops words until the core
+       is out of reset, and the core discards what the FIFO held. Counters
+       clear. The core then reloads the ring's held thresholds.
+   * - ``rst_word_n``
+     - Writes stop and words are dropped. The core discards the words up to
+       the synchronized write pointer, finishes a codeword in flight as
+       uncorrectable and returns to HUNT.
+   * - ``rst_ring_n``
+     - The ring segment and held thresholds return to their defaults, which
+       the core takes at the next codeword boundary. Decoding goes on.
+
+The FIFO's Gray pointers are reset only while the word and the core domains
+are both in reset, so neither side ever sees the other's pointer jump.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - FIFO write pointer to ``clk_core``, read pointer to ``clk_word``
+     - Gray code through two-flop synchronizers, bounded by one core period
+   * - FIFO entries to ``clk_core``
+     - held data, read only below the synchronized write pointer
+   * - Threshold update from the ring to the core
+     - request toggle through a two-flop synchronizer, held threshold word
+       qualified by it
+   * - Counter copy from the core to the ring, once per codeword
+     - request toggle and acknowledge toggle through two-flop synchronizers,
+       held counter word qualified by the request
+   * - In-reset flags
+     - two-flop synchronizers
+
+After a reset of one side, each handshake's seen flop takes the synchronized
+value of the other side's toggle, so a reset never creates a false request.
+
+Register ring
+=============
+
+The ring is a chain of shift segments across the SoC, one of them in this
+block. ``ring_capture`` loads the segment from the ring-domain copy of the
+counters and the held thresholds in the capture cycle itself, so a master can
+shift from the next ring edge. ``ring_update`` copies the threshold fields of
+the segment into the held thresholds and sends them to the core, which uses
+them from the next codeword boundary. The counter copy in the ring domain is
+refreshed once per codeword through the handshake above. The layout of the
+segment is given in the interface document.
+
+Test
+====
+
+Scan uses mux-D flip-flops in eight chains: six in ``clk_core``
+(``scan_in[5:0]``), one in ``clk_word`` (``scan_in[6]``) and one in
+``clk_ring`` (``scan_in[7]``). Each chain stays in one clock domain, so no
+lockup latches are needed, and no chain ends on a synchronizer's first stage.
+In the ``shift`` mode every clock runs at 100 MHz with ``scan_en`` high. The
+RTL carries the scan ports; the chains are stitched after placement.
+
+Clock gates with ``scan_en`` on their test input stop the solver, the syndrome
+accumulators, the Chien lanes and the delineation lanes when they are idle.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - Input FIFO
+     - ``in_fifo``
+     - 32 x 40 bits in flip-flops, Gray pointers, level and head entry to the core
+   * - Frame delineation
+     - ``frame_sync``, ``psync_lane``
+     - window, lanes, burst control, barrel shift, superframe counter, sync states
+   * - Descrambler
+     - ``descrambler``
+     - 32 bits of the sequence a cycle, preset at each frame
+   * - Syndromes
+     - ``syndrome``
+     - 32 syndromes at four bytes a cycle, erasure marks and list
+   * - Key-equation solver
+     - ``kes``, ``kes_pe``
+     - 57 elements, one iteration a cycle
+   * - Chien search and Forney
+     - ``chien_forney``
+     - four lanes, roots, error values, root count, status
+   * - Delay line
+     - ``delay_line``, ``dl_ram``
+     - four slots in eight macros, write and read control
+   * - Output stage
+     - ``out_stage``
+     - 8-to-1 read mux, correction, parity strip, marks and status
+   * - Register ring
+     - ``reg_ring``
+     - segment, held thresholds, counters and their copy, crossings
+   * - Wrappers
+     - ``clock_gate``, ``sync_cell``, ``reset_sync``
+     - clock gate cell, two-flop synchronizer, reset synchronizer
+
+Unit interfaces
+---------------
+
+All signals below are in ``clk_core`` and are driven from registers. Times are
+edges relative to the codeword's cycle 0, for word w.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Timing
+   * - ``in_fifo`` to ``frame_sync``
+     - ``fifo_level[5:0]``, ``fifo_data[31:0]``, ``fifo_mark[7:0]`` (head entry)
+     - level as seen in the current cycle
+   * - ``frame_sync`` to ``in_fifo``
+     - ``fifo_pop``
+     - removes the head entry at the edge
+   * - ``frame_sync`` to ``descrambler``
+     - ``align_valid``, ``align_data[31:0]``, ``align_mark[7:0]``,
+       ``align_first``, ``align_last``, ``align_short``, ``align_sof``,
+       ``align_abort``, ``align_preset[57:0]``
+     - edge 2 + w. ``align_abort`` is valid with ``align_last``.
+       ``align_preset`` is valid with the first word of a frame's first
+       codeword (``align_first`` and ``align_sof``).
+   * - ``descrambler`` to ``syndrome``
+     - ``dsc_valid``, ``dsc_data[31:0]``, ``dsc_mark[7:0]``, ``dsc_first``,
+       ``dsc_last``, ``dsc_short``, ``dsc_sof``, ``dsc_abort``
+     - edge 3 + w
+   * - ``syndrome`` to ``delay_line``
+     - ``era_valid``, ``era_first``, ``era_data[31:0]``, ``era_flags[3:0]``
+     - edge 4 + w
+   * - ``syndrome`` to ``kes``
+     - ``syn_done``, ``syn_value[255:0]`` (S_j in bits 8j+7 to 8j),
+       ``syn_era_x[127:0]`` (X_0 in bits 7 to 0), ``syn_era_count[4:0]``,
+       ``syn_era_over``, ``syn_short``, ``syn_sof``, ``syn_abort``
+     - ``syn_done`` high for the one cycle after edge 65; the rest hold from
+       edge 65 to edge 66 at least
+   * - ``kes`` to ``chien_forney``, ``delay_line``
+     - ``kes_done``, ``kes_lambda[199:0]`` (Lambda_j in bits 8j+7 to 8j),
+       ``kes_omega[191:0]``, ``kes_degree[5:0]``, ``kes_fail``,
+       ``kes_era_count[4:0]``, ``kes_era_over``, ``kes_short``, ``kes_sof``
+     - ``kes_done`` high for the one cycle after edge 98; the rest hold from
+       edge 98 to edge 99 at least
+   * - ``chien_forney`` to ``out_stage``
+     - ``cf_valid``, ``cf_error[31:0]`` (byte 0 in bits 31 to 24),
+       ``cf_first``, ``cf_last``, ``cf_sof``, ``cf_status_valid``,
+       ``cf_status[11:0]``
+     - ``cf_valid`` at edge 101 + w for data words only; ``cf_last`` on the
+       last data word; ``cf_status_valid`` at edge 100 + n/4
+   * - ``delay_line`` to ``out_stage``
+     - ``dl_rd_data[287:0]`` (36 bits of each macro's read port, macro m in
+       bits 36m+35 to 36m, m = 2s for lo and 2s+1 for hi), ``dl_rd_sel[2:0]``
+     - read issued at edge 101 + w; ``dl_rd_sel`` registered at the same edge
+   * - ``out_stage`` to ``frame_sync``, ``reg_ring``
+     - ``cw_status_valid``, ``cw_status[11:0]``, ``cw_fixed_count[2:0]``
+       (bytes changed in the current output word)
+     - with ``fs_status_valid`` and ``fs_valid``
+   * - ``frame_sync`` to ``reg_ring``
+     - ``sync_loss``, ``sfc_mismatch``
+     - one-cycle pulses at the event
+   * - ``reg_ring`` to ``frame_sync``, ``syndrome``
+     - ``thr_erase[1:0]``, ``thr_enter[3:0]``, ``thr_miss[3:0]``,
+       ``thr_uncorr[5:0]``
+     - may change in any cycle; ``syndrome`` samples ``thr_erase`` with
+       ``dsc_first``, ``frame_sync`` samples the others at each codeword start
+
+The status word is laid out as in the interface document. ``kes_lambda`` and
+``kes_omega`` follow the Decoding section. ``dl_rd_data`` carries the
+macro bits 35 to 0.
+
+Floorplan
+=========
+
+Data flows from west to east, and the floorplan follows it.
+
+.. code-block:: text
+
+               north: clk_ring rst_ring_n ring_*
+      +----------------------------------------------------------------+
+    w | FIFO | delineation | descr. | syndromes | solver | M M out M M | e
+    e |      | lanes and   |        | erasures  | array  | M M     M M | a
+    s |      | window      |        |           |        | Chien lanes | s
+    t +----------------------------------------------------------------+ t
+               south: clk_core rst_core_n scan_*
+
+The eight macros stand in two columns of four at about two thirds of the
+width. Their pin edges face a channel of about 12 um that holds the write
+registers, the read mux and the correction, because the read path has no
+cycle to spare. The Chien lanes sit just west of the bank. Each macro has a
+halo, and the rows beside the macros keep a tap within 30 um.
+
+The outline is a 1.6:1 rectangle (width to height) sized for 52%
+utilization from the synthesized cell area with scan, plus the macros. The
+plan's estimate of 6,800 um2 of cells and 545 um2 of macros gives a core of
+about 150 by 94 um. The measured figures and the frozen outline are in the
+run records.
+
+Signals route on M1 to M7. M7 runs vertically, and a third of its tracks is
+kept free for routes of the top level across the block, by routing
+blockages in vertical stripes between the grid's via columns. The grid has
+M1 and M2 rails and straps on M8 and M9, joined by via stacks. Each macro's
+M4 supply pins are reached by M5 straps over it. The M9 straps are the
+block's supply pins. Static IR drop must stay within 3% on each rail.
