@@ -305,10 +305,12 @@ codeword start. The read-only fields are ignored by an update.
      - 0
      - frames whose superframe counter passed its check but differed from the local count
 
-Counters wrap. They count in the core and are copied to the ring domain once
-per codeword, so a capture shows them as they were at most one codeword and
-about 50 ns earlier. A core reset clears them; a ring reset clears only the
-ring-domain copy until the next refresh.
+Counters wrap. They count in the core and are copied to the ring domain
+after every event that changes them (a codeword status, a sync loss, a
+counter mismatch), so a capture shows them as they were about 50 ns
+earlier. A core reset clears them and the cleared values are copied at
+once. A ring reset clears the ring-domain copy, which is refreshed about
+three ring cycles after the reset ends.
 
 Where requests meet
 ===================
@@ -327,7 +329,8 @@ Where requests meet
    * - ``ring_capture`` and ``ring_shift`` at one edge
      - the capture wins, no bit is shifted
    * - ``ring_update`` and ``ring_capture`` or ``ring_shift`` at one edge
-     - the update takes the segment before the edge
+     - the update takes the segment before the edge; a capture at that edge
+       loads the thresholds as updated
    * - a reset of one domain in mid-burst
      - as in the specification's table of resets; the codeword in flight ends
        uncorrectable or, for a core reset, is dropped
@@ -338,6 +341,10 @@ Where requests meet
      - the word is dropped
    * - ring controls during a ring reset
      - ignored
+
+At power-up the three resets must be low together for at least 40 ns, so
+that the FIFO pointers and the handshake toggles, which reset only while
+both of their domains are in reset, start from a known value.
 
 No port accepts a transfer while the logic behind it is in reset. A reset
 ends at the second edge of its own clock after its pin rises, when the

@@ -123,7 +123,7 @@ f - 1 multiply in the erasure factors, one each:
 
 * delta_i <- delta_(i+1) + X_r delta_i (delta_57 is taken as 0);
 * theta_i <- the new delta_i;
-* gamma is unchanged, k <- k - 1.
+* gamma and k are unchanged.
 
 Iterations f to 31 are ordinary riBM steps:
 
@@ -135,9 +135,15 @@ Iterations f to 31 are ordinary riBM steps:
 After 32 iterations the errata locator is Lambda_j = delta_(24+j) for j = 0 to
 24, and the high-order evaluator is Omega_j = delta_j for j = 0 to 23. Both
 carry the same nonzero scale factor, which cancels in the error values. The
-locator's degree is L = (32 - k) / 2. The array is seeded at x^56 rather than
+locator's degree is L = (32 + f - k) / 2. The array is seeded at x^56 rather than
 x^48 because an errata locator reaches degree 24 (f = 16, e = 8); with 49
 elements the evaluator and locator would overlap.
+
+Keeping k at 0 through the erasure steps makes the ordinary steps behave as
+a plain riBM on the Forney syndromes, which starts at k = 0. The length
+condition is then 2L <= r + f, as in the errors-and-erasures form of the
+Berlekamp-Massey algorithm. With k counted down through the erasure steps the
+first error would never lengthen the locator, and f = 2, e = 1 would fail.
 
 The solver declares the codeword uncorrectable when 2L - f > 32.
 
