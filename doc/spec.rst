@@ -142,8 +142,9 @@ elements the evaluator and locator would overlap.
 Keeping k at 0 through the erasure steps makes the ordinary steps behave as
 a plain riBM on the Forney syndromes, which starts at k = 0. The length
 condition is then 2L <= r + f, as in the errors-and-erasures form of the
-Berlekamp-Massey algorithm. With k counted down through the erasure steps the
-first error would never lengthen the locator, and f = 2, e = 1 would fail.
+Berlekamp-Massey algorithm. Counting k down through the erasure steps
+instead would lose the locator's degree whenever e >= 1 and e + f > 16, which
+includes both cases f = 16, e = 8 and f = 2, e = 15.
 
 The solver declares the codeword uncorrectable when 2L - f > 32.
 
@@ -155,7 +156,9 @@ Lambda(x_i) = 0. Its error value is
 
     e_i = x_i^32 Omega(x_i) / Lambda_odd(x_i),
 
-where Lambda_odd holds the odd-degree terms of Lambda. The search covers only
+where Lambda_odd holds the odd-degree terms of Lambda. The inverse of 0 is
+taken as 0 (alpha^254 raised from 0), which matters only for a codeword whose
+root count fails. The search covers only
 the codeword's own positions i = 0 to n - 1, four per cycle, and counts the
 roots over those positions alone. Positions of the full-length code beyond the
 shortened codeword are never tested, so a root there is not counted.

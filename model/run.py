@@ -1,0 +1,1 @@
+import subprocess, sys, pathlib; here = pathlib.Path(__file__).resolve().parent; sys.exit(subprocess.call([sys.executable, str(here / "check.py")]) or subprocess.call([sys.executable, str(here / "vectors.py")]))
