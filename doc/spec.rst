@@ -232,7 +232,10 @@ therefore costs no codeword.
 
 Codewords whose schedule has started are always finished and output, so a
 return to HUNT never cuts a codeword at the output. No codeword starts in
-HUNT.
+HUNT. The statuses of codewords that started before the last lock are not
+counted by the sync rules. Every return from SYNC to HUNT counts in
+``sync_losses``, whatever its cause (misses, uncorrectable codewords, a burst
+that ran dry or a word reset).
 
 Input FIFO and read bursts
 ==========================
@@ -255,12 +258,21 @@ which is also the first raw word of the next part. The next burst removes it
 again in its own cycle 0, and when it starts in cycle N of the previous one
 that single read serves both.
 
-A burst starts in a cycle in which the level is at least 9 and
+The DSP's inputs are registered at the port, and a word is written into
+the FIFO at the ``clk_word`` edge after the one that samples it.
+
+The read side decides one cycle ahead, to keep the level compare off the
+read pointer's path. In each cycle it takes the level that remains after
+that cycle's removal (the level less one if a word is removed, else the
+level). A burst's cycle 0 is the cycle after the first cycle in which that
+remaining level is at least 9 and
 
 * a codeword burst starts no earlier than 62 cycles after the previous
   codeword burst started, so the shortened codeword keeps a full 62-cycle
   slot;
 * every burst starts no earlier than cycle N of the previous burst.
+
+A burst therefore never finds fewer than 8 words at its cycle 0.
 
 The order is PSBd, codewords 0 to 1567, PSBd of the next frame.
 
@@ -275,7 +287,12 @@ the level is at least 9. Otherwise delineation stays in HUNT and goes on
 reading. If the level
 drops to 0 inside a burst (``dsp_valid`` low, or a word reset), the burst stops
 removing words, the codeword is finished on its schedule with zero words and
-flagged uncorrectable, and delineation returns to HUNT.
+flagged uncorrectable, and delineation returns to HUNT. The missing words
+carry data 0 and marks 0, so with erasures on they are erasure candidates
+too. A missing look-ahead word aborts a codeword only at a nonzero offset,
+where the last aligned word needs it, and never aborts a PSBd. HUNT starts
+reading again at once while the aborted slot runs out, so the FIFO does not
+fill up behind it.
 
 FIFO size
 ---------

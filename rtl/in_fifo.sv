@@ -1,0 +1,121 @@
+// Input FIFO from the word clock to the core clock. Entries are flops written
+// on clk_word and read as a show-ahead head entry on clk_core. The pointers
+// cross as 6-bit Gray counts through two-flop synchronizers, and the core
+// never removes an entry at or beyond the write pointer it has seen, so every
+// entry it reads has been stable for at least two core edges.
+module in_fifo (
+  input  logic        clk_word,
+  input  logic        word_rst,
+  input  logic        core_rst_w,
+  input  logic        dsp_valid,
+  input  logic [31:0] dsp_data,
+  input  logic [7:0]  dsp_mark,
+
+  input  logic        clk_core,
+  input  logic        core_rst,
+  input  logic        word_rst_c,
+  input  logic        fifo_pop,
+  output logic [5:0]  fifo_level,
+  output logic [31:0] fifo_data,
+  output logic [7:0]  fifo_mark
+);
+
+  function automatic logic [5:0] gray_to_binary(input logic [5:0] gray);
+    logic [5:0] binary;
+    binary[5] = gray[5];
+    for (int i = 4; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  function automatic logic [5:0] binary_to_gray(input logic [5:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  logic [39:0] entry [32];
+
+  // Write side
+
+  logic [5:0]  rd_gray;
+  logic [5:0]  rd_gray_w;
+  logic        in_valid;
+  logic [31:0] in_data;
+  logic [7:0]  in_mark;
+  logic [5:0]  wr_ptr;
+  logic [5:0]  wr_gray;
+  logic        full;
+  logic        write;
+
+  sync_cell #(.WIDTH(6)) u_rd_sync (
+    .clk (clk_word),
+    .d   (rd_gray),
+    .q   (rd_gray_w)
+  );
+
+  // Port register
+  always_ff @(posedge clk_word) begin
+    if (word_rst || core_rst_w) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= dsp_valid;
+    end
+    in_data <= dsp_data;
+    in_mark <= dsp_mark;
+  end
+
+  assign full  = (wr_gray == {~rd_gray_w[5:4], rd_gray_w[3:0]});
+  assign write = in_valid && !full && !word_rst && !core_rst_w;
+
+  always_ff @(posedge clk_word) begin
+    if (write) begin
+      entry[wr_ptr[4:0]] <= {in_data, in_mark};
+    end
+  end
+
+  // The write pointer only jumps while the core is in reset as well, so the
+  // core never samples it in mid-jump.
+  always_ff @(posedge clk_word) begin
+    if (word_rst && core_rst_w) begin
+      wr_ptr  <= '0;
+      wr_gray <= '0;
+    end else if (write) begin
+      wr_ptr  <= wr_ptr + 6'd1;
+      wr_gray <= binary_to_gray(wr_ptr + 6'd1);
+    end
+  end
+
+  // Read side
+
+  logic [5:0] wr_gray_c;
+  logic [5:0] wr_ptr_c;
+  logic [5:0] rd_ptr;
+  logic       empty;
+
+  sync_cell #(.WIDTH(6)) u_wr_sync (
+    .clk (clk_core),
+    .d   (wr_gray),
+    .q   (wr_gray_c)
+  );
+
+  assign wr_ptr_c   = gray_to_binary(wr_gray_c);
+  assign fifo_level = wr_ptr_c - rd_ptr;
+  assign empty      = (wr_gray_c == rd_gray);
+
+  // Discard while either side is in reset
+  always_ff @(posedge clk_core) begin
+    if (core_rst && word_rst_c) begin
+      rd_ptr  <= '0;
+      rd_gray <= '0;
+    end else if (core_rst || word_rst_c) begin
+      rd_ptr  <= wr_ptr_c;
+      rd_gray <= wr_gray_c;
+    end else if (fifo_pop && !empty) begin
+      rd_ptr  <= rd_ptr + 6'd1;
+      rd_gray <= binary_to_gray(rd_ptr + 6'd1);
+    end
+  end
+
+  assign {fifo_data, fifo_mark} = entry[rd_ptr[4:0]];
+
+endmodule
