@@ -1,0 +1,70 @@
+# Tool commands for the top-level Makefile. Synthesis is gatesyn, layout
+# laypnr, equivalence eqcheck and simulation Poppy.
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
+THREADS := 4
+
+# Part of every stage's content stamp, so that a new tool version redoes it
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1; $(LAYOUT_TOOL) -version 2>&1; $(EQUIV_TOOL) --version 2>&1)
+
+# Threshold flavours that synthesis may use, in order of preference
+SYNTH_FLAVOURS ?= RVT LVT
+
+# $(call synthesize,OUT_DIR,SRAM_LIBERTY,SDC)
+define synthesize
+	@$(SYNTH_TOOL) tools/synth.tcl $1 $(PSYNC_LANES) "$(SYNTH_FLAVOURS)" $2 $3 > $1/synth.log 2>&1 \
+	    || { tail -n 20 $1/synth.log; echo "synthesis failed, log in $1/synth.log"; exit 1; }
+	@grep -E 'FLOW-04[0-6]' $1/synth.log || true
+	@! grep -E 'SDC-002' $1/synth.log || { echo "synthesis dropped constraints, log in $1/synth.log"; exit 1; }
+endef
+
+# $(call lay_out,SCRIPT,STAGE_DIR,VARIABLES)
+define lay_out
+	@env STAGE_DIR=$2 $3 $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $2/stage.log $1 > $2/stdout.txt 2>&1 \
+	    || { grep -E '^(Error|\[ERROR)' $2/stdout.txt | tail -n 5; echo "layout stage failed, log in $2/stage.log"; exit 1; }
+	@grep -E '^(floorplan|scan|check|database|layout|netlist|setup_wns|setup_tns|hold_wns|area|flavours):' $2/stdout.txt || true
+endef
+
+# Equivalence of the last netlist of the flow with the RTL. The checker
+# refuses paths through symbolic links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level down. The scan outputs
+# are taken off both sides and scan_en is held low.
+EQUIV_BUDGET_S := 1800
+
+# $(call prove_equal,WORK_DIR,NETLIST,STAGES_DIR,LIBERTY_FILES)
+define prove_equal
+	@rm -rf $1 && mkdir -p $1/in
+	@$(SYNTH_TOOL) ref --top dsfec $(foreach lib,$4,--lib $(lib)) -G PSYNC_LANES=$(PSYNC_LANES) \
+	    --remove-port scan_out --findings $1/in/findings.txt -o $1/in/ref.v $(RTL) > $1/ref.log 2>&1 \
+	    || { tail -n 20 $1/ref.log; exit 1; }
+	@perl -0777 -pe 's/(module dsfec \((?:[^;])*?)(?:,\s*scan_out\b|\bscan_out,\s*)/$$1/; s/^(\s*)output (\[7:0\] )?scan_out;/$$1wire $$2scan_out;/m' \
+	    $2 > $1/in/netlist.v
+	@cp -r $3 $1/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: dsfec"; \
+	  echo "verilog_design2_top: dsfec"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$4,'$(lib)')))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk_core, clk_word, clk_ring]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "report_json: report.json"; } > $1/job.yaml
+	@cd $$(realpath $1) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -n 5 eqcheck.log; \
+	    if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status), log in $1/eqcheck.log"; exit 1; fi
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
