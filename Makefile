@@ -1,0 +1,131 @@
+# dsfec: synthesis, floorplan and placement, checks
+#
+# A stage is redone when the content of its inputs changes, not their dates:
+# each has a stamp with the SHA-256 of its inputs, rewritten only when that
+# sum changes.
+
+include tools/tools.mk
+include tools/sim.mk
+
+.DEFAULT_GOAL := all
+
+PSYNC_LANES ?= 32
+BUILD ?= build/dsfec
+FUNC_SDC ?= constraints/func.sdc
+RTL := $(shell cat rtl/files.f)
+CONSTRAINTS := $(FUNC_SDC) constraints/shift.sdc $(wildcard $(dir $(FUNC_SDC))*.tcl)
+FLOW_COMMON := flow/config.tcl flow/common.tcl flow/checks.tcl flow/scan.tcl
+PYTHON ?= python3
+
+.DELETE_ON_ERROR:
+
+
+.PHONY: model all memories synth floorplan global place early equiv check-floorplan picture ci bench clean FORCE
+
+all: place
+
+# $(call stamp,STAMP_FILE,INPUT_FILES,WORDS)
+define stamp
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2; echo '$3'; } > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "inputs of $(notdir $(patsubst %/,%,$(dir $1))) changed"; fi
+endef
+
+# Memory list from the installed kit, without the withdrawn 128x64 macros
+MEMORIES := build/memories/memories.json
+
+memories: $(MEMORIES)
+
+# Read afresh on every run, so that a change in the kit is seen; the stamps
+# below redo nothing while its content stays the same.
+$(MEMORIES): FORCE
+	$(PYTHON) scripts/memory_list.py --out $(dir $@)
+
+sram_view = $(shell $(PYTHON) -c 'import json, sys; m = json.load(open("$(MEMORIES)")); \
+    print(*[m["platform"] + "/" + v["path"] for k in m["kept"] if k["name"] == "fakeram_32x46" for v in k["views"] if v["kind"] == "$1"])')
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/dsfec.v
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: $(MEMORIES) FORCE
+	$(call stamp,$@,$(RTL) rtl/files.f $(CONSTRAINTS) tools/synth.tcl $(MEMORIES),lanes=$(PSYNC_LANES) flavours=$(SYNTH_FLAVOURS) $(TOOL_VERSIONS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(SYNTH_DIR),$(call sram_view,liberty),$(FUNC_SDC))
+	$(PYTHON) scripts/check_memories.py --list $(MEMORIES) $@
+	@echo "netlist: $@"
+
+# Layout stages
+LAYOUT_VARIABLES = SDC=$(FUNC_SDC) SRAM_LIBERTY=$(call sram_view,liberty) SRAM_LEF=$(call sram_view,lef)
+
+FLOORPLAN_DIR := $(BUILD)/floorplan
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
+
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call stamp,$@,$(NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl $(MEMORIES),$(TOOL_VERSIONS))
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
+	$(call lay_out,flow/floorplan.tcl,$(FLOORPLAN_DIR),$(LAYOUT_VARIABLES) NETLIST=$(NETLIST))
+
+GLOBAL_DIR := $(BUILD)/global
+GLOBAL_DB := $(GLOBAL_DIR)/global.odb
+
+global: $(GLOBAL_DB)
+
+$(GLOBAL_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$@,$(FLOORPLAN_DB) $(CONSTRAINTS) $(FLOW_COMMON) flow/global_place.tcl,$(TOOL_VERSIONS))
+
+$(GLOBAL_DB): $(GLOBAL_DIR)/inputs.sha256
+	$(call lay_out,flow/global_place.tcl,$(GLOBAL_DIR),$(LAYOUT_VARIABLES) FLOORPLAN_DB=$(FLOORPLAN_DB))
+
+PLACE_DIR := $(BUILD)/place
+PLACED_DB := $(PLACE_DIR)/placed.odb
+
+place: $(PLACED_DB)
+
+$(PLACE_DIR)/inputs.sha256: $(GLOBAL_DB) FORCE
+	$(call stamp,$@,$(GLOBAL_DB) $(CONSTRAINTS) $(FLOW_COMMON) flow/detail_place.tcl,$(TOOL_VERSIONS))
+
+$(PLACED_DB): $(PLACE_DIR)/inputs.sha256
+	$(call lay_out,flow/detail_place.tcl,$(PLACE_DIR),$(LAYOUT_VARIABLES) GLOBAL_DB=$(GLOBAL_DB))
+
+# Checks
+check-floorplan: $(PLACED_DB)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --record $(FLOORPLAN_DIR)/floorplan.txt \
+	    --config flow/config.tcl --platform $(FLOW_HOME)/platforms/asap7
+
+early: $(PLACED_DB)
+	signoff run signoff/dsfec.toml --early $(PLACE_DIR)/placed.def
+
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_LIBERTY = $(foreach flavour,$(SYNTH_FLAVOURS),$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*)) \
+    $(call sram_view,liberty)
+
+equiv: $(PLACED_DB)
+	$(call prove_equal,$(EQUIV_DIR),$(PLACE_DIR)/placed.v,$(SYNTH_DIR)/stages,$(EQUIV_LIBERTY))
+
+picture: $(PLACED_DB)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/placed.def PICTURE_FILE=$(PLACE_DIR)/placed.png \
+	    SRAM_LEF=$(call sram_view,lef) openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl \
+	    > $(PLACE_DIR)/picture.log 2>&1 || { tail -n 20 $(PLACE_DIR)/picture.log; exit 1; }
+	@echo "picture: $(PLACE_DIR)/placed.png"
+
+bench:
+	signoff run signoff/dsfec.toml --only lock,design,bench
+
+# Reference model cross-check and the vectors in tests/cases
+model:
+	$(PYTHON) model/run.py
+
+ci: bench place equiv early check-floorplan
+
+clean:
+	rm -rf $(BUILD) build/memories
+
+FORCE:

@@ -1,0 +1,106 @@
+# Checks that stop the flow: unconstrained endpoints, illegal macros and
+# unconnected supply pins. Constraints that match nothing already stop the
+# constraint read.
+
+# check_setup also lists endpoints that only a set_max_delay bounds, such as
+# the reset synchronizers' inputs, so each listed one is judged by its slack.
+proc check_constrained {} {
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
+    set loose {}
+    set heading ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^Warning: .*(unconstrained endpoints|unclocked|no clock)} $line]} {
+            set heading $line
+            continue
+        }
+        if {$heading eq "" || ![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
+        }
+        if {[string match *unconstrained* $heading]} {
+            set object [get_pins -quiet $name]
+            if {$object eq ""} {
+                set object [get_ports -quiet $name]
+            }
+            if {$object ne "" && [get_property $object slack_max] < 1e20} {
+                continue
+            }
+        }
+        lappend loose $name
+    }
+    if {[llength $loose]} {
+        puts $text
+        error "[llength $loose] unconstrained endpoints or unclocked registers, first [lindex $loose 0]"
+    }
+    puts "check: every endpoint is constrained and every register clocked"
+}
+
+# Macros lie inside the core, on the manufacturing grid, fixed and apart.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set faults {}
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            lappend faults "$name is off the manufacturing grid at $x $y"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        foreach other $macros {
+            if {[string compare [$other getName] $name] <= 0} {
+                continue
+            }
+            set them [$other getBBox]
+            if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "illegal macros: [join $faults {; }]"
+    }
+    puts "check: [llength $macros] macros fixed, on grid, in the core and apart"
+}
+
+# Every supply pin of every instance is on a supply net, and each supply net
+# is one connected grid that reaches its block pins. Cells join the rails
+# only once they are legal, so before that the grid is checked alone.
+proc check_supplies {{cells_legal 1}} {
+    set faults {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "[llength $faults] supply pins unconnected, first [lindex $faults 0]"
+    }
+    foreach net {VDD VSS} {
+        if {$cells_legal} {
+            check_power_grid -net $net
+        } else {
+            check_power_grid -net $net -floorplanning
+        }
+    }
+    puts "check: every supply pin is on its net and both grids are connected"
+}

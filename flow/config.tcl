@@ -1,0 +1,74 @@
+# Layout settings for dsfec, by stage
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set nldm $platform/lib/NLDM
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set sram_master fakeram_32x46
+
+# Threshold flavours that layout may use, in order of preference. SLVT is
+# held back and let in only if the placed slack needs it.
+set flavours {RVT LVT}
+
+# Cells that no step may use: DFFHQx4 has no scan twin, plain flops would
+# escape the scan chains, and the fractional drives crowd the M1 pins. That
+# also bars the HB delay cells, which hold repair after the tree may free.
+set dont_use {DFFHQx4* DFFHQN* DFFASRHQN* DFFL* DHL* DLL* *xp*_ASAP7* *x1p*_ASAP7*}
+
+# Floorplan
+set target_utilization 0.52
+set aspect_width_over_height 1.6
+# Die margin around the core. A multiple of both the row height (0.27) and
+# the M4 pitch (0.048), so macros placed on that grid land pins on tracks.
+set core_margin 2.16
+set macro_grid 2.16
+
+# SRAM bank: two columns of four at two thirds of the width. The channel
+# makes the step between macro column and channel centre (9.12 um) the
+# pitch of the power straps.
+set bank_x_share 0.667
+set bank_channel 12.16
+set macro_halo 1.08
+
+# Power grid
+set rail_width 0.018
+# M8 straps over each macro, one per net.
+set m8_width 0.8
+set m8_pitch 10.8
+# M9 straps stand in VDD-VSS pairs this far apart, centre to centre, so a
+# pair fits over one macro column.
+set m9_width 0.4
+set via_pair_spacing 3.04
+set sram_m5_width 0.12
+set sram_m5_pitch 2.4
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Taps stand this far apart on alternate rows, so every well, which two rows
+# share, has a tap within 12.5 um against the kit's 30 um rule.
+set tap_distance 25
+
+# Routing layers and the top-level reservation on M7
+set signal_layers M2-M7
+set clock_layers M4-M7
+set m7_reserved_share [expr {1.0 / 3.0}]
+
+# Pins
+set pin_layer_vertical_edge M4
+set pin_layer_horizontal_edge M5
+
+# Scan chains, numbered as scan_in: 0 to 5 on clk_core, 6 on clk_word and 7
+# on clk_ring
+set core_chains 6
+set word_chain 6
+set ring_chain 7
+
+# Placement
+set placement_density 0.60
+set setup_margin 10.0
+
+# Clock tree (next stage)
+# The SRAM clock pins come off the clock net before the tree is built and go
+# onto the register tree after it, so that the macros are clocked with the
+# registers around them instead of on a macro tree of their own.

@@ -1,0 +1,301 @@
+# Floorplan of dsfec: outline from the measured area, SRAM bank, taps, power
+# grid, pins, the M7 reservation and the scan flops
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scan.tcl
+source $flow_dir/checks.tcl
+
+read_physical_views
+read_verilog $::env(NETLIST)
+link_design dsfec
+set_wire_values
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc snap {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+# Cells by unit
+# Registers and macros carry their unit in their names. A gate counts for
+# the unit of the first named cell that it feeds, found walking back.
+set waiting {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_\w+)\.} [$inst getName] -> unit]} {
+        set unit_of($inst) $unit
+        lappend waiting $inst
+    }
+}
+while {[llength $waiting]} {
+    set next {}
+    foreach inst $waiting {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL"} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                set source [$driver getInst]
+                if {[$driver isOutputSignal] && ![info exists unit_of($source)]} {
+                    set unit_of($source) $unit_of($inst)
+                    lappend next $source
+                }
+            }
+        }
+    }
+    set waiting $next
+}
+foreach inst [$block getInsts] {
+    set unit [expr {[info exists unit_of($inst)] ? $unit_of($inst) : "(ports)"}]
+    set master [$inst getMaster]
+    incr unit_cells($unit)
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set unit_area($unit) [expr {[info exists unit_area($unit)] ? $unit_area($unit) + $area : $area}]
+}
+set report [open $stage_dir/units.txt w]
+puts $report [format "%-16s %7s %9s" unit cells um2]
+foreach unit [lsort [array names unit_cells]] {
+    puts $report [format "%-16s %7d %9.1f" $unit $unit_cells($unit) $unit_area($unit)]
+}
+close $report
+puts "floorplan: cells by unit in $stage_dir/units.txt"
+
+# Outline
+# The core holds the synthesized cells, what the scan swap adds to them and
+# the SRAMs at the starting utilization, as a 1.6:1 rectangle.
+set cell_area 0.0
+set scan_cost 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set twin [$db findMaster $twin]
+        set scan_cost [expr {$scan_cost + [microns [$twin getWidth]] * [microns [$twin getHeight]] - $area}]
+    }
+}
+set needed [expr {$cell_area + $scan_cost + $macro_area}]
+set core_area [expr {$needed / $target_utilization}]
+foreach library [$db getLibs] {
+    if {[set row_site [$library findSite $site]] ne "NULL"} {
+        break
+    }
+}
+set core_width [snap [expr {sqrt($core_area * $aspect_width_over_height)}] [microns [$row_site getWidth]]]
+set core_height [snap [expr {$core_width / $aspect_width_over_height}] [microns [$row_site getHeight]]]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set utilization [expr {$needed / ($core_width * $core_height)}]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+set record [open $stage_dir/floorplan.txt w]
+foreach {key value} [list cell_area $cell_area scan_cost $scan_cost macro_area $macro_area \
+                         core_width $core_width core_height $core_height die_width $die_width die_height $die_height \
+                         utilization $utilization target_utilization $target_utilization aspect $aspect_width_over_height] {
+    puts $record "$key $value"
+    puts "floorplan: $key $value"
+}
+
+# SRAM bank
+# Two columns of four, pin edges facing the channel: the left column is
+# mirrored so that its pins face east. Slot s sits in row s, lo on the left.
+set srams [sram_instances]
+if {[llength $srams] != 8} {
+    error "expected 8 $sram_master instances, found [llength $srams]"
+}
+set sram [$db findMaster $sram_master]
+set sram_width [microns [$sram getWidth]]
+set sram_height [microns [$sram getHeight]]
+# Rows of the bank are a whole number of M4 pitches apart, so every macro
+# keeps its pins on tracks.
+set m4_pitch [microns [[$tech findLayer M4] getPitch]]
+set bank_row [expr {ceil($sram_height / $m4_pitch) * $m4_pitch}]
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set bank_centre [expr {$core_margin + $bank_x_share * $core_width}]
+set left_x [expr {$core_margin + [snap [expr {$bank_centre - $bank_channel / 2 - $sram_width - $core_margin}] $site_width]}]
+set right_x [expr {$left_x + $sram_width + $bank_channel}]
+set bottom_y [snap [expr {$core_margin + $core_height / 2 - 2 * $bank_row}] $macro_grid]
+
+foreach inst $srams {
+    set name [$inst getName]
+    # Netlist names keep the escaped brackets of the generate block.
+    if {![regexp {u_dl\\?\[([0-3])\\?\]\.(lo|hi)\.} $name -> slot half]} {
+        error "$name is not a delay-line macro"
+    }
+    set y [expr {$bottom_y + $slot * $bank_row}]
+    if {$half eq "lo"} {
+        place_macro -macro_name $name -location [list $left_x $y] -orientation MY -exact
+    } else {
+        place_macro -macro_name $name -location [list $right_x $y] -orientation R0 -exact
+    }
+    $inst setPlacementStatus FIRM
+    lassign [[[$inst findITerm clk] getBBox] xMin] pin_x
+    set box [$inst getBBox]
+    set facing [expr {$half eq "lo" ? [$box xMax] : [$box xMin]}]
+    if {abs($pin_x - $facing) > $dbu} {
+        error "$name has its pins away from the channel"
+    }
+}
+set channel_left [expr {$left_x + $sram_width}]
+set channel_right $right_x
+set bank_bottom $bottom_y
+set bank_top [expr {$bottom_y + 3 * $bank_row + $sram_height}]
+puts $record "bank $left_x $bank_bottom [expr {$right_x + $sram_width}] $bank_top"
+puts $record "channel $channel_left $channel_right"
+
+# Keep-outs: a halo round each macro, where the taps step below cuts the rows
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst $srams {
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# Taps, also at the ends of every row piece, which keeps the short rows in
+# the channel tied.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Power grid
+# M1 and M2 rails, joined to M9 straps by via stacks; the M9 straps are the
+# block's supply pins. The straps stand in VDD-VSS pairs, one pair centred
+# on each macro column and one on the channel, so that every row piece,
+# the short ones in the channel too, reaches both nets.
+set pair_step [expr {($sram_width + $bank_channel) / 2}]
+set first_pair [expr {$left_x + $sram_width / 2}]
+while {$first_pair - $pair_step > $core_margin + $via_pair_spacing} {
+    set first_pair [expr {$first_pair - $pair_step}]
+}
+set m9_offset [expr {$first_pair - $via_pair_spacing / 2 - $m9_width / 2 - $core_margin}]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core_grid -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer M9 -width $m9_width -pitch $pair_step \
+    -spacing [expr {$via_pair_spacing - $m9_width}] -offset $m9_offset -starts_with POWER
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M9}
+
+# The SRAMs' M4 supply pins are reached by M5 straps over each macro, which
+# meet M8 straps and through them the M9 pair above the macro. M8 runs over
+# the macros only: across the rows, an M8 strap of one net would cut the
+# rail stacks of the other.
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $sram_master -halo $macro_halo
+add_pdn_stripe -grid sram_grid -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch \
+    -spacing [expr {$sram_m5_pitch / 2 - $sram_m5_width}] -offset [expr {$sram_m5_pitch / 4}]
+add_pdn_stripe -grid sram_grid -layer M8 -width $m8_width -pitch $m8_pitch \
+    -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset [expr {$m8_pitch / 4 - $m8_width / 2}]
+add_pdn_connect -grid sram_grid -layers {M4 M5}
+add_pdn_connect -grid sram_grid -layers {M5 M8}
+add_pdn_connect -grid sram_grid -layers {M8 M9} -cut_pitch 0.114
+pdngen
+
+# M7 kept for the top level
+# A third of the M7 width, as vertical stripes of routing blockage centred
+# between the strap pairs and running the full height of the die. Over the
+# bank they fall beside the macros, clear of the SRAM grid's stacks.
+set m7 [$tech findLayer M7]
+set m7_pitch [microns [$m7 getPitch]]
+# The stripes clipped at the die's edges count for less, so the stripes
+# widen by a track at a time until the third is reached.
+set stripe_width [expr {ceil($pair_step * $m7_reserved_share / $m7_pitch) * $m7_pitch}]
+while 1 {
+    set stripes {}
+    set reserved_width 0.0
+    for {set middle [expr {$first_pair - $pair_step / 2}]} {$middle - $stripe_width / 2 < $die_width} {set middle [expr {$middle + $pair_step}]} {
+        set stripe_left [expr {max(0.0, $middle - $stripe_width / 2)}]
+        set stripe_right [expr {min($die_width, $middle + $stripe_width / 2)}]
+        if {$stripe_right > $stripe_left} {
+            lappend stripes [list $stripe_left $stripe_right]
+            set reserved_width [expr {$reserved_width + $stripe_right - $stripe_left}]
+        }
+    }
+    if {$reserved_width >= $m7_reserved_share * $die_width} {
+        break
+    }
+    set stripe_width [expr {$stripe_width + $m7_pitch}]
+}
+foreach stripe $stripes {
+    lassign $stripe stripe_left stripe_right
+    odb::dbObstruction_create $block $m7 [expr {round($stripe_left * $dbu)}] 0 \
+        [expr {round($stripe_right * $dbu)}] [expr {round($die_height * $dbu)}]
+}
+puts $record "m7_reserved_width $reserved_width"
+puts "floorplan: M7 stripes cover [format %.1f [expr {100 * $reserved_width / $die_width}]]% of the width"
+
+# Pins, in order along each edge
+proc bus {name high low} {
+    set bits {}
+    for {set i $high} {$i >= $low} {incr i -1} {
+        lappend bits "$name\[$i\]"
+    }
+    return $bits
+}
+
+proc spread {ports edge} {
+    global core_margin core_width core_height die_width die_height
+    global pin_layer_vertical_edge pin_layer_horizontal_edge
+    set count [llength $ports]
+    set i 0
+    foreach port $ports {
+        incr i
+        switch $edge {
+            west  { set location [list 0 [expr {$core_margin + $core_height * (1 - double($i) / ($count + 1))}]] }
+            east  { set location [list $die_width [expr {$core_margin + $core_height * (1 - double($i) / ($count + 1))}]] }
+            north { set location [list [expr {$core_margin + $core_width * double($i) / ($count + 1)}] $die_height] }
+            south { set location [list [expr {$core_margin + $core_width * double($i) / ($count + 1)}] 0] }
+        }
+        set layer [expr {$edge in {west east} ? $pin_layer_vertical_edge : $pin_layer_horizontal_edge}]
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    }
+}
+
+spread [concat clk_word rst_word_n dsp_valid [bus dsp_data 31 0] [bus dsp_mark 7 0]] west
+spread [concat fs_valid fs_first fs_last fs_sof [bus fs_data 31 0] [bus fs_fixed 3 0] [bus fs_erased 3 0] \
+            fs_status_valid [bus fs_status 11 0] fs_sync] east
+spread {clk_ring rst_ring_n ring_in ring_shift ring_capture ring_update ring_out} north
+spread [concat clk_core rst_core_n scan_en [lreverse [bus scan_in 7 0]] [lreverse [bus scan_out 7 0]]] south
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        error "port [$bterm getName] has no place on the edge"
+    }
+}
+
+# Routing layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Scan flops
+puts $record "scan_flops [swap_scan_flops]"
+global_connect
+close $record
+
+# The constraints are read only now, on the scan flops that layout keeps.
+read_constraints $::env(SDC)
+
+check_macros
+check_supplies
+write_stage floorplan
