@@ -1,0 +1,100 @@
+{
+  "top": "dsfec",
+  "files": [
+    "rtl/gf_pkg.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/in_fifo.sv",
+    "rtl/psync_lane.sv",
+    "rtl/frame_sync.sv",
+    "rtl/descrambler.sv",
+    "rtl/syndrome.sv",
+    "rtl/kes_pe.sv",
+    "rtl/kes.sv",
+    "rtl/chien_forney.sv",
+    "rtl/dl_ram.sv",
+    "rtl/delay_line.sv",
+    "rtl/out_stage.sv",
+    "rtl/reg_ring.sv",
+    "rtl/dsfec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.16909,
+      "target_ns": 1.16909
+    },
+    {
+      "port": "clk_word",
+      "period_ns": 1.286,
+      "target_ns": 1.286
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_word_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dsfec_tb",
+    "files": [
+      "tb/line_pkg.sv",
+      "tb/dsfec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=offsets",
+      "+test=boundary",
+      "+test=erasures",
+      "+test=dr6",
+      "+test=sync",
+      "+test=valid_drop",
+      "+test=core_reset",
+      "+test=word_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=slow_word"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/decoder.py",
+  "macros": [
+    "fakeram_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
