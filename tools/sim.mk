@@ -1,5 +1,5 @@
-# Simulator commands: unit benches and the top-level bench in Poppy (four
-# states) and Verilator (two states), and the four-state reset check.
+# Simulator commands: unit benches in Poppy (four states) and Verilator (two
+# states).
 
 SIM_TOOL ?= poppy
 TWO_STATE ?= verilator
