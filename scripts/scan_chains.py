@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+"""Expected length and polarity of each scan chain, for the scan flush bench."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+CHAINS = 8
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[^=\s]+)\s*=\s*(\\\S+|[^;\s]+)\s*;", re.M)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign"}
+SCAN_FLOP = re.compile(r"SDFH\w*_ASAP7_75t_\w+$")
+BUFFER = re.compile(r"(BUF|HB|CKBUF)\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"(INV|CKINV)\w*_ASAP7_75t_\w+$")
+
+
+class Failure(Exception):
+    pass
+
+
+def pin_directions(paths):
+    directions = defaultdict(dict)
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[0] == "DIRECTION":
+                directions[macro][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    return directions
+
+
+def read_netlist(path):
+    text = Path(path).read_text()
+    masters, pins, loads, aliases = {}, {}, defaultdict(list), defaultdict(list)
+    for master, name, body in INSTANCE.findall(text):
+        if master in KEYWORDS:
+            continue
+        name = name.strip()
+        masters[name] = master
+        pins[name] = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+        for pin, net in pins[name].items():
+            loads[net].append((name, pin))
+    for target, source in ASSIGN.findall(text):
+        aliases[source.strip()].append(target.strip())
+    if not masters:
+        raise Failure(f"{path}: no cell instances found")
+    return masters, pins, loads, aliases
+
+
+def list_lengths(path):
+    lengths = defaultdict(int)
+    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        words = line.split()
+        if len(words) != 3 or not words[0].isdigit():
+            raise Failure(f"{path}:{number}: cannot read '{line}'")
+        lengths[int(words[0])] += 1
+    if sorted(lengths) != list(range(CHAINS)):
+        raise Failure(f"{path}: chains {sorted(lengths)} listed, wanted 0 to {CHAINS - 1}")
+    return lengths
+
+
+def trace(index, masters, pins, loads, aliases, directions):
+    """Follows chain index from its scan_in port to its scan_out port.
+
+    Returns the number of scan flops on the way and whether the path inverts,
+    counting the flops (SDFH drives only QN) and any inverters between them.
+    """
+    net, inverted, length = f"scan_in[{index}]", 0, 0
+    goal = f"scan_out[{index}]"
+    while True:
+        found, reached, waiting, seen = [], False, [(net, inverted)], set()
+        while waiting:
+            current, parity = waiting.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current == goal:
+                reached = True
+            waiting.extend((alias, parity) for alias in aliases.get(current, []))
+            for instance, pin in loads.get(current, []):
+                master = masters[instance]
+                if SCAN_FLOP.match(master) and pin == "SI":
+                    found.append((instance, parity))
+                    continue
+                repeater = BUFFER.match(master) or INVERTER.match(master)
+                if not repeater or directions.get(master, {}).get(pin) != "INPUT":
+                    continue
+                outputs = [p for p, d in directions[master].items() if d == "OUTPUT"]
+                if len(outputs) != 1 or outputs[0] not in pins[instance]:
+                    continue
+                waiting.append((pins[instance][outputs[0]], parity ^ bool(INVERTER.match(master))))
+        if not found and reached:
+            return length, inverted
+        if len(found) != 1:
+            where = "scan_in" if length == 0 else f"flop {length}"
+            raise Failure(f"chain {index}: {len(found)} scan inputs follow {where}, port reached: {reached}")
+        flop, inverted = found[0]
+        length += 1
+        if length > len(masters):
+            raise Failure(f"chain {index} loops")
+        net = pins[flop].get("QN")
+        if net is None:
+            raise Failure(f"chain {index}: {flop} has no QN connection")
+        inverted ^= 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, help="placed or routed netlist")
+    parser.add_argument("--chains", required=True, help="chain list written at stitching")
+    parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
+    parser.add_argument("--out", required=True, help="table for the bench: chain, length, inverting")
+    arguments = parser.parse_args()
+
+    try:
+        platform = Path(arguments.platform)
+        lefs = sorted(platform.glob("lef/asap7sc7p5t_28_*_1x_*.lef"))
+        if not lefs:
+            raise Failure(f"no cell LEF under {platform}/lef")
+        directions = pin_directions(lefs)
+        lengths = list_lengths(arguments.chains)
+        masters, pins, loads, aliases = read_netlist(arguments.netlist)
+    except (Failure, OSError, UnicodeDecodeError) as error:
+        print(f"scan_chains: cannot read the inputs: {error}")
+        return 1
+
+    # A chain that cannot be traced gets polarity -1, which the bench fails
+    # after it has shown what the simulation saw.
+    rows = []
+    for index in range(CHAINS):
+        try:
+            traced, inverted = trace(index, masters, pins, loads, aliases, directions)
+            note = "" if traced == lengths[index] else f", the netlist holds {traced}"
+            print(f"scan_chains: chain {index} lists {lengths[index]} flops{note}, "
+                  f"{'inverting' if inverted else 'not inverting'}")
+            rows.append(f"{index} {lengths[index]} {int(inverted)}")
+        except Failure as error:
+            print(f"scan_chains: {error}")
+            rows.append(f"{index} {lengths[index]} -1")
+    Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(arguments.out).write_text("\n".join(rows) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
