@@ -64,20 +64,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "timescale": "1ns/1fs",
+    "seconds": 13,
     "plusargs": [
-      "+test=workload",
-      "+test=offsets",
-      "+test=boundary",
-      "+test=erasures",
-      "+test=dr6",
-      "+test=sync",
-      "+test=valid_drop",
-      "+test=core_reset",
-      "+test=word_reset",
-      "+test=ring_reset",
-      "+test=ring",
-      "+test=slow_word"
+      "+test=workload +seed=1",
+      "+test=offsets +seed=2",
+      "+test=boundary +seed=3",
+      "+test=erasures +seed=4",
+      "+test=dr6 +seed=5",
+      "+test=sync +seed=6",
+      "+test=valid_drop +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=word_reset +seed=9",
+      "+test=ring_reset +seed=10",
+      "+test=ring +seed=11",
+      "+test=slow_word +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
