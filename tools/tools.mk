@@ -5,7 +5,11 @@ SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 EQUIV_TOOL := eqcheck
 SIM_TOOL := poppy
-THREADS := 4
+THREADS := 8
+
+# Commands of the layout tool's own that the layout scripts call by a
+# neutral name
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Part of every stage's content stamp, so that a new tool version redoes it
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1; $(LAYOUT_TOOL) -version 2>&1; $(EQUIV_TOOL) --version 2>&1)
@@ -23,9 +27,9 @@ endef
 
 # $(call lay_out,SCRIPT,STAGE_DIR,VARIABLES)
 define lay_out
-	@env STAGE_DIR=$2 $3 $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $2/stage.log $1 > $2/stdout.txt 2>&1 \
+	@env STAGE_DIR=$2 LAYOUT_HOOKS=$(LAYOUT_HOOKS) $3 $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $2/stage.log $1 > $2/stdout.txt 2>&1 \
 	    || { grep -E '^(Error|\[ERROR)' $2/stdout.txt | tail -n 5; echo "layout stage failed, log in $2/stage.log"; exit 1; }
-	@grep -E '^(floorplan|scan|check|database|layout|netlist|setup_wns|setup_tns|hold_wns|area|flavours):' $2/stdout.txt || true
+	@grep -E '^(floorplan|scan|check|database|layout|netlist|setup_wns|setup_tns|hold_wns|area|flavours|threads|setup|hold|clock|cells|route):' $2/stdout.txt || true
 endef
 
 # Equivalence of the last netlist of the flow with the RTL. The checker

@@ -1,0 +1,11 @@
+# Commands of laypnr's own, under the names that the layout scripts call
+
+# Opens, dead ends and rings in the routed metal of signal nets
+proc count_wiring_faults {} {
+    return [check_wiring]
+}
+
+# Evens out the standing trees after cells were hung on them by hand
+proc balance_clock_trees {max_skew} {
+    repair_clock_tree -max_skew $max_skew -judge_by skew
+}
