@@ -1,4 +1,4 @@
-# dsfec: synthesis, floorplan and placement, checks
+# dsfec: synthesis, layout to GDS, checks
 #
 # A stage is redone when the content of its inputs changes, not their dates:
 # each has a stamp with the SHA-256 of its inputs, rewritten only when that
@@ -12,15 +12,16 @@ include tools/sim.mk
 PSYNC_LANES ?= 32
 BUILD ?= build/dsfec
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 RTL := $(shell cat rtl/files.f)
-CONSTRAINTS := $(FUNC_SDC) constraints/shift.sdc $(wildcard $(dir $(FUNC_SDC))*.tcl)
+CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(dir $(FUNC_SDC))*.tcl)
 FLOW_COMMON := flow/config.tcl flow/common.tcl flow/checks.tcl flow/scan.tcl
 PYTHON ?= python3
 
 .DELETE_ON_ERROR:
 
 
-.PHONY: model all memories synth floorplan global place early equiv check-floorplan picture ci bench clean FORCE
+.PHONY: model all memories synth floorplan global place cts route gds final early equiv check-floorplan picture ci bench clean FORCE
 
 all: place
 
@@ -94,6 +95,58 @@ $(PLACE_DIR)/inputs.sha256: $(GLOBAL_DB) FORCE
 
 $(PLACED_DB): $(PLACE_DIR)/inputs.sha256
 	$(call lay_out,flow/detail_place.tcl,$(PLACE_DIR),$(LAYOUT_VARIABLES) GLOBAL_DB=$(GLOBAL_DB))
+
+CTS_DIR := $(BUILD)/cts
+CTS_DB := $(CTS_DIR)/cts.odb
+REPORT_SCRIPT := flow/report.tcl flow/modes.tcl
+
+cts: $(CTS_DB)
+
+$(CTS_DIR)/inputs.sha256: $(PLACED_DB) FORCE
+	$(call stamp,$@,$(PLACED_DB) $(CONSTRAINTS) $(FLOW_COMMON) $(REPORT_SCRIPT) flow/cts.tcl,$(TOOL_VERSIONS))
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha256
+	$(call lay_out,flow/cts.tcl,$(CTS_DIR),$(LAYOUT_VARIABLES) SHIFT_SDC=$(SHIFT_SDC) PLACED_DB=$(PLACED_DB))
+
+ROUTE_DIR := $(BUILD)/route
+FINAL_DB := $(ROUTE_DIR)/final.odb
+
+route: $(FINAL_DB)
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
+	$(call stamp,$@,$(CTS_DB) $(CONSTRAINTS) $(FLOW_COMMON) $(REPORT_SCRIPT) $(LAYOUT_HOOKS) flow/route.tcl,$(TOOL_VERSIONS))
+
+$(FINAL_DB): $(ROUTE_DIR)/inputs.sha256
+	$(call lay_out,flow/route.tcl,$(ROUTE_DIR),$(LAYOUT_VARIABLES) SHIFT_SDC=$(SHIFT_SDC) CTS_DB=$(CTS_DB))
+
+# GDS: the cells' and macros' layouts merged into the routed DEF
+FINAL_GDS := $(ROUTE_DIR)/final.gds
+GDS_DIR := $(ROUTE_DIR)/gds
+
+gds: $(FINAL_GDS)
+
+$(GDS_DIR)/inputs.sha256: $(FINAL_DB) FORCE
+	$(call stamp,$@,$(ROUTE_DIR)/final.def flow/gds.py $(MEMORIES),klayout=$(shell klayout -v))
+
+$(FINAL_GDS): $(GDS_DIR)/inputs.sha256
+	klayout -zz -r flow/gds.py -rd design_def=$(ROUTE_DIR)/final.def -rd out=$@ \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd macro_lef=$(call sram_view,lef) \
+	    > $(GDS_DIR)/gds.log 2>&1 || { tail -n 20 $(GDS_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep -E '^gds:' $(GDS_DIR)/gds.log
+
+FINAL_PICTURE := $(ROUTE_DIR)/final.png
+PICTURE_DIR := $(ROUTE_DIR)/picture
+
+$(PICTURE_DIR)/inputs.sha256: $(FINAL_DB) FORCE
+	$(call stamp,$@,$(ROUTE_DIR)/final.def flow/final_picture.tcl,)
+
+$(FINAL_PICTURE): $(PICTURE_DIR)/inputs.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE_DIR)/final.def PICTURE_FILE=$@ \
+	    SRAM_LEF=$(call sram_view,lef) openroad -exit -no_splash -threads $(THREADS) flow/final_picture.tcl \
+	    > $(PICTURE_DIR)/picture.log 2>&1 || { tail -n 20 $(PICTURE_DIR)/picture.log; exit 1; }
+	@echo "picture: $@"
+
+final: $(FINAL_GDS) $(FINAL_PICTURE)
 
 # Checks
 check-floorplan: $(PLACED_DB)

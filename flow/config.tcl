@@ -68,7 +68,38 @@ set ring_chain 7
 set placement_density 0.60
 set setup_margin 10.0
 
-# Clock tree (next stage)
+# Clock tree
 # The SRAM clock pins come off the clock net before the tree is built and go
 # onto the register tree after it, so that the macros are clocked with the
 # registers around them instead of on a macro tree of their own.
+# The kit estimates clock wires at 51 ohm/um, a figure for the lowest layers.
+# The trunks route on M4 to M7, so M5's values are nearer the truth.
+set clock_estimate_layer M5
+# LVT buffers keep the insertion delay, and with it the share that the 5%
+# derates turn into skew, low.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Each SRAM's own clock buffer. The pin's 25 fF is more than a leaf's load,
+# so the strongest buffer keeps the pin near the registers' latency.
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+# Registers on port paths must stay within 30 ps of their clock's mean.
+set clock_max_skew 30.0
+# Slew aim at the slow corner. The limit of 60 ps holds at the typical one,
+# where the same tree is about a quarter faster.
+set clock_max_slew 40.0
+
+# Hold margin of the repairs after the tree. Extraction took 2 to 7 ps off
+# the hold slack of the global routes, and a block's hold reads up to 6 ps
+# worse in flat timing with its neighbours.
+set hold_margin 15.0
+
+# Routing
+# Share of each layer's tracks that global routing leaves to the detailed router
+set routing_adjustment 0.25
+# Fillers of every flavour in use, since a gap must take the implant of the
+# cells beside it
+set filler_cells {}
+foreach flavour $flavours {
+    set tag [dict get {RVT R LVT L SLVT SL} $flavour]
+    lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

@@ -124,9 +124,15 @@ set sram [$db findMaster $sram_master]
 set sram_width [microns [$sram getWidth]]
 set sram_height [microns [$sram getHeight]]
 # Rows of the bank are a whole number of M4 pitches apart, so every macro
-# keeps its pins on tracks.
-set m4_pitch [microns [[$tech findLayer M4] getPitch]]
-set bank_row [expr {ceil($sram_height / $m4_pitch) * $m4_pitch}]
+# keeps its pins on tracks. The macros' M4 obstructions cover them whole, so
+# the rows also leave the spacing of wide M4 between them (72 nm against the
+# plain 24), which the router otherwise marks once between each pair.
+set m4 [$tech findLayer M4]
+set m4_pitch [microns [$m4 getPitch]]
+set tech_dbu [$tech getDbUnitsPerMicron]
+set sram_spacing [expr {double([$m4 getSpacing [expr {round($sram_width * $tech_dbu)}] \
+                                    [expr {round($sram_height * $tech_dbu)}]]) / $tech_dbu}]
+set bank_row [expr {ceil(($sram_height + $sram_spacing) / $m4_pitch) * $m4_pitch}]
 set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set bank_centre [expr {$core_margin + $bank_x_share * $core_width}]
 set left_x [expr {$core_margin + [snap [expr {$bank_centre - $bank_channel / 2 - $sram_width - $core_margin}] $site_width]}]

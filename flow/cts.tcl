@@ -1,0 +1,163 @@
+# Clock trees of dsfec, then repair on the propagated clocks
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/checks.tcl
+source $flow_dir/report.tcl
+source $flow_dir/modes.tcl
+source $::env(LAYOUT_HOOKS)
+
+read_db $::env(PLACED_DB)
+read_modes
+set_wire_values
+set_wire_rc -clock -layer $clock_estimate_layer
+puts "threads: [thread_count]"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $stage_dir/reports
+file mkdir $reports
+
+# SRAM clock pins off their nets, kept by name for later
+set sram_clock_nets {}
+foreach inst [sram_instances] {
+    set iterm [$inst findITerm clk]
+    dict set sram_clock_nets [$inst getName] [[$iterm getNet] getName]
+    $iterm disconnect
+}
+
+# Trees
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+report_cts -out_file $reports/cts.rpt
+
+# SRAMs onto the register tree
+# Each SRAM gets a buffer of its own, driven from the same net as the nearest
+# leaf buffer of its clock, so its pin sees about the registers' latency.
+# Hung on a leaf net directly, its 25 fF would slow that leaf's registers.
+proc output_net_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc leaf_buffers {net} {
+    set leaves {}
+    set waiting [list $net]
+    while {[llength $waiting]} {
+        set next {}
+        foreach net $waiting {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {![string match BUF* [[$inst getMaster] getName]]} {
+                    continue
+                }
+                set out [output_net_of $inst]
+                if {$out eq "NULL"} {
+                    continue
+                }
+                # A leaf drives registers, not only buffers, clock gates or
+                # the SRAM buffers hung so far.
+                set drives_registers 0
+                foreach load [$out getITerms] {
+                    set master [[$load getInst] getMaster]
+                    if {[$load isInputSignal] && ![$master isBlock] && ![regexp {^(BUF|ICG)} [$master getName]]} {
+                        set drives_registers 1
+                    }
+                }
+                if {$drives_registers} {
+                    lappend leaves $inst
+                }
+                lappend next $out
+            }
+        }
+        set waiting $next
+    }
+    return $leaves
+}
+
+dict for {name net_name} $sram_clock_nets {
+    set inst [$block findInst $name]
+    set pin [[$inst findITerm clk] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest ""
+    foreach leaf [leaf_buffers [$block findNet $net_name]] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "no leaf of the $net_name tree to clock $name"
+    }
+    set feeding [[$nearest findITerm A] getNet]
+    [$inst findITerm clk] connect $feeding
+    # Into the channel, beside the pin: the pins face west on the right-hand
+    # column and east on the mirrored left-hand one.
+    set box [$inst getBBox]
+    set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
+    set location [list [expr {double($pin_x) / $dbu + $side * 1.5}] [expr {double($pin_y) / $dbu}]]
+    # The database keeps the escaped brackets of the name, which the pin query
+    # then reads as plain ones.
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/clk] \
+        -location $location -buffer_name sram_clock_buffer -net_name sram_clock
+    puts "clock: $name hung on [$feeding getName], beside [$nearest getName]"
+}
+
+# The SRAM buffers load the nets that feed the leaves near the bank, and
+# those leaves' registers fall behind the rest, so the tree is evened out.
+balance_clock_trees $clock_max_skew
+global_connect
+
+# Port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+read_modes
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# scan_en on its buffer tree
+set fanouts {}
+set waiting [list [$block findNet scan_en]]
+set buffers 0
+while {[llength $waiting]} {
+    set next {}
+    foreach net $waiting {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                incr buffers
+                lappend next [output_net_of $inst]
+            }
+        }
+        lappend fanouts $loads
+    }
+    set waiting $next
+}
+puts "scan: scan_en drives its loads through $buffers buffers, at most [tcl::mathfunc::max {*}$fanouts] loads a net"
+
+check_constrained
+check_macros
+check_supplies
+
+report_stage $reports
+write_stage cts
