@@ -6,6 +6,7 @@
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/checks.mk
 
 .DEFAULT_GOAL := all
 
@@ -21,7 +22,7 @@ PYTHON ?= python3
 .DELETE_ON_ERROR:
 
 
-.PHONY: model all memories synth floorplan global place cts route gds final early equiv check-floorplan picture ci bench clean FORCE
+.PHONY: model targets equiv-final signoff all memories synth floorplan global place cts route gds final early equiv check-floorplan picture ci bench clean FORCE
 
 all: place
 
@@ -170,7 +171,25 @@ picture: $(PLACED_DB)
 	@echo "picture: $(PLACE_DIR)/placed.png"
 
 bench:
-	signoff run signoff/dsfec.toml --only lock,design,bench
+	signoff run signoff/dsfec.toml --only lock,design,bench --out build/signoff/bench
+
+# Specification targets that the sign-off command does not measure
+targets: $(PLACED_DB)
+	$(PYTHON) scripts/targets.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
+	    --record $(FLOORPLAN_DIR)/floorplan.txt --platform $(FLOW_HOME)/platforms/asap7 --memory-list $(MEMORIES) \
+	    --memory-files $(wildcard $(NETLIST) $(PLACE_DIR)/placed.v $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.gds)
+
+CHECK_DEF ?= $(PLACE_DIR)/placed.def
+scan-flush reset-x-netlist: $(PLACED_DB)
+
+equiv-final: $(FINAL_DB)
+	$(call prove_equal,$(BUILD)/equiv_final,$(ROUTE_DIR)/final.v,$(SYNTH_DIR)/stages,$(EQUIV_LIBERTY))
+
+# The whole sign-off on the routed block, then the project's own checks on it
+signoff: final
+	$(MAKE) equiv-final
+	$(MAKE) scan-flush reset-x targets CHECK_NETLIST=$(ROUTE_DIR)/final.v CHECK_DEF=$(ROUTE_DIR)/final.def
+	signoff run signoff/dsfec.toml --out build/signoff/dsfec
 
 # Reference model cross-check and the vectors in tests/cases
 model:

@@ -610,9 +610,19 @@ halo, and the rows beside the macros keep a tap within 30 um.
 
 The outline is a 1.6:1 rectangle (width to height) sized for 52%
 utilization from the synthesized cell area with scan, plus the macros. The
-plan's estimate of 6,800 um2 of cells and 545 um2 of macros gives a core of
-about 150 by 94 um. The measured figures and the frozen outline are in the
-run records.
+plan's estimate of 6,800 um2 of cells and 545 um2 of macros gave a core of
+about 150 by 94 um. The first synthesis measured 5,559 um2 of cells, 356 um2
+more for the scan flops and 545 um2 of macros, so
+
+    core area = (5,559 + 356 + 545) / 0.52 = 12,423 um2,
+
+which is a core of 140.99 by 88.02 um (1.602:1) on the row and track grid,
+inside a die of 145.31 by 92.34 um. The run records give the figures and
+the commit that froze them.
+
+The macros of a column are 11.28 um apart, 80 nm more than their height.
+Their M4 obstruction covers the whole macro, and two stacked macros need the
+M4 spacing of 72 nm between them.
 
 Signals route on M1 to M7. M7 runs vertically, and a third of its tracks is
 kept free for routes of the top level across the block, by routing

@@ -222,8 +222,15 @@ pdngen
 # bank they fall beside the macros, clear of the SRAM grid's stacks.
 set m7 [$tech findLayer M7]
 set m7_pitch [microns [$m7 getPitch]]
-# The stripes clipped at the die's edges count for less, so the stripes
-# widen by a track at a time until the third is reached.
+# A track counts as reserved only when a whole minimum-width wire on it lies
+# inside a stripe, since the block's own wires may run right up to a
+# stripe's edge. The stripes widen by a track at a time until a third of
+# the M7 tracks is reserved.
+set m7_half_width [expr {[microns [$m7 getWidth]] / 2}]
+set m7_tracks {}
+foreach x [[$block findTrackGrid $m7] getGridX] {
+    lappend m7_tracks [microns $x]
+}
 set stripe_width [expr {ceil($pair_step * $m7_reserved_share / $m7_pitch) * $m7_pitch}]
 while 1 {
     set stripes {}
@@ -236,7 +243,17 @@ while 1 {
             set reserved_width [expr {$reserved_width + $stripe_right - $stripe_left}]
         }
     }
-    if {$reserved_width >= $m7_reserved_share * $die_width} {
+    set reserved_tracks 0
+    foreach x $m7_tracks {
+        foreach stripe $stripes {
+            lassign $stripe stripe_left stripe_right
+            if {$x - $m7_half_width >= $stripe_left - 1e-6 && $x + $m7_half_width <= $stripe_right + 1e-6} {
+                incr reserved_tracks
+                break
+            }
+        }
+    }
+    if {$reserved_tracks >= $m7_reserved_share * [llength $m7_tracks]} {
         break
     }
     set stripe_width [expr {$stripe_width + $m7_pitch}]
@@ -247,6 +264,8 @@ foreach stripe $stripes {
         [expr {round($stripe_right * $dbu)}] [expr {round($die_height * $dbu)}]
 }
 puts $record "m7_reserved_width $reserved_width"
+puts $record "m7_reserved_tracks $reserved_tracks of [llength $m7_tracks]"
+puts "floorplan: M7 stripes reserve $reserved_tracks of [llength $m7_tracks] tracks"
 puts "floorplan: M7 stripes cover [format %.1f [expr {100 * $reserved_width / $die_width}]]% of the width"
 
 # Pins, in order along each edge
