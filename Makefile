@@ -22,7 +22,7 @@ PYTHON ?= python3
 .DELETE_ON_ERROR:
 
 
-.PHONY: model targets equiv-final signoff all memories synth floorplan global place cts route gds final early equiv check-floorplan picture ci bench clean FORCE
+.PHONY: ci-function model targets equiv-final signoff all memories synth floorplan global place cts route gds final early equiv check-floorplan picture ci bench clean FORCE
 
 all: place
 
@@ -149,6 +149,10 @@ $(FINAL_PICTURE): $(PICTURE_DIR)/inputs.sha256
 
 final: $(FINAL_GDS) $(FINAL_PICTURE)
 
+# The README's picture, a reduced copy of the routed block's
+doc/layout.png: $(FINAL_PICTURE)
+	convert $< -resize 600x -colors 64 $@
+
 # Checks
 check-floorplan: $(PLACED_DB)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --record $(FLOORPLAN_DIR)/floorplan.txt \
@@ -195,7 +199,11 @@ signoff: final
 model:
 	$(PYTHON) model/run.py
 
-ci: bench place equiv early check-floorplan
+# Landing check, about 15 minutes
+ci-function:
+	signoff run signoff/dsfec.toml --only lock,design,bench,mutants --out build/signoff/ci
+
+ci: ci-function place equiv early check-floorplan
 
 clean:
 	rm -rf $(BUILD) build/memories

@@ -4,7 +4,8 @@ Runs
 
 One row for each run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) for setup and at the fast corner for hold, in ps.
-Placement figures use ideal clocks. The record of each run is in the file
+Placement figures use ideal clocks; routed figures are the flow's own, on
+its extracted parasitics. The record of each run is in the file
 named in the first column.
 
 .. list-table::
@@ -37,3 +38,21 @@ named in the first column.
      - not routed
      - not routed
      - 6,705 with macros
+   * - ``r03_clock_tree_and_route.rst``
+     - 57f27f9
+     - routed, GDS
+     - +84.6
+     - 0
+     - +8.2 (shift)
+     - 11 edges (adjusted)
+     - 0
+     - 6,773
+   * - ``r04_m7_tracks.rst``
+     - 503f7f4
+     - routed, GDS
+     - +71.6
+     - 0
+     - +12.9
+     - 17 edges (adjusted)
+     - 0
+     - 6,780
