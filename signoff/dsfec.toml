@@ -23,3 +23,57 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL only carries the ports"
+
+# Raw reset pins into their own domain's reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_word_n"]
+to = ["u_word_reset.stage1"]
+modes = ["func"]
+reason = "the word reset is asynchronous at the pin and synchronized in clk_word"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset.stage1"]
+modes = ["func"]
+reason = "the ring reset is asynchronous at the pin and synchronized in clk_ring"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "the core reset is asynchronous at the pin and synchronized in clk_core"
+
+# In-reset flags of each domain into the others
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_ring_reset.stage2", "u_word_reset.stage2"]
+modes = ["func"]
+reason = "each domain's synchronized reset reaches the other domains through a two-flop synchronizer as an in-reset flag"
+
+# Gray pointers and handshake toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_fifo.rd_gray", "u_in_fifo.wr_gray", "u_reg_ring.count_request", "u_reg_ring.count_seen", "u_reg_ring.threshold_toggle"]
+reason = "FIFO pointers cross as Gray counts; the threshold and counter handshakes cross as toggles"
+
+# Held words read under a synchronized qualifier
+[[crossing]]
+scheme = "qualified"
+from = ["u_in_fifo.entry"]
+to = ["u_frame_sync.win_data", "u_frame_sync.win_mark_newer"]
+reason = "FIFO entries are read only below the synchronized write pointer, so each has been stable for two core edges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.count_hold"]
+to = ["u_reg_ring.count_copy"]
+reason = "the held counter word is copied into the ring domain when the synchronized request toggle changes, and stays held until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.held_thresholds"]
+to = ["u_reg_ring.active_thresholds"]
+reason = "the held thresholds change only with the request toggle and are taken in the core when the synchronized toggle changes"
