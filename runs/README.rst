@@ -6,7 +6,8 @@ One row for each run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) for setup and at the fast corner for hold, in ps.
 Placement figures use ideal clocks; routed figures are the flow's own, on
 its extracted parasitics. The record of each run is in the file
-named in the first column.
+named in the first column. The RTL freeze is recorded in
+``rtl_freeze.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -56,3 +57,12 @@ named in the first column.
      - 17 edges (adjusted)
      - 0
      - 6,780
+   * - ``r05_first_signoff.rst``
+     - 9d39c06
+     - whole sign-off, FAIL (crossings, drc, record)
+     - +85.9
+     - 0
+     - +12.7
+     - n/a
+     - 6,141 (grid vias)
+     - 6,174 (sign-off's cell area)
