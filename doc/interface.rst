@@ -309,8 +309,10 @@ Counters wrap. They count in the core and are copied to the ring domain
 after every event that changes them (a codeword status, a sync loss, a
 counter mismatch), so a capture shows them as they were about 50 ns
 earlier. A core reset clears them and the cleared values are copied at
-once. A ring reset clears the ring-domain copy, which is refreshed about
-three ring cycles after the reset ends.
+once. A ring reset clears the ring-domain copy. A capture at the first or
+second ring edge after the reset ends shows the cleared copy (counters 0,
+default thresholds), and from the third edge on the copy holds the core's
+counters again.
 
 Where requests meet
 ===================

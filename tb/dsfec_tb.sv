@@ -70,7 +70,7 @@ module dsfec_tb;
   localparam int ENTRY_RING = 256;
   localparam int RECORDS = 16;
   localparam int FRAME_SLOTS = 4;
-  localparam int MAX_SEGMENTS = 64;
+  localparam int MAX_SEGMENTS = 96;
   localparam int HISTORY = 256;
   localparam logic [15:0] DEFAULT_THRESHOLDS = {6'd8, 4'd2, 4'd2, 2'd0};
   localparam logic [31:0] DOWNSTREAM_VALUE = 32'h6B1D_39C5;
@@ -198,6 +198,7 @@ module dsfec_tb;
   int stream_next = 0;
 
   int frame_psync_errors [longint];
+  logic [63:0] frame_psync_flips [longint];
   int frame_sfc_mode [longint];
   int forced_class [longint];
   bit [1:0] stream_marks [longint];
@@ -308,6 +309,7 @@ module dsfec_tb;
     plan_state = mix64(longint'(seed) ^ (longint'(global_frame) << 20) ^ 64'h5A17);
 
     psync = PSYNC;
+    if (frame_psync_flips.exists(frame_key(s, m))) psync = psync ^ frame_psync_flips[frame_key(s, m)];
     errors = frame_psync_errors.exists(frame_key(s, m)) ? frame_psync_errors[frame_key(s, m)] : 0;
     while (errors > 0) begin
       int position;
@@ -326,6 +328,8 @@ module dsfec_tb;
       structure[position] = ~structure[position];
     end
     if (mode == 2) structure = sfc_structure(counter + 51'd5);
+    // passes its check, but the counter differs in the structure's upper word
+    if (mode == 3) structure = sfc_structure(counter ^ 51'h100_0000_0000);
 
     pon_id = (seg_plan[s] == PLAN_REFERENCE) ? 64'hB4B4_B4B4_B4B4_B63B : plan_state;
     for (int b = 0; b < 8; b++) begin
@@ -2030,6 +2034,9 @@ module dsfec_tb;
   task automatic run_offsets();
     int order [34];
     int segments [34];
+    int sweep [32];
+    int pair_match;
+    int pair_miss;
     int s;
     program_and_check(2, 2, 2, 8);
     for (int i = 0; i < 32; i++) order[i] = i;
@@ -2056,6 +2063,35 @@ module dsfec_tb;
       segments[i] = s;
       queue_segment(s);
     end
+
+    // Three PSync errors at every offset, none of which may be acquired: a
+    // pair of bits 32 apart and a third 4 bits from the first. Over the 32
+    // offsets the pair takes each place once.
+    for (int offset = 0; offset < 32; offset++) begin
+      int place;
+      place = (offset + 13) % 32;
+      s = add_segment(offset, 20 + offset % 7, PLAN_MIXED);
+      frame_psync_flips[frame_key(s, 0)] = (64'd1 << place) | (64'd1 << (place + 32)) | (64'd1 << (place ^ 4));
+      seg_length[s] = words_through(s, 0, 0) + 5;
+      seg_gap[s] = 40;
+      sweep[offset] = s;
+      queue_segment(s);
+    end
+
+    // At offset 22, two errors 32 bits apart must still match, and a third
+    // 4 bits from them must not.
+    pair_match = add_segment(22, 45, PLAN_MIXED);
+    seg_plan_threshold[pair_match] = 2;
+    frame_psync_flips[frame_key(pair_match, 0)] = (64'd1 << 2) | (64'd1 << 34);
+    seg_length[pair_match] = words_through(pair_match, 0, 5) + 25;
+    seg_gap[pair_match] = 120;
+    queue_segment(pair_match);
+    pair_miss = add_segment(22, 50, PLAN_MIXED);
+    frame_psync_flips[frame_key(pair_miss, 0)] = (64'd1 << 2) | (64'd1 << 34) | (64'd1 << 6);
+    seg_length[pair_miss] = words_through(pair_miss, 0, 0) + 5;
+    seg_gap[pair_miss] = 40;
+    queue_segment(pair_miss);
+
     wait_stream_done();
     wait_quiet(300);
     read_and_check(1'b0);
@@ -2064,6 +2100,11 @@ module dsfec_tb;
       if (i < 32 && seg_acquired[s] != seg_offset[s]) fail($sformatf("offset %0d was not acquired", seg_offset[s]));
       if (i >= 32 && seg_acquired[s] >= 0) fail($sformatf("segment %0d must not be acquired", s));
     end
+    for (int offset = 0; offset < 32; offset++) begin
+      if (seg_acquired[sweep[offset]] >= 0) fail($sformatf("offset %0d was acquired with three PSync errors", offset));
+    end
+    if (seg_acquired[pair_match] != 22) fail("offset 22 was not acquired with two PSync errors in one group");
+    if (seg_acquired[pair_miss] >= 0) fail("offset 22 was acquired with three PSync errors");
   endtask
 
   task automatic run_boundary();
@@ -2131,10 +2172,12 @@ module dsfec_tb;
     program_and_check(0, 2, 2, 8);
     s = add_segment(3, 40, PLAN_DR6);
     seg_length[s] = words_through(s, 1, 4) + 3;
+    frame_sfc_mode[frame_key(s, 1)] = 3;
     queue_segment(s);
     wait_stream_done();
     wait_quiet(300);
     read_and_check(1'b0);
+    if (sfc_mismatch_count != 1) fail($sformatf("sfc mismatches counted by the model: %0d, expected 1", sfc_mismatch_count));
     if (!dr6_seen) fail("the DR-6 codeword was not decoded");
     else if (!dr6_predicted_uncorrectable) fail("bench: the DR-6 codeword is not predicted uncorrectable");
   endtask
@@ -2293,6 +2336,19 @@ module dsfec_tb;
     write_thresholds(2, 2, 2, 8, 1'b1);
     wait_codewords(3);
     read_pattern_through();
+
+    // The copy is refreshed about three ring cycles after a reset ends, so a
+    // capture at the second edge after the end still finds it cleared. The
+    // capture after that must show the counters again.
+    wait_codeword_start();
+    ring_reset_pulse(5);
+    ring_idle();
+    ring_idle();
+    ring_read(segment, 0, '0);
+    if (segment !== {80'h0, DEFAULT_THRESHOLDS})
+      fail($sformatf("capture at the second edge after a ring reset %h, expected the cleared copy", segment));
+    wait_codewords(2);
+    read_and_check(1'b0);
     wait_stream_done();
     wait_quiet(300);
     read_and_check(1'b0);
