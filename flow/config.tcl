@@ -40,8 +40,22 @@ set m8_pitch 10.8
 # pair fits over one macro column.
 set m9_width 0.4
 set via_pair_spacing 3.04
-set sram_m5_width 0.12
+# M5 straps over each macro. The sign-off deck wants 45 nm between V6 cuts,
+# not the 34 nm of the technology LEF, and at that spacing a 0.12 um strap
+# holds a single column of V6 in its stacks. The next width on M5's width
+# table, 0.216 um, holds three.
+set sram_m5_width 0.216
 set sram_m5_pitch 2.4
+# Cut pitch of the via stacks. A pitch given to a stack holds on each of its
+# cut layers, so the rail stacks take the one that V8 needs (40 nm cuts,
+# 57 nm apart) and the SRAM stacks the one that V6 and V7 need (32 nm cuts,
+# 45 nm apart).
+set rail_cut_pitch 0.098
+set sram_cut_pitch 0.078
+# Eight rows of cuts keep the M6 pads of the SRAM stacks 0.6 um tall, within
+# M6's widest wire of 0.64 um. The 0.8 um M8 straps would otherwise give
+# them ten rows.
+set sram_cut_rows 8
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 

@@ -200,7 +200,7 @@ add_pdn_stripe -grid core_grid -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer M9 -width $m9_width -pitch $pair_step \
     -spacing [expr {$via_pair_spacing - $m9_width}] -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core_grid -layers {M1 M2}
-add_pdn_connect -grid core_grid -layers {M2 M9}
+add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch $rail_cut_pitch
 
 # The SRAMs' M4 supply pins are reached by M5 straps over each macro, which
 # meet M8 straps and through them the M9 pair above the macro. M8 runs over
@@ -212,7 +212,7 @@ add_pdn_stripe -grid sram_grid -layer M5 -width $sram_m5_width -pitch $sram_m5_p
 add_pdn_stripe -grid sram_grid -layer M8 -width $m8_width -pitch $m8_pitch \
     -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset [expr {$m8_pitch / 4 - $m8_width / 2}]
 add_pdn_connect -grid sram_grid -layers {M4 M5}
-add_pdn_connect -grid sram_grid -layers {M5 M8}
+add_pdn_connect -grid sram_grid -layers {M5 M8} -cut_pitch $sram_cut_pitch -max_rows $sram_cut_rows
 add_pdn_connect -grid sram_grid -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
