@@ -66,3 +66,21 @@ named in the first column. The RTL freeze is recorded in
      - n/a
      - 6,141 (grid vias)
      - 6,174 (sign-off's cell area)
+   * - ``r06_grid_vias.rst``
+     - 726d58a
+     - routed, sign-off drc, grid, ir, routing
+     - +72.4 (flow)
+     - 0
+     - +6.2 (shift, flow)
+     - 7 edges (adjusted)
+     - 0
+     - 6,771
+   * - ``r07_signoff_pass.rst``
+     - 57dbd8e
+     - whole sign-off, PASS
+     - +76.1
+     - 0
+     - +11.6
+     - 0 router violations
+     - 0
+     - 6,194 (sign-off's cell area)

@@ -1,0 +1,53 @@
+==========================
+Own checks on bad inputs
+==========================
+
+Every check that the project writes was run once on a bad input and seen to
+fail, with the input kept in ``build/`` only. The table gives the input and
+what the check printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``model/check.py``
+     - ``--corrupt-forney`` (one Forney value corrupted); the specification's
+       first solver rule
+     - exit 1, "corrected data differ"; exit 1 with 997 problems
+   * - unit benches (``make unit``)
+     - 13 to 27 single changes each in scratch RTL copies (a constant, a
+       tap, a threshold, a timing offset)
+     - every change failed in both simulators, except four in the back end
+       that change no output
+   * - top-level bench
+     - ``GF_POLY`` 0x11F in place of 0x11D; default ``enter_count`` 3
+     - BENCH FAIL, status 800 against 000; segment after reset differs
+   * - ``scripts/check_memories.py``
+     - a netlist naming ``fakeram7_128x64``; a GDS cell
+       ``fakeregfile_128x64``; a list without ``fakeram_32x46``; a missing file
+     - exit 1 with the offending line in each case
+   * - flow stops through placement
+     - ``scan_out`` bound removed; a misspelt synchronizer name; a macro
+       moved onto its neighbour; an SRAM ``VDD`` pin disconnected
+     - "8 unconstrained endpoints"; "constraint matches nothing"; "overlaps";
+       "1 supply pins unconnected"
+   * - ``scripts/check_floorplan.py``
+     - a DEF with one macro flipped and ``dsp_valid`` on the east edge
+     - orientation and pin-side checks fail
+   * - scan flush (``make scan-flush``)
+     - a cut link in chain 3; a bypassed flop in chain 4; a chain list one
+       flop too long; a wrong polarity table
+     - "pattern not seen within 2828 shifts"; "after 555 shifts, expected
+       556"; "557 vs 556"; chain 7 fails
+   * - reset check (``make reset-x``)
+     - a floating D on the ``fs_valid`` flop; no reset on the ring segment
+     - ``fs_valid x``; ``ring_out x``
+   * - ``scripts/targets.py``
+     - every RVT cell renamed SLVT; an edited floorplan record; one M7
+       stripe removed; a 128x64 instance; a missing DEF
+     - 94.1%; 56.41%; 30.9%; memory check fails; "unread FAIL"
+   * - route-stage stop and GDS merge
+     - a router violation left in; a missing cell layout
+     - the stage stops; the merge stops
