@@ -81,6 +81,6 @@ named in the first column. The RTL freeze is recorded in
      - +76.1
      - 0
      - +11.6
-     - 0 router violations
+     - 6 edges (adjusted)
      - 0
      - 6,194 (sign-off's cell area)

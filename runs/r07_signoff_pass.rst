@@ -51,6 +51,42 @@ passed on the same layout.
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS dsfec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+.. list-table:: Worst slack by mode and corner, in ps (TNS 0 everywhere)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - +76.1
+     - +39.7
+   * - func
+     - TT
+     - +391.8
+     - +22.2
+   * - func
+     - FF
+     - +468.9
+     - +11.6
+   * - shift
+     - SS
+     - +537.4
+     - +35.2
+   * - shift
+     - TT
+     - +729.1
+     - +21.1
+   * - shift
+     - FF
+     - +838.0
+     - +12.4
+
+Global routing of this layout ended with 6 gcell edges over the router's
+adjusted capacity, all over the SRAM bank and none over the real capacity;
+detailed routing left 0 violations.
+
 .. list-table:: Figures of the run
    :header-rows: 1
 
