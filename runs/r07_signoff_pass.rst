@@ -128,3 +128,11 @@ through ``fakeram_32x46``, its power, and through that the IR drop) are
 estimates. The deck ran on 36 of the die's 150 windows, as the command
 chooses. The remaining survivor changes only macro reads that no output
 uses (see the bench history in commit 9d76972).
+
+``make signoff`` was then run in a clean checkout of commit a5359c3 with an
+empty home folder. It rebuilt the block from synthesis to GDS with the same
+flow figures (setup +61.8 ps and hold +11.7 ps in the flow's own report),
+passed the routed equivalence, the scan flush, the reset check and the
+target checks, and the sign-off ended SIGNOFF PASS with ``record`` passing
+17 of 17 against ``runs/signoff.csv`` (18 minutes in all; lock was not
+applicable there because the checkout had no locked copy beside it).
