@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; this ceiling is twice that
-cells = 100000
+# about 42,000 cells after synthesis at 32 PSync lanes, the most that the
+# specification accepts; this ceiling is twice that
+cells = 84000
 
 [limits]
 ir_drop_pct = 3.0
@@ -95,3 +96,10 @@ min = 24883.2
 [[goal]]
 figure = "bench_latency_cycles"
 max = 103
+
+# outline fixed at RTL freeze: 1.6:1 core at 52% starting utilization,
+# 140.994 x 88.020 um core in a 145.314 x 92.340 um die
+[[goal]]
+figure = "die_area_um2"
+min = 13410.0
+max = 13426.0
