@@ -201,7 +201,7 @@ model:
 
 # Landing check, about 15 minutes
 ci-function:
-	signoff run signoff/dsfec.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/dsfec.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci: ci-function place equiv early check-floorplan
 
