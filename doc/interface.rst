@@ -333,9 +333,17 @@ Where requests meet
    * - ``ring_update`` and ``ring_capture`` or ``ring_shift`` at one edge
      - the update takes the segment before the edge; a capture at that edge
        loads the thresholds as updated
-   * - a reset of one domain in mid-burst
-     - as in the specification's table of resets; the codeword in flight ends
-       uncorrectable or, for a core reset, is dropped
+   * - a word reset or ``dsp_valid`` low inside a codeword burst
+     - the codeword is dropped, with no words and no status, and delineation
+       returns to HUNT; codewords already read from the FIFO are output
+   * - a core reset in mid-burst
+     - every codeword in flight is dropped
+   * - a core reset between ``ring_update`` and the core taking the update
+     - the core takes it during the reset as usual; the first codeword after
+       the reset uses it
+   * - ``ring_update`` at two consecutive ring edges
+     - both reach the core in order; the later one applies from the first
+       codeword that starts after it reached the core
    * - delay-line slot reuse
      - codeword k and k + 4 share a slot; k's reads end before k + 4 writes,
        so no order needs to be chosen
@@ -344,9 +352,13 @@ Where requests meet
    * - ring controls during a ring reset
      - ignored
 
-At power-up the three resets must be low together for at least 40 ns, so
-that the FIFO pointers and the handshake toggles, which reset only while
-both of their domains are in reset, start from a known value.
+Once after power-up the three resets must be low together for at least
+40 ns while the three clocks run, so that the FIFO pointers and the
+handshake toggles, which reset only while both of their domains are in
+reset, start from a known value. If ``clk_word`` starts only when the
+receiver locks, ``rst_core_n`` and ``rst_word_n`` must stay low until
+``clk_word`` has run for 40 ns. The specification says what the block does
+when this rule is broken.
 
 No port accepts a transfer while the logic behind it is in reset. A reset
 ends at the second edge of its own clock after its pin rises, when the

@@ -230,8 +230,9 @@ line is used only in HUNT. A frame whose structure passes its check but holds
 another value counts in ``sfc_mismatches``. A single bit error in the PSBd
 therefore costs no codeword.
 
-Codewords whose schedule has started are always finished and output, so a
-return to HUNT never cuts a codeword at the output. No codeword starts in
+A codeword whose burst has removed all its words is always finished and
+output, so a return to HUNT never cuts a codeword at the output. A codeword
+whose burst runs dry is dropped before any of it reaches the output. No codeword starts in
 HUNT. The statuses of codewords that started before the last lock are not
 counted by the sync rules. Every return from SYNC to HUNT counts in
 ``sync_losses``, whatever its cause (misses, uncorrectable codewords, a burst
@@ -284,15 +285,57 @@ word r + 6 is the first raw word of codeword 0. If the superframe counter
 structure passes its check, codeword 0's burst starts in the first cycle
 that is at least c + 8, in which raw words up to r + 5 have been removed and
 the level is at least 9. Otherwise delineation stays in HUNT and goes on
-reading. If the level
-drops to 0 inside a burst (``dsp_valid`` low, or a word reset), the burst stops
-removing words, the codeword is finished on its schedule with zero words and
-flagged uncorrectable, and delineation returns to HUNT. The missing words
-carry data 0 and marks 0, so with erasures on they are erasure candidates
-too. A missing look-ahead word aborts a codeword only at a nonzero offset,
-where the last aligned word needs it, and never aborts a PSBd. HUNT starts
-reading again at once while the aborted slot runs out, so the FIFO does not
-fill up behind it.
+reading.
+
+If the level drops to 0 before a codeword burst has removed its last word
+(``dsp_valid`` low, or a word reset), the codeword is dropped. Its slot ends
+in that cycle, delineation returns to HUNT and reads again at once, and
+nothing of the codeword reaches the outputs (no data words, no ``fs_first``
+or ``fs_last`` and no status). It counts in neither ``codewords`` nor
+``uncorrectable``, and a return from SYNC counts in ``sync_losses``. The
+next codeword burst can start as soon as delineation allows, because the
+62-cycle rule counts from the last codeword that was not dropped, which
+started at least 62 cycles before the dropped one. A PSBd burst that runs dry
+also returns delineation to HUNT.
+
+In cycles relative to the dropped codeword's cycle 0, with b the cycle in
+which the missing removal was due (0 to 61, or 0 to 39 for the shortened
+codeword):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - b
+     - the burst and its slot end at the edge that ends cycle b; aligned
+       words 0 to b - 1 have gone on, and the rest are never sent
+   * - b + 1
+     - delineation leaves PRESYNC or SYNC (in cycle b + 1 for a word reset,
+       which acts on the state directly), and a sync loss is counted
+   * - b + 2
+     - HUNT; the first HUNT removal is in cycle b + 3 at the earliest, and
+       not before the core sees the word reset end
+   * - b + 4
+     - the syndrome unit sees the gap, clears its sums and erasure list and
+       hands nothing over
+   * - b + 5
+     - ``era_drop`` gives the slot back to the delay line
+   * - b + 13
+     - earliest start of the next codeword burst, by the c + 8 rule of
+       acquisition
+
+We drop the codeword rather than finish its slot with zero words to keep the
+FIFO from filling up. With a word reset early in a burst and a PSync in the
+first words after the reset, codeword 0 of the new frame would otherwise wait
+up to 62 cycles while 0.909 words arrive in each, and the FIFO would reach its
+32 entries.
+
+A missing look-ahead word matters only at a nonzero offset, where the last
+aligned word needs it, and never for a PSBd. By then the codeword's slot has
+run out, so that codeword is finished on its schedule with the missing bits
+as 0 and their marks as 0, flagged uncorrectable and output, and delineation
+returns to HUNT. With erasures on, the missing bytes are erasure candidates.
 
 FIFO size
 ---------
@@ -362,15 +405,39 @@ Memories
 ========
 
 The delay line holds four codeword slots. Codeword k is written to slot
-k mod 4. Slot s is a pair of ``fakeram_32x46`` macros: ``u_dl[s].lo`` holds
+k mod 4, where k counts the codewords since the last core reset that were
+not dropped, so a dropped codeword gives its slot to the next one. Slot s is a pair of ``fakeram_32x46`` macros: ``u_dl[s].lo`` holds
 words 0 to 31 at addresses 0 to 31, ``u_dl[s].hi`` holds words 32 to 61 at
 addresses 0 to 29. A macro word holds the 32 data bits in bits 31 to 0 and the
 four erasure marks (one per byte, bit 32 for byte 0) in bits 35 to 32. Bits 45
 to 36 are written as 0.
 
-Codeword k writes its slot during edges 6 to 67 and reads it during edges 101
-to 155. The next codeword that uses slot k mod 4 is k + 4, which starts at
-edge 248 or later, so a write and a read never meet in one macro.
+Word w of a codeword is written at edge 6 + w and, if it is a data word,
+read at edge 101 + w. Parity words are written but never read. A macro's
+chip enable is high only in the cycles that end at those edges, so for a
+codeword with cycle 0 as above:
+
+.. list-table:: Chip enable of the macros of slot s
+   :header-rows: 1
+
+   * - Macro
+     - Writes (chip and write enable)
+     - Reads (chip enable)
+   * - ``u_dl[s].lo``
+     - edges 6 to 37 (words 0 to 31)
+     - edges 101 to 132 (words 0 to 31)
+   * - ``u_dl[s].hi``, 62-word codeword
+     - edges 38 to 67 (words 32 to 61)
+     - edges 133 to 154 (words 32 to 53)
+   * - ``u_dl[s].hi``, shortened codeword
+     - edges 38 to 45 (words 32 to 39)
+     - none
+
+In no other cycle is an enable high, so each macro has at most one access a
+cycle. The first cycle of a core reset can still carry an access that was
+registered before it. A dropped codeword writes the words that it removed
+and is never read. The next codeword that uses slot k mod 4 is k + 4, which
+starts at edge 248 or later, so a write and a read never meet in one macro.
 
 The build takes the memory list from the installed kit and leaves out both
 128x64 macros (``fakeram7_128x64`` and ``fakeregfile_128x64``). The macro's
@@ -415,17 +482,39 @@ sends a synchronized in-reset flag to the domains that need it.
      - Delineation returns to HUNT, codewords in flight are dropped and
        ``fs_valid`` stays low. The FIFO write side drops words until the core
        is out of reset, and the core discards what the FIFO held. Counters
-       clear. The core then reloads the ring's held thresholds.
+       clear. The active thresholds are kept, and an update that reaches the
+       core during the reset is taken as usual.
    * - ``rst_word_n``
      - Writes stop and words are dropped. The core discards the words up to
-       the synchronized write pointer, finishes a codeword in flight as
-       uncorrectable and returns to HUNT.
+       the synchronized write pointer, drops a codeword whose burst runs dry
+       and returns to HUNT. Codewords already read from the FIFO are
+       finished and output.
    * - ``rst_ring_n``
      - The ring segment and held thresholds return to their defaults, which
        the core takes at the next codeword boundary. Decoding goes on.
 
 The FIFO's Gray pointers are reset only while the word and the core domains
-are both in reset, so neither side ever sees the other's pointer jump.
+are both in reset, so neither side ever sees the other's pointer jump. The
+handshake toggles between the core and the ring likewise reset only while
+both of their domains are in reset.
+
+Power-up
+--------
+
+Once after power-up, the SoC must hold the three resets low together for at
+least 40 ns while the three clocks run. The recovered word clock may start
+only when the receiver locks, so the SoC keeps ``rst_core_n`` and
+``rst_word_n`` low until ``clk_word`` has run for 40 ns. After that, a reset
+of one domain alone needs no other reset, and a clock that stops and starts
+again leaves the pointers and toggles consistent.
+
+If the rule is broken, for example when the core reset ends while
+``clk_word`` is still stopped and only ``rst_word_n`` is pulsed once it runs,
+the pointers and toggles start from arbitrary values. In silicon the FIFO
+then shows up to 63 stale words, which HUNT reads out, and a handshake can
+make one extra copy of the thresholds or counters. The block then acquires
+the next PSync as usual. A four-state simulation keeps the pointers unknown
+until both domains are reset together.
 
 Crossings
 ---------
@@ -462,6 +551,16 @@ the segment into the held thresholds and sends them to the core, which uses
 them from the next codeword boundary. The counter copy in the ring domain is
 refreshed once per codeword through the handshake above. The layout of the
 segment is given in the interface document.
+
+The core acts on any change of the synchronized request toggle, whatever its
+polarity, and copies the held thresholds into its active thresholds within
+four core cycles, long before the next ring edge. Two updates at consecutive
+ring edges are therefore both taken, in order, and the later one applies from
+the first codeword that starts after it reached the core. A core reset
+leaves the active thresholds and the request's seen flop alone, so an update
+that reaches the core during its reset is taken as usual, and the first
+codeword after the reset uses the last thresholds that reached the core. A
+ring reset sets both the held and the active thresholds to their defaults.
 
 Test
 ====
@@ -538,7 +637,8 @@ edges relative to the codeword's cycle 0, for word w.
      - ``align_valid``, ``align_data[31:0]``, ``align_mark[7:0]``,
        ``align_first``, ``align_last``, ``align_short``, ``align_sof``,
        ``align_abort``, ``align_preset[57:0]``
-     - edge 2 + w. ``align_abort`` is valid with ``align_last``.
+     - edge 2 + w. ``align_abort`` is valid with ``align_last``. The words
+       of a dropped codeword stop without ``align_last``.
        ``align_preset`` is valid with the first word of a frame's first
        codeword (``align_first`` and ``align_sof``).
    * - ``descrambler`` to ``syndrome``
@@ -546,8 +646,10 @@ edges relative to the codeword's cycle 0, for word w.
        ``dsc_last``, ``dsc_short``, ``dsc_sof``, ``dsc_abort``
      - edge 3 + w
    * - ``syndrome`` to ``delay_line``
-     - ``era_valid``, ``era_first``, ``era_data[31:0]``, ``era_flags[3:0]``
-     - edge 4 + w
+     - ``era_valid``, ``era_first``, ``era_data[31:0]``, ``era_flags[3:0]``,
+       ``era_drop``
+     - edge 4 + w. ``era_drop`` is high for one cycle when a codeword is
+       dropped (below) and gives its slot back.
    * - ``syndrome`` to ``kes``
      - ``syn_done``, ``syn_value[255:0]`` (S_j in bits 8j+7 to 8j),
        ``syn_era_x[127:0]`` (X_0 in bits 7 to 0), ``syn_era_count[4:0]``,

@@ -10,6 +10,7 @@ module delay_line (
   input  logic         era_first,
   input  logic [31:0]  era_data,
   input  logic [3:0]   era_flags,
+  input  logic         era_drop,
   input  logic         kes_done,
   input  logic         kes_short,
   output logic [287:0] dl_rd_data,
@@ -32,6 +33,8 @@ module delay_line (
   assign wr_slot_now = wr_start ? wr_next_slot : wr_slot;
   assign wr_word_now = wr_start ? 6'd0 : wr_word;
 
+  // A dropped codeword is never read, so the next codeword takes its slot
+  // and the write and read sides keep the same slot sequence.
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_next_slot <= '0;
@@ -43,6 +46,8 @@ module delay_line (
       if (era_first) begin
         wr_next_slot <= wr_next_slot + 2'd1;
       end
+    end else if (era_drop) begin
+      wr_next_slot <= wr_slot;
     end
   end
 
@@ -160,9 +165,21 @@ module delay_line (
 
   // Checks
   // A codeword never has more than 62 words, and slots are used in turn, so
-  // a macro is never written and read in the same cycle.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wr_valid && rd_valid && (wr_sel == rd_sel)));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(era_valid && !era_first && (wr_word >= 6'd62)));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(kes_done && rd_active));
+  // a macro is never written and read in the same cycle. From a random or
+  // unknown start rst can read 0 before the synchronizer has delivered a
+  // reset, so the checks start only at the edge after the first reset edge.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  write_read_apart: assert property (@(posedge clk) disable iff (!$sampled(reset_seen) || rst !== 1'b0) !(wr_valid && rd_valid && (wr_sel == rd_sel)));
+  codeword_length: assert property (@(posedge clk) disable iff (!$sampled(reset_seen) || rst !== 1'b0) !(era_valid && !era_first && (wr_word >= 6'd62)));
+  reads_in_turn: assert property (@(posedge clk) disable iff (!$sampled(reset_seen) || rst !== 1'b0) !(kes_done && rd_active));
+`endif
 
 endmodule

@@ -201,6 +201,7 @@ module dsfec #(
   logic         era_first;
   logic [31:0]  era_data;
   logic [3:0]   era_flags;
+  logic         era_drop;
   logic         syn_done;
   logic [255:0] syn_value;
   logic [127:0] syn_era_x;
@@ -227,6 +228,7 @@ module dsfec #(
     .era_first     (era_first),
     .era_data      (era_data),
     .era_flags     (era_flags),
+    .era_drop      (era_drop),
     .syn_done      (syn_done),
     .syn_value     (syn_value),
     .syn_era_x     (syn_era_x),
@@ -313,6 +315,7 @@ module dsfec #(
     .era_first  (era_first),
     .era_data   (era_data),
     .era_flags  (era_flags),
+    .era_drop   (era_drop),
     .kes_done   (kes_done),
     .kes_short  (kes_short),
     .dl_rd_data (dl_rd_data),

@@ -100,6 +100,7 @@ module frame_sync #(
   logic        burst_free_next;
   logic        burst_done_next;
   logic        read_fail;
+  logic        codeword_drop;
   logic        hunt_shift;
   logic        shift_window;
   logic        start_burst;
@@ -124,6 +125,11 @@ module frame_sync #(
   assign read_fail = burst_read && !available &&
                      (burst_pop_cycle || (!burst_psbd && offset != 5'd0));
 
+  // A codeword that misses a word it must remove is dropped instead: its
+  // burst ends at once and sends no further aligned word, so the decoder
+  // never finishes it. Only a PSBd or a missing look-ahead word aborts.
+  assign codeword_drop = read_fail && burst_pop_cycle && !burst_psbd;
+
   // HUNT reads, cancelled in the cycle a lane match becomes visible
   logic                    hunt_eval;
   logic [LANES-1:0]        lane_match;
@@ -133,9 +139,8 @@ module frame_sync #(
 
   assign match_visible = (state == HUNT_SEARCH) && hunt_eval && |(lane_match & lane_usable);
   assign fifo_pop      = pop_pending && !match_visible;
-  // Once a burst has aborted, its remaining words are zeros that need no
-  // window, so HUNT may read again while the schedule runs out. Otherwise the
-  // FIFO would fill up behind an aborted slot after a word reset.
+  // Once a PSBd burst has aborted, its remaining words are zeros that need no
+  // window, so HUNT may read again while the burst runs out.
   assign hunt_reads    = (state == HUNT_SEARCH) && (!burst_active || read_abort);
   assign hunt_shift    = !burst_read && fifo_pop && available;
   assign shift_window  = burst_read || hunt_shift;
@@ -424,12 +429,15 @@ module frame_sync #(
   // A failed read acts on the state one cycle later. No burst can start in
   // between, because the level was zero.
   logic read_failed;
+  logic codeword_dropped;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_failed <= 1'b0;
+      read_failed      <= 1'b0;
+      codeword_dropped <= 1'b0;
     end else begin
-      read_failed <= read_fail;
+      read_failed      <= read_fail;
+      codeword_dropped <= codeword_drop;
     end
   end
 
@@ -445,12 +453,19 @@ module frame_sync #(
     end
   end
 
+  // A dropped codeword never gets a status, so it leaves the count. A drop
+  // comes several cycles before any lock, so only the count is corrected and
+  // the path into stale stays as short as before.
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding <= '0;
       stale       <= '0;
     end else begin
-      outstanding <= outstanding_next;
+      if (codeword_dropped && outstanding_next != 3'd0) begin
+        outstanding <= outstanding_next - 3'd1;
+      end else begin
+        outstanding <= outstanding_next;
+      end
       if (check_pass) begin
         stale <= outstanding_next;
       end else if (cw_status_valid && stale != 3'd0) begin
@@ -577,14 +592,18 @@ module frame_sync #(
         end else begin
           burst_length <= CW_WORDS;
         end
-      end else if (burst_more) begin
+      end else if (burst_more && !codeword_drop) begin
         burst_cycle <= burst_cycle + 6'd1;
       end else begin
         burst_active <= 1'b0;
       end
 
+      // After a drop the spacing counts from the last codeword that was not
+      // dropped. That one started at least 62 cycles before, so no wait is left.
       if (start_codeword) begin
         slot_count <= '0;
+      end else if (codeword_drop) begin
+        slot_count <= 6'd63;
       end else if (slot_count != 6'd63) begin
         slot_count <= slot_count + 6'd1;
       end
@@ -633,7 +652,7 @@ module frame_sync #(
       tag2_sfc_hi   <= 1'b0;
       tag2_sfc_lo   <= 1'b0;
     end else begin
-      tag_codeword  <= burst_pop_cycle && !burst_psbd;
+      tag_codeword  <= burst_pop_cycle && !burst_psbd && !codeword_drop;
       tag_sfc_hi    <= burst_pop_cycle && burst_psbd && (burst_cycle == 6'd2);
       tag_sfc_lo    <= burst_pop_cycle && burst_psbd && (burst_cycle == 6'd3);
       tag2_codeword <= tag_codeword;

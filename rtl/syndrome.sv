@@ -20,6 +20,7 @@ module syndrome (
   output logic         era_first,
   output logic [31:0]  era_data,
   output logic [3:0]   era_flags,
+  output logic         era_drop,
   output logic         syn_done,
   output logic [255:0] syn_value,
   output logic [127:0] syn_era_x,
@@ -41,11 +42,16 @@ module syndrome (
   logic       in_codeword;
   logic       scheduled;
   logic [5:0] schedule;
+  logic       dropped;
   logic       handover;
 
+  // The words of a codeword come on consecutive cycles, so a gap before the
+  // last word means that delineation dropped it. A codeword dropped at its
+  // word 61 shows the gap in the handover cycle, which it must not take.
   assign start = dsc_valid && dsc_first;
   assign accept = dsc_valid && (dsc_first || in_codeword);
-  assign handover = scheduled && schedule == 6'(SLOT_CYCLES - 1);
+  assign dropped = in_codeword && !dsc_valid;
+  assign handover = scheduled && schedule == 6'(SLOT_CYCLES - 1) && !dropped;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -56,16 +62,18 @@ module syndrome (
       syn_abort <= 1'b0;
       era_valid <= 1'b0;
       era_first <= 1'b0;
+      era_drop <= 1'b0;
     end else begin
       era_valid <= accept;
       era_first <= start;
+      era_drop <= dropped;
       syn_done <= handover;
 
       if (start) begin
         in_codeword <= !dsc_last;
       end else if (accept && dsc_last) begin
         in_codeword <= 1'b0;
-      end else if (handover) begin
+      end else if (handover || dropped) begin
         in_codeword <= 1'b0;
       end
 
@@ -74,7 +82,7 @@ module syndrome (
         schedule <= 6'd1;
       end else if (scheduled) begin
         schedule <= schedule + 6'd1;
-        if (handover) begin
+        if (handover || dropped) begin
           scheduled <= 1'b0;
         end
       end
@@ -176,7 +184,7 @@ module syndrome (
       free_slot <= 17'd1;
     end else if (accept && !dsc_last) begin
       free_slot <= slot[4];
-    end else if (accept || handover) begin
+    end else if (accept || handover || dropped) begin
       free_slot <= 17'd1;
     end
   end

@@ -44,6 +44,7 @@ module back_tb;
   logic         era_first;
   logic [31:0]  era_data;
   logic [3:0]   era_flags;
+  logic         era_drop;
   logic         kes_done;
   logic         kes_short;
   logic         cf_valid;
@@ -75,6 +76,7 @@ module back_tb;
     .era_first  (era_first),
     .era_data   (era_data),
     .era_flags  (era_flags),
+    .era_drop   (era_drop),
     .kes_done   (kes_done),
     .kes_short  (kes_short),
     .dl_rd_data (dl_rd_data),
@@ -113,6 +115,7 @@ module back_tb;
   logic        in_era_first [EDGES];
   logic [31:0] in_era_data [EDGES];
   logic [3:0]  in_era_flags [EDGES];
+  logic        in_era_drop [EDGES];
   logic        in_kes_done [EDGES];
   logic        in_kes_short [EDGES];
   logic        in_cf_valid [EDGES];
@@ -202,6 +205,19 @@ module back_tb;
     end
   endtask
 
+  // A codeword that delineation dropped after some words: it is never read,
+  // and the next codeword takes its slot
+  task automatic add_dropped(int start, int words);
+    for (int w = 0; w < words; w++) begin
+      in_era_valid[start + 4 + w] = 1'b1;
+      in_era_first[start + 4 + w] = (w == 0);
+      in_era_data[start + 4 + w] = random_word();
+      in_era_flags[start + 4 + w] = 4'(random_word());
+      words_written++;
+    end
+    in_era_drop[start + 4 + words] = 1'b1;
+  endtask
+
   int reset_first;
   int reset_last;
   int restart;
@@ -214,6 +230,7 @@ module back_tb;
       in_era_first[e] = random_word() > 32'h8000_0000;
       in_era_data[e] = random_word();
       in_era_flags[e] = 4'(random_word());
+      in_era_drop[e] = 1'b0;
       in_kes_done[e] = 1'b0;
       in_kes_short[e] = random_word() > 32'h8000_0000;
       in_cf_valid[e] = 1'b0;
@@ -256,6 +273,15 @@ module back_tb;
     add_codeword(restart + 124, 1'b0, 1'b0, EDGES);
     add_codeword(restart + 186, 1'b0, 1'b0, EDGES);
     add_codeword(restart + 248, 1'b0, 1'b1, EDGES);
+
+    // Dropped codewords, each followed by one that starts 13 cycles after
+    // the drop: early, in the shortened codeword's last word and in word 61
+    add_dropped(950, 20);
+    add_codeword(983, 1'b0, 1'b1, EDGES);
+    add_dropped(1045, 39);
+    add_codeword(1097, 1'b1, 1'b0, EDGES);
+    add_dropped(1159, 61);
+    add_codeword(1233, 1'b0, 1'b0, EDGES);
 
     for (int e = reset_first + 1; e <= reset_last + 1; e++) begin
       out_data[e] = '0;
@@ -311,6 +337,7 @@ module back_tb;
       era_first <= in_era_first[edge_count];
       era_data <= in_era_data[edge_count];
       era_flags <= in_era_flags[edge_count];
+      era_drop <= in_era_drop[edge_count];
       kes_done <= in_kes_done[edge_count];
       kes_short <= in_kes_short[edge_count];
       cf_valid <= in_cf_valid[edge_count];

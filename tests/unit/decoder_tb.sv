@@ -29,6 +29,7 @@ module decoder_tb;
   logic         era_first;
   logic [31:0]  era_data;
   logic [3:0]   era_flags;
+  logic         era_drop;
   logic         syn_done;
   logic [255:0] syn_value;
   logic [127:0] syn_era_x;
@@ -73,6 +74,7 @@ module decoder_tb;
     .era_first    (era_first),
     .era_data     (era_data),
     .era_flags    (era_flags),
+    .era_drop     (era_drop),
     .syn_done     (syn_done),
     .syn_value    (syn_value),
     .syn_era_x    (syn_era_x),
@@ -194,6 +196,8 @@ module decoder_tb;
   bit cw_flagged [MAX_CODEWORDS];
   bit cw_seen_status [MAX_CODEWORDS];
   bit cw_far_root [MAX_CODEWORDS];
+  bit cw_dropped [MAX_CODEWORDS];
+  int cw_words [MAX_CODEWORDS];
   int cw_tx [MAX_CODEWORDS][MAX_BYTES];
   int cw_rx [MAX_CODEWORDS][MAX_BYTES];
   int cw_mark [MAX_CODEWORDS][MAX_BYTES];
@@ -207,6 +211,7 @@ module decoder_tb;
   int kes_owner [MAX_CYCLES];
   int out_owner [MAX_CYCLES];
   int status_owner [MAX_CYCLES];
+  int drop_owner [MAX_CYCLES];
 
   // Planned cases; each is built by one call site below, which keeps the
   // compiled bench small
@@ -223,10 +228,26 @@ module decoder_tb;
     cw_threshold[k] = threshold;
     cw_abort[k] = abort;
     cw_far_root[k] = 1'b0;
-    cw_start[k] = (k == 0) ? FIRST_START : cw_start[k - 1] + 62 + gap;
+    cw_dropped[k] = 1'b0;
+    cw_words[k] = n / 4;
+    if (k == 0) begin
+      cw_start[k] = FIRST_START;
+    end else if (cw_dropped[k - 1]) begin
+      cw_start[k] = cw_start[k - 1] + cw_words[k - 1] + 1 + gap;
+    end else begin
+      cw_start[k] = cw_start[k - 1] + 62 + gap;
+    end
     plan_errors[k] = errors;
     plan_candidates[k] = candidates;
     plan_corrupt[k] = corrupt_extra;
+  endtask
+
+  // A codeword whose words stop after the given number, as delineation drops
+  // it; the next one follows after a single idle cycle
+  task automatic plan_drop(int n, int words, int candidates, int threshold);
+    plan(n, 0, candidates, 0, threshold, 0, 0);
+    cw_dropped[cw_count - 1] = 1'b1;
+    cw_words[cw_count - 1] = words;
   endtask
 
   task automatic plan_far_root(int gap);
@@ -329,9 +350,13 @@ module decoder_tb;
   task automatic schedule_case(int k);
     cw_flagged[k] = 1'b0;
     cw_seen_status[k] = 1'b0;
-    for (int w = 0; w < cw_n[k] / 4; w++) begin
+    for (int w = 0; w < cw_words[k]; w++) begin
       in_owner[cw_start[k] + 3 + w] = k;
       era_owner[cw_start[k] + 5 + w] = k;
+    end
+    if (cw_dropped[k]) begin
+      drop_owner[cw_start[k] + 5 + cw_words[k]] = k;
+      return;
     end
     syn_owner[cw_start[k] + 66] = k;
     kes_owner[cw_start[k] + 99] = k;
@@ -463,6 +488,7 @@ module decoder_tb;
       kes_owner[c] = -1;
       out_owner[c] = -1;
       status_owner[c] = -1;
+      drop_owner[c] = -1;
     end
     cw_count = 0;
 
@@ -503,6 +529,20 @@ module decoder_tb;
     plan(248, 16, 0, 0, 0, 0, 0);
     plan(248, 3, 2, 0, 2, 1, 0);
     plan(160, 0, 0, 0, 2, 1, 0);
+
+    // Codewords dropped in their burst: at word 61, where the gap falls in
+    // the handover cycle, early with erasure candidates, at the shortened
+    // codeword's last word, and at word 1 with nothing after it for longer
+    // than a slot
+    plan(248, 2, 3, 0, 1, 0, 0);
+    plan_drop(248, 61, 16, 3);
+    plan(248, 3, 4, 0, 2, 0, 0);
+    plan_drop(248, 5, 16, 3);
+    plan(160, 2, 6, 0, 3, 0, 0);
+    plan_drop(160, 39, 8, 2);
+    plan(248, 8, 16, 0, 3, 0, 0);
+    plan_drop(248, 1, 0, 0);
+    plan(248, 4, 2, 0, 1, 0, 80);
 
     // Random patterns, most of them correctable
     for (int r = 0; r < 30; r++) begin
@@ -619,6 +659,9 @@ module decoder_tb;
       end else if (era_valid !== 1'b0) begin
         fail("era_valid outside a codeword", k, -1);
       end
+      if (era_drop !== (drop_owner[cycle] >= 0)) begin
+        fail($sformatf("era_drop %b", era_drop), drop_owner[cycle], -1);
+      end
     end
   end
 
@@ -730,7 +773,7 @@ module decoder_tb;
   always @(posedge clk) begin
     if (cycle == last_cycle && last_cycle > 0) begin
       for (int k = 0; k < cw_count; k++) begin
-        if (!cw_seen_status[k]) begin
+        if (!cw_seen_status[k] && !cw_dropped[k]) begin
           fail("no status", k, -1);
         end
       end

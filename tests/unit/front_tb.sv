@@ -156,6 +156,7 @@ module front_tb;
     logic [50:0] sfc;
     bit          force_bad;
     bit          expect_abort;
+    bit          expect_drop;
     bit          required;
     bit          seen;
   } codeword_t;
@@ -241,7 +242,8 @@ module front_tb;
   function automatic void expect_frame(input int phase_base, input int offset, input int frame_start,
                                        input int frame_id, input logic [50:0] sfc,
                                        input int first_count, input int abort_index,
-                                       input int bad_index, input int optional_count = 0);
+                                       input int drop_index, input int bad_index,
+                                       input int optional_count = 0);
     codeword_t record;
     for (int k = 0; k < first_count + optional_count; k++) begin
       record.first_raw    = phase_base + frame_start + 6 + 62 * k;
@@ -252,6 +254,7 @@ module front_tb;
       record.sfc          = sfc;
       record.force_bad    = (k == bad_index);
       record.expect_abort = (k == abort_index);
+      record.expect_drop  = (k == drop_index);
       record.required     = (k < first_count);
       record.seen         = 1'b0;
       codewords[record.first_raw] = record;
@@ -281,6 +284,7 @@ module front_tb;
   int expected_losses = 0;
   int expected_mismatches = 0;
   int expected_sync_entries = 0;
+  int expected_early_starts = 0;
 
   // Main phase: a decoy PSBd with three PSync errors, then frames at offset
   // 13. The first frame is found through a PSync with two errors, the second
@@ -309,7 +313,7 @@ module front_tb;
         add_psbd(f == 1 ? 0 : 1, sfc_structure(sfc + 51'(f)) ^ 64'h0000_0000_0010_0000);
       end
       add_payload(100 + f, sfc + 51'(f), PAYLOAD_WORDS);
-      expect_frame(base, offset, frame_start, 100 + f, sfc + 51'(f), 1568, -1, -1);
+      expect_frame(base, offset, frame_start, 100 + f, sfc + 51'(f), 1568, -1, -1, -1);
       if (f > 0) begin
         psbd_bursts.push_back(base + frame_start);
       end
@@ -318,7 +322,7 @@ module front_tb;
     frame_start = aligned_words.size();
     add_psbd(2, sfc_structure(full_frames > 0 ? sfc + 51'd7 : sfc));
     add_payload(100 + full_frames, sfc + 51'(full_frames), 62 * 5 + 30);
-    expect_frame(base, offset, frame_start, 100 + full_frames, sfc + 51'(full_frames), 6, 5, -1);
+    expect_frame(base, offset, frame_start, 100 + full_frames, sfc + 51'(full_frames), 6, -1, 5, -1);
     if (full_frames > 0) begin
       expected_mismatches++;
       psbd_bursts.push_back(base + frame_start);
@@ -342,10 +346,15 @@ module front_tb;
   //   WORD_RESET     a word domain reset inside codeword 6
   //   CORE_RESET     a core reset at codeword 4, dropping what is in flight
   //   CUT_QUICK      as CUT_INSIDE, but the next PSBd follows so closely
-  //                  that it must be found while the aborted codeword's
-  //                  slot runs out, and the statuses of this phase's last
-  //                  codewords arrive after the next lock
-  typedef enum {CUT_INSIDE, BAD_FIRST, CUT_LOOKAHEAD, WORD_RESET, CORE_RESET, CUT_QUICK} phase_mode_t;
+  //                  that its codeword 0 starts fewer than 62 cycles after
+  //                  the dropped codeword, and the statuses of this phase's
+  //                  last codewords arrive after the next lock
+  //   RESET_QUICK    a word domain reset early in codeword 2's burst, with
+  //                  the next PSBd in the first words after the reset
+  // A codeword that runs dry in its burst is dropped; one that misses only
+  // its look-ahead word is aborted and output.
+  typedef enum {CUT_INSIDE, BAD_FIRST, CUT_LOOKAHEAD, WORD_RESET, CORE_RESET, CUT_QUICK,
+                RESET_QUICK} phase_mode_t;
 
   int next_prefix = 20;
 
@@ -380,35 +389,44 @@ module front_tb;
     case (mode)
       BAD_FIRST: begin
         add_payload(phase_id, sfc, 62 * 6 + 20);
-        expect_frame(base, offset, 0, phase_id, sfc, 3, -1, 0);
+        expect_frame(base, offset, 0, phase_id, sfc, 3, -1, -1, 0);
       end
       CUT_LOOKAHEAD: begin
         add_payload(phase_id, sfc, 62 * 6);
-        expect_frame(base, offset, 0, phase_id, sfc, 6, 5, -1);
+        expect_frame(base, offset, 0, phase_id, sfc, 6, 5, -1, -1);
         expected_losses++;
         expected_sync_entries++;
       end
       WORD_RESET: begin
         add_payload(phase_id, sfc, 62 * 8);
-        expect_frame(base, offset, 0, phase_id, sfc, 7, 6, -1);
+        expect_frame(base, offset, 0, phase_id, sfc, 7, -1, 6, -1);
         reset_plan.push_back('{base + 6 + 62 * 6 + 20, 1'b0});
         expected_losses++;
         expected_sync_entries++;
       end
       CORE_RESET: begin
         add_payload(phase_id, sfc, 62 * 8);
-        expect_frame(base, offset, 0, phase_id, sfc, 3, -1, -1, 2);
+        expect_frame(base, offset, 0, phase_id, sfc, 3, -1, -1, -1, 2);
         reset_plan.push_back('{base + 6 + 62 * 4, 1'b1});
         expected_sync_entries++;
       end
+      RESET_QUICK: begin
+        add_payload(phase_id, sfc, 62 * 2 + 16);
+        expect_frame(base, offset, 0, phase_id, sfc, 3, -1, 2, -1);
+        reset_plan.push_back('{base + 6 + 62 * 2 + 15, 1'b0});
+        expected_early_starts++;
+        gap         = 12;
+        next_prefix = 0;
+      end
       default: begin
         add_payload(phase_id, sfc, 62 * 6 + 20);
-        expect_frame(base, offset, 0, phase_id, sfc, 7, 6, -1);
+        expect_frame(base, offset, 0, phase_id, sfc, 7, -1, 6, -1);
         expected_losses++;
         expected_sync_entries++;
         if (mode == CUT_QUICK) begin
           gap         = 12;
           next_prefix = 2;
+          expected_early_starts++;
         end
       end
     endcase
@@ -475,6 +493,10 @@ module front_tb;
   int     level_at[HISTORY];
   int     peak_level = 0;
   int     last_codeword_start = -1000;
+  int     previous_codeword_start = -1000;
+  int     dropped_start = -1000;
+  int     drops_seen = 0;
+  int     early_starts = 0;
   int     losses = 0;
   int     mismatches = 0;
   int     sync_entries = 0;
@@ -489,6 +511,7 @@ module front_tb;
   int        current_start = 0;
   int        last_align_cycle = 0;
   bit        current_abort = 1'b0;
+  bit        current_open = 1'b0;
 
   typedef struct {
     int          frame_id;
@@ -546,6 +569,9 @@ module front_tb;
       if (int'(fifo_level) > peak_level) begin
         peak_level = int'(fifo_level);
       end
+      if (fifo_level > 6'd26) begin
+        fail($sformatf("FIFO level %0d above the peak of 26", fifo_level));
+      end
       if (fifo_pop && fifo_level != 0) begin
         int index;
         if (written.size() == 0) begin
@@ -568,9 +594,35 @@ module front_tb;
     // A core reset drops the codewords in flight
     if (core_rst) begin
       current.words = 0;
+      current_open  = 1'b0;
       dsc_expected.delete();
       dsc_bad.delete();
       status_queue.delete();
+    end
+
+    // Aligned words that stop before the last one mean a dropped codeword. It
+    // must have run dry at the raw word after its last aligned word, and the
+    // spacing rule then counts from the codeword before it.
+    if (current_open && !align_valid && !core_rst) begin
+      int removed;
+      current_open = 1'b0;
+      if (current.words != 0) begin
+        removed = 0;
+        while (removed < current.words && current.first_raw + removed < pop_cycle.size() &&
+               pop_cycle[current.first_raw + removed] == current_start + removed) begin
+          removed++;
+        end
+        drops_seen++;
+        if (!current.expect_drop) begin
+          fail($sformatf("codeword %0d/%0d dropped, not planned", current.frame_id, current.index));
+        end
+        if (removed != current_word + 1) begin
+          fail($sformatf("codeword %0d/%0d dropped after %0d aligned words with %0d raw words removed",
+                         current.frame_id, current.index, current_word + 1, removed));
+        end
+        last_codeword_start = previous_codeword_start;
+        dropped_start       = current_start;
+      end
     end
 
     // Aligned words
@@ -601,7 +653,12 @@ module front_tb;
           if (level_at[start_cycle % HISTORY] < 9) begin
             fail($sformatf("burst started at level %0d", level_at[start_cycle % HISTORY]));
           end
-          last_codeword_start = start_cycle;
+          if (start_cycle - dropped_start < 62) begin
+            early_starts++;
+          end
+          dropped_start           = -1000;
+          previous_codeword_start = last_codeword_start;
+          last_codeword_start     = start_cycle;
           if (current.index == 0 && align_preset !== {current.sfc, 7'b111_1111}) begin
             fail($sformatf("preset %h, expected %h", align_preset, {current.sfc, 7'b111_1111}));
           end
@@ -609,6 +666,7 @@ module front_tb;
         current_start = start_cycle;
         current_word  = 0;
         current_abort = 1'b0;
+        current_open  = 1'b1;
       end else begin
         current_word++;
         if (cycle != last_align_cycle + 1) begin
@@ -662,6 +720,9 @@ module front_tb;
           fail($sformatf("codeword %0d/%0d abort %b, planned %b", current.frame_id, current.index,
                          current_abort, current.expect_abort));
         end
+        if (align_last && current.expect_drop) begin
+          fail($sformatf("codeword %0d/%0d ended, planned to be dropped", current.frame_id, current.index));
+        end
         dsc_expected.push_back('{current.frame_id, 6 + 62 * current.index + current_word,
                                  present_first && present_second, current_word == 0,
                                  current_word == current.words - 1, current.words == 40,
@@ -669,6 +730,9 @@ module front_tb;
         if (align_last) begin
           dsc_bad.push_back(current.force_bad);
         end
+      end
+      if (align_last) begin
+        current_open = 1'b0;
       end
     end
 
@@ -753,6 +817,7 @@ module front_tb;
     int hunt_words;
     int full_frames;
     int deadline;
+    int planned_drops;
 
     if (PSYNC_LANES == 32) begin
       full_frames = 2;
@@ -766,9 +831,11 @@ module front_tb;
     if (PSYNC_LANES == 32) begin
       short_phases = '{'{0, 0, 1, CUT_INSIDE}, '{1, 1, 2, CUT_INSIDE}, '{7, 2, 3, BAD_FIRST},
                        '{8, 2, 4, CUT_QUICK}, '{31, 0, 5, CUT_LOOKAHEAD}, '{1, 2, 7, WORD_RESET},
-                       '{8, 1, 8, CORE_RESET}, '{31, 0, 9, CUT_INSIDE}};
+                       '{8, 1, 8, CORE_RESET}, '{31, 0, 9, CUT_INSIDE}, '{5, 1, 10, RESET_QUICK},
+                       '{3, 0, 11, BAD_FIRST}};
     end else begin
-      short_phases = '{'{8, 2, 4, CUT_INSIDE}, '{15, 1, 6, CUT_LOOKAHEAD}};
+      short_phases = '{'{8, 2, 4, CUT_INSIDE}, '{15, 1, 6, CUT_LOOKAHEAD}, '{9, 1, 10, RESET_QUICK},
+                       '{12, 0, 11, BAD_FIRST}};
     end
     build_main_phase(full_frames, hunt_words);
     foreach (short_phases[i]) begin
@@ -798,11 +865,20 @@ module front_tb;
       fail("planned reset not applied");
     end
 
+    planned_drops = 0;
     foreach (codewords[first_raw]) begin
       if (codewords[first_raw].required && !codewords[first_raw].seen) begin
         fail($sformatf("codeword %0d/%0d (raw word %0d) was not decoded", codewords[first_raw].frame_id,
                        codewords[first_raw].index, first_raw));
       end
+      planned_drops += int'(codewords[first_raw].expect_drop);
+    end
+    if (drops_seen != planned_drops) begin
+      fail($sformatf("%0d codewords dropped, planned %0d", drops_seen, planned_drops));
+    end
+    if (early_starts != expected_early_starts) begin
+      fail($sformatf("%0d codewords started within 62 cycles of a dropped one, expected %0d", early_starts,
+                     expected_early_starts));
     end
     if (send_index != line_data.size()) begin
       fail("line not sent before the deadline");
@@ -844,8 +920,8 @@ module front_tb;
 
     $display("%0d core cycles, %0d words read, %0d dropped and %0d discarded in resets, peak level %0d",
              cycle, read_count, dropped, discarded, peak_level);
-    $display("%0d codewords, %0d aligned and %0d descrambled words checked, %0d aborts",
-             codewords_seen, aligned_checked, descrambled_checked, aborts_seen);
+    $display("%0d codewords, %0d aligned and %0d descrambled words checked, %0d aborts, %0d dropped",
+             codewords_seen, aligned_checked, descrambled_checked, aborts_seen, drops_seen);
     $display("%0d entries into SYNC, %0d sync losses, %0d counter mismatches", sync_entries, losses,
              mismatches);
     if (errors != 0) begin
