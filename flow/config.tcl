@@ -71,12 +71,23 @@ set m7_reserved_share [expr {1.0 / 3.0}]
 # Pins
 set pin_layer_vertical_edge M4
 set pin_layer_horizontal_edge M5
+# Clock pins that move to the point of their edge nearest the centre of
+# their sinks, after a first placement. clk_word stays at the north end of
+# the west edge: moved to its sinks it entered about 20 ps earlier, but the
+# skew of its tree, 3 to 5 ps either way, did not improve.
+set clock_entry_points {clk_core south}
 
-# Scan chains, numbered as scan_in: 0 to 5 on clk_core, 6 on clk_word and 7
-# on clk_ring
-set core_chains 6
-set word_chain 6
-set ring_chain 7
+# Scan chains by clock, numbered as scan_in. Five clk_core chains and two
+# clk_word chains keep each near 670 flops; the ring has 200 flops in all.
+set core_chains {0 1 2 3 4}
+set word_chains {5 6}
+set ring_chains {7}
+
+# scan_en tree: a root buffer, branch buffers of sixteen leaves each, and
+# leaf buffers of at most twenty scan enable pins each
+set scan_enable_buffers {BUFx16f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set scan_enable_branching 16
+set scan_enable_leaf_pins 20
 
 # Placement
 set placement_density 0.60

@@ -130,31 +130,6 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# scan_en on its buffer tree
-set fanouts {}
-set waiting [list [$block findNet scan_en]]
-set buffers 0
-while {[llength $waiting]} {
-    set next {}
-    foreach net $waiting {
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            incr loads
-            set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-                incr buffers
-                lappend next [output_net_of $inst]
-            }
-        }
-        lappend fanouts $loads
-    }
-    set waiting $next
-}
-puts "scan: scan_en drives its loads through $buffers buffers, at most [tcl::mathfunc::max {*}$fanouts] loads a net"
-
 check_constrained
 check_macros
 check_supplies

@@ -7,8 +7,9 @@ read_constraints $::env(SDC)
 set_wire_values
 
 estimate_parasitics -placement
-# scan_en is under case analysis in this mode, which repair leaves alone
-# unless told, and it needs its buffer tree.
+# Repair passes over ports under case analysis in this mode (the scan
+# inputs) unless told. The scan_en tree is built at global placement and
+# kept as it is.
 repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement

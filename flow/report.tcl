@@ -137,6 +137,90 @@ proc report_cells {file} {
     puts "cells: $line"
 }
 
+# The scan_en tree in shift: the pins that it drives, its buffers, its worst
+# setup and hold slack and its insertion delay from the port, at both
+# corners. The tree is walked in the database through buffers and inverters.
+proc report_scan_enable {file} {
+    set block [ord::get_db_block]
+    set kinds {}
+    set buffers 0
+    set fanouts {}
+    set waiting [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $waiting]} {
+        set next {}
+        foreach net $waiting {
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                incr loads
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV|HB)} $master]} {
+                    incr buffers
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                    continue
+                }
+                set kind [expr {[string match SDFH* $master] ? "scan flops" : [string match ICG* $master] ? "clock gates" : "other cells"}]
+                dict incr kinds "$kind/[[$iterm getMTerm] getName]"
+            }
+            lappend fanouts $loads
+        }
+        set waiting $next
+    }
+    set pins [tcl::mathop::+ {*}[dict values $kinds]]
+    set loads [join [lmap {kind count} $kinds { set kind "$count $kind" }] ", "]
+    set lines [list [format "scan_en drives %d pins (%s) through %d buffers, at most %d loads a net" \
+                         $pins $loads $buffers [tcl::mathfunc::max {*}$fanouts]]]
+
+    set port [get_ports scan_en]
+    foreach {corner scene} {slow shift_slow fast shift_fast} {
+        set figures {}
+        set latest ""
+        set earliest ""
+        foreach delay {max min} {
+            set worst ""
+            set ends 0
+            foreach path_end [find_timing_paths -from $port -scenes $scene -path_delay $delay \
+                                  -group_path_count 1000000 -endpoint_path_count 1] {
+                set slack [get_property $path_end slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                    set worst_end [get_full_name [get_property $path_end endpoint]]
+                }
+                set points [get_property $path_end points]
+                set insertion [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+                if {$delay eq "max" && ($latest eq "" || $insertion > $latest)} {
+                    set latest $insertion
+                }
+                if {$delay eq "min" && ($earliest eq "" || $insertion < $earliest)} {
+                    set earliest $insertion
+                }
+                incr ends
+            }
+            if {$worst eq ""} {
+                error "scan_en reaches no timed end in $scene"
+            }
+            dict set figures $delay [list $worst $worst_end $ends]
+        }
+        lassign [dict get $figures max] setup setup_end setup_ends
+        lassign [dict get $figures min] hold hold_end hold_ends
+        lappend lines [format "scan_en shift %s: setup %.1f ps at %s, hold %.1f ps at %s, insertion %.1f to %.1f ps over %d ends" \
+                           $corner $setup $setup_end $hold $hold_end $earliest $latest $setup_ends]
+    }
+    set out [open $file w]
+    foreach line $lines {
+        puts $out $line
+        puts "scan: $line"
+    }
+    close $out
+}
+
 # All figures of a stage, into its reports folder. Each mode is timed at
 # both corners, since the scan inputs' hold binds at the slow one.
 proc report_stage {reports} {
@@ -157,6 +241,7 @@ proc report_stage {reports} {
     report_clock_skew -scenes slow > $reports/clock_skew.rpt
     report_clock_skew -hold -scenes fast >> $reports/clock_skew.rpt
     report_clocks $reports/clocks.rpt
+    report_scan_enable $reports/scan_enable.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
     with_output_to_variable text { report_design_area }
     puts "area: [string trim $text]"

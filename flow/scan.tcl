@@ -194,9 +194,10 @@ proc remove_unloaded_ties {} {
     }
 }
 
-# Eight chains: scan_in[0..5] on clk_core split evenly, [6] on clk_word and
-# [7] on clk_ring. Writes the chains in order, one line a flop.
-proc stitch_scan_chains {core_chains word_chain ring_chain report} {
+# Chains by clock domain: chains is a dict of clock and scan_in indices. The
+# flops of a domain are ordered along four bands a chain and cut into equal
+# runs, one a chain. Writes the chains in order, one line a flop.
+proc stitch_scan_chains {chains report} {
     set domains {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -208,21 +209,28 @@ proc stitch_scan_chains {core_chains word_chain ring_chain report} {
         }
         dict lappend domains $clock $inst
     }
-    if {[lsort [dict keys $domains]] ne {clk_core clk_ring clk_word}} {
-        error "scan flops fall in the clock domains [dict keys $domains]"
+    if {[lsort [dict keys $domains]] ne [lsort [dict keys $chains]]} {
+        error "scan flops fall in the clock domains [dict keys $domains], chains are set for [dict keys $chains]"
     }
 
-    set chains {}
-    set core_flops [serpentine [dict get $domains clk_core] [expr {4 * $core_chains}]]
-    set total [llength $core_flops]
-    set start 0
-    for {set k 0} {$k < $core_chains} {incr k} {
-        set end [expr {($k + 1) * $total / $core_chains}]
-        dict set chains $k [list clk_core [lrange $core_flops $start [expr {$end - 1}]]]
-        set start $end
+    set used [lsort -integer [concat {*}[dict values $chains]]]
+    if {[llength $used] != [llength [lsort -unique $used]]} {
+        error "a scan_in index is set for two chains: $chains"
     }
-    dict set chains $word_chain [list clk_word [serpentine [dict get $domains clk_word] 4]]
-    dict set chains $ring_chain [list clk_ring [serpentine [dict get $domains clk_ring] 4]]
+
+    set runs {}
+    dict for {clock indices} $chains {
+        set count [llength $indices]
+        set flops [serpentine [dict get $domains $clock] [expr {4 * $count}]]
+        set total [llength $flops]
+        set start 0
+        for {set k 0} {$k < $count} {incr k} {
+            set end [expr {($k + 1) * $total / $count}]
+            dict set runs [lindex $indices $k] [list $clock [lrange $flops $start [expr {$end - 1}]]]
+            set start $end
+        }
+    }
+    set chains [dict create {*}[lsort -integer -stride 2 -index 0 $runs]]
 
     set out [open $report w]
     dict for {index entry} $chains {

@@ -15,8 +15,12 @@ SIDES = {
     "north": re.compile(r"(clk_ring|rst_ring_n|ring_\w+)$"),
     "south": re.compile(r"(clk_core|rst_core_n|scan_\w+)$"),
 }
-CHAIN_CLOCKS = {0: "clk_core", 1: "clk_core", 2: "clk_core", 3: "clk_core", 4: "clk_core", 5: "clk_core",
-                6: "clk_word", 7: "clk_ring"}
+CHAIN_CLOCKS = {0: "clk_core", 1: "clk_core", 2: "clk_core", 3: "clk_core", 4: "clk_core",
+                5: "clk_word", 6: "clk_word", 7: "clk_ring"}
+CHAIN_SETTINGS = {"core_chains": "clk_core", "word_chains": "clk_word", "ring_chains": "clk_ring"}
+# The clk_core and clk_word flops share their seven chains evenly; the
+# longest chain may exceed that even share by this much.
+CHAIN_SPREAD = 1.05
 FIRST_STAGE = re.compile(r"\.stage1(\\?\[\d+\\?\])?\$")
 # Repair may rebuffer a chain link with buffers or inverter pairs.
 REPEATER = re.compile(r"(BUF|HB|INV)\w*_ASAP7_75t_\w+$")
@@ -183,6 +187,9 @@ def check_placed_area(layout, sizes, report):
     area = 0.0
     missing = set()
     for component in layout["components"].values():
+        # Fillers of a routed layout take up the rest of the rows.
+        if component["master"].startswith("FILLER"):
+            continue
         if component["master"] in sizes:
             width, height = sizes[component["master"]]
             area += width * height
@@ -298,7 +305,21 @@ def check_layers(layout, config, report):
     report("columns", bool(straps) and clear, f"{len(straps)} M9 straps, stripes {'clear of' if clear else 'over'} their via columns")
 
 
-def check_chains(layout, directions, report):
+def chain_settings(config):
+    """Clock of each chain as the flow's settings give it."""
+    found = {}
+    for key, clock in CHAIN_SETTINGS.items():
+        value = re.fullmatch(r"\{([\d ]*)\}|(\d+)", config.get(key, ""))
+        if not value:
+            raise Failure(f"setting {key} missing or not a list of chain numbers")
+        for index in (value.group(1) or value.group(2)).split():
+            if int(index) in found:
+                raise Failure(f"chain {index} set for both {found[int(index)]} and {clock}")
+            found[int(index)] = clock
+    return found
+
+
+def check_chains(layout, directions, config, report):
     components, nets = layout["components"], layout["nets"]
     net_of = {}
     for net, members in nets.items():
@@ -326,28 +347,22 @@ def check_chains(layout, directions, report):
                         waiting.append(net_of[(instance, output)])
         return found, ports
 
-    def clock_of(instance, depth=0):
+    def clock_of(instance):
+        """Clock port behind a flop's clock pin, through buffers, inverters and clock gates."""
         net = net_of.get((instance, "CLK"))
-        if net is None or depth > 16:
-            return None
-        for member, pin in nets[net]:
-            if member == "PIN":
-                return pin
-        for member, pin in nets[net]:
-            master = components.get(member, {}).get("master", "")
-            if directions.get(master, {}).get(pin) == "OUTPUT":
-                if master.startswith("ICG"):
-                    return clock_of(member, depth + 1)
-                source = next((p for p, d in directions[master].items() if d == "INPUT"), None)
-                return clock_of_net(net_of.get((member, source)), depth + 1)
-        return None
-
-    def clock_of_net(net, depth):
-        if net is None:
-            return None
-        for member, pin in nets[net]:
-            if member == "PIN":
-                return pin
+        for _ in range(64):
+            if net is None:
+                return None
+            for member, pin in nets[net]:
+                if member == "PIN":
+                    return pin
+            driver = next((member for member, pin in nets[net]
+                           if directions.get(components.get(member, {}).get("master", ""), {}).get(pin) == "OUTPUT"), None)
+            if driver is None:
+                return None
+            master = components[driver]["master"]
+            source = "CLK" if master.startswith("ICG") else next((p for p, d in directions[master].items() if d == "INPUT"), None)
+            net = net_of.get((driver, source))
         return None
 
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
@@ -385,11 +400,21 @@ def check_chains(layout, directions, report):
     stitched = set().union(*chains.values()) if chains else set()
     if stitched != scan_flops or sum(map(len, chains.values())) != len(scan_flops):
         faults.append(f"{len(scan_flops - stitched)} scan flops on no chain, {sum(map(len, chains.values())) - len(stitched)} on two")
-    core = [len(chains.get(index, [])) for index in range(6)]
-    if max(core) - min(core) > 1:
-        faults.append(f"core chains of {min(core)} to {max(core)} flops")
+    for clock in sorted(set(CHAIN_CLOCKS.values())):
+        sizes = [len(chains.get(index, [])) for index, owner in CHAIN_CLOCKS.items() if owner == clock]
+        if max(sizes) - min(sizes) > 1:
+            faults.append(f"{clock} chains of {min(sizes)} to {max(sizes)} flops")
+    shared = [index for index, owner in CHAIN_CLOCKS.items() if owner in ("clk_core", "clk_word")]
+    even = math.ceil(sum(len(chains.get(index, [])) for index in shared) / len(shared))
+    longest = max(len(chain) for chain in chains.values()) if chains else 0
+    if longest > CHAIN_SPREAD * even:
+        faults.append(f"longest chain {longest} flops, more than {CHAIN_SPREAD:.2f} times the even share of {even}")
+    settings = chain_settings(config)
+    if settings != CHAIN_CLOCKS:
+        faults.append(f"the flow's settings give chains {dict(sorted(settings.items()))}")
     lengths = ", ".join(str(len(chains.get(index, []))) for index in range(8))
-    report("chains", not faults, f"8 chains of {lengths} flops, one clock each" if not faults else "; ".join(faults[:4]))
+    report("chains", not faults, f"8 chains of {lengths} flops, one clock each, longest {longest} (even share {even})"
+           if not faults else "; ".join(faults[:4]))
 
 
 def main():
@@ -420,7 +445,7 @@ def main():
         check_macros(layout, sizes, config, report)
         check_pins(layout, config, report)
         check_layers(layout, config, report)
-        check_chains(layout, directions, report)
+        check_chains(layout, directions, config, report)
     except (Failure, OSError, ValueError, KeyError, ZeroDivisionError) as error:
         print(f"check_floorplan: FAIL cannot check: {error}")
         return 1

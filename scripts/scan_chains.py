@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Expected length and polarity of each scan chain, for the scan flush bench."""
+"""Expected length, polarity and clock of each scan chain, for the scan flush bench."""
 
 import argparse
 import re
@@ -8,6 +8,7 @@ from collections import defaultdict
 from pathlib import Path
 
 CHAINS = 8
+CLOCKS = ("clk_core", "clk_word", "clk_ring")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[^=\s]+)\s*=\s*(\\\S+|[^;\s]+)\s*;", re.M)
@@ -61,16 +62,20 @@ def read_netlist(path):
     return masters, pins, loads, aliases
 
 
-def list_lengths(path):
-    lengths = defaultdict(int)
+def list_chains(path):
+    """Length and clock of each chain in the list written at stitching."""
+    lengths, clocks = defaultdict(int), {}
     for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
         words = line.split()
-        if len(words) != 3 or not words[0].isdigit():
+        if len(words) != 3 or not words[0].isdigit() or words[1] not in CLOCKS:
             raise Failure(f"{path}:{number}: cannot read '{line}'")
-        lengths[int(words[0])] += 1
+        index = int(words[0])
+        if clocks.setdefault(index, words[1]) != words[1]:
+            raise Failure(f"{path}:{number}: chain {index} on {words[1]} after {clocks[index]}")
+        lengths[index] += 1
     if sorted(lengths) != list(range(CHAINS)):
         raise Failure(f"{path}: chains {sorted(lengths)} listed, wanted 0 to {CHAINS - 1}")
-    return lengths
+    return lengths, clocks
 
 
 def trace(index, masters, pins, loads, aliases, directions):
@@ -123,7 +128,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="placed or routed netlist")
     parser.add_argument("--chains", required=True, help="chain list written at stitching")
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
-    parser.add_argument("--out", required=True, help="table for the bench: chain, length, inverting")
+    parser.add_argument("--out", required=True, help="table for the bench: chain, length, inverting, clock")
     arguments = parser.parse_args()
 
     try:
@@ -132,7 +137,7 @@ def main():
         if not lefs:
             raise Failure(f"no cell LEF under {platform}/lef")
         directions = pin_directions(lefs)
-        lengths = list_lengths(arguments.chains)
+        lengths, clocks = list_chains(arguments.chains)
         masters, pins, loads, aliases = read_netlist(arguments.netlist)
     except (Failure, OSError, UnicodeDecodeError) as error:
         print(f"scan_chains: cannot read the inputs: {error}")
@@ -145,12 +150,13 @@ def main():
         try:
             traced, inverted = trace(index, masters, pins, loads, aliases, directions)
             note = "" if traced == lengths[index] else f", the netlist holds {traced}"
-            print(f"scan_chains: chain {index} lists {lengths[index]} flops{note}, "
+            print(f"scan_chains: chain {index} on {clocks[index]} lists {lengths[index]} flops{note}, "
                   f"{'inverting' if inverted else 'not inverting'}")
-            rows.append(f"{index} {lengths[index]} {int(inverted)}")
+            rows.append(f"{index} {lengths[index]} {int(inverted)} {clocks[index]}")
         except Failure as error:
             print(f"scan_chains: {error}")
-            rows.append(f"{index} {lengths[index]} -1")
+            rows.append(f"{index} {lengths[index]} -1 {clocks[index]}")
+    print(f"scan_chains: longest chain {max(lengths.values())} flops")
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text("\n".join(rows) + "\n")
     return 0

@@ -28,19 +28,21 @@ module scan_flush_tb;
     return 1'b0;
   endfunction
 
-  // Expected lengths and polarities
+  // Expected lengths, polarities and clocks: 0 clk_core, 1 clk_word, 2 clk_ring
   int expected_length [CHAINS];
   int expected_invert [CHAINS];
+  int chain_clock [CHAINS];
+  int longest;
   int cycles;
   bit table_read = 0;
 
   initial begin
     string path;
+    string clock_name;
     int file;
     int index;
     int length;
     int invert;
-    int longest;
     if (!$value$plusargs("expected=%s", path)) begin
       $fatal(1, "no +expected=FILE with the chain lengths and polarities");
     end
@@ -51,12 +53,18 @@ module scan_flush_tb;
     for (int i = 0; i < CHAINS; i++) begin
       expected_length[i] = -1;
     end
-    while ($fscanf(file, "%d %d %d\n", index, length, invert) == 3) begin
+    while ($fscanf(file, "%d %d %d %s\n", index, length, invert, clock_name) == 4) begin
       if (index < 0 || index >= CHAINS) begin
         $fatal(1, "%s: chain %0d out of range", path, index);
       end
       expected_length[index] = length;
       expected_invert[index] = invert;
+      case (clock_name)
+        "clk_core": chain_clock[index] = 0;
+        "clk_word": chain_clock[index] = 1;
+        "clk_ring": chain_clock[index] = 2;
+        default: $fatal(1, "%s: chain %0d on unknown clock %s", path, index, clock_name);
+      endcase
     end
     $fclose(file);
     longest = 0;
@@ -72,6 +80,7 @@ module scan_flush_tb;
     if (cycles > MAX_CYCLES) begin
       $fatal(1, "chains of %0d flops need more than %0d cycles", longest, MAX_CYCLES);
     end
+    $display("chains: longest %0d flops, %0d shift cycles after %0d to fill", longest, cycles, longest);
     table_read = 1;
   end
 
@@ -94,8 +103,6 @@ module scan_flush_tb;
     #6.7;
     forever #(SHIFT_PERIOD / 2) clk_ring = ~clk_ring;
   end
-
-  wire [CHAINS-1:0] chain_clock = {clk_ring, clk_word, {6{clk_core}}};
 
   // Device
   logic [CHAINS-1:0] scan_in = '0;
@@ -145,15 +152,29 @@ module scan_flush_tb;
   // Shift each chain on its own clock. At falling edge k the chain's output
   // is recorded as seen[k] and pattern bit k is driven, so that bit appears
   // as seen[k + length].
+  // Every chain is filled with zeros first, so that no flop is unknown when
+  // the pattern goes in: an unknown SRAM address beside an enable that the
+  // pattern sets trips the memory model's assertion.
   logic seen [CHAINS][MAX_CYCLES];
   bit   shifted [CHAINS];
+
+  task automatic shift_edge(int chain);
+    case (chain_clock[chain])
+      0: @(negedge clk_core);
+      1: @(negedge clk_word);
+      default: @(negedge clk_ring);
+    endcase
+  endtask
 
   for (genvar chain = 0; chain < CHAINS; chain++) begin : u_shift
     initial begin
       shifted[chain] = 0;
       wait (table_read);
+      for (int k = 0; k < longest; k++) begin
+        shift_edge(chain);
+      end
       for (int k = 0; k < cycles; k++) begin
-        @(negedge chain_clock[chain]);
+        shift_edge(chain);
         seen[chain][k] = scan_out[chain];
         scan_in[chain] = pattern_bit(k);
       end
@@ -208,7 +229,8 @@ module scan_flush_tb;
                  expected_invert[i] == 1 ? "inverted" : expected_invert[i] == 0 ? "true" : "of unknown polarity");
         failures++;
       end else begin
-        $display("chain %0d: pattern after %0d shifts, %0s as the netlist says", i, found_delay,
+        $display("chain %0d: pattern after %0d shifts on %0s, %0s as the netlist says", i, found_delay,
+                 chain_clock[i] == 0 ? "clk_core" : chain_clock[i] == 1 ? "clk_word" : "clk_ring",
                  found_invert ? "inverted" : "true");
       end
     end
@@ -224,7 +246,7 @@ module scan_flush_tb;
 
   // Watchdog
   initial begin
-    #(SHIFT_PERIOD * (MAX_CYCLES + 100));
+    #(SHIFT_PERIOD * (2 * MAX_CYCLES + 100));
     $fatal(1, "watchdog: the flush did not finish");
   end
 
