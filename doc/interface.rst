@@ -170,13 +170,13 @@ Ports
      - 1
      - each chain's clock
      - south
-     - scan shift enable, also the clock gates' test enable
+     - scan shift enable, also the clock gates' test enable; timed in ``shift`` with the scan budget against every chain clock
    * - ``scan_in``
      - in
      - 8
      - each chain's clock
      - south
-     - chain inputs: bits 5 to 0 ``clk_core``, bit 6 ``clk_word``, bit 7 ``clk_ring``
+     - chain inputs: bits 4 to 0 ``clk_core``, bits 6 and 5 ``clk_word``, bit 7 ``clk_ring``
    * - ``scan_out``
      - out
      - 8

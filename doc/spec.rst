@@ -565,12 +565,22 @@ ring reset sets both the held and the active thresholds to their defaults.
 Test
 ====
 
-Scan uses mux-D flip-flops in eight chains: six in ``clk_core``
-(``scan_in[5:0]``), one in ``clk_word`` (``scan_in[6]``) and one in
-``clk_ring`` (``scan_in[7]``). Each chain stays in one clock domain, so no
-lockup latches are needed, and no chain ends on a synchronizer's first stage.
-In the ``shift`` mode every clock runs at 100 MHz with ``scan_en`` high. The
-RTL carries the scan ports; the chains are stitched after placement.
+Scan uses mux-D flip-flops in eight chains: five in ``clk_core``
+(``scan_in[4:0]``), two in ``clk_word`` (``scan_in[6:5]``) and one in
+``clk_ring`` (``scan_in[7]``). With about 3,340 core flops, 1,349 word
+flops and 200 ring flops, the longest chain holds 675 flops, so a load takes
+6.75 us at 100 MHz (the first layout had six core chains and one word chain
+of 1,349). Each chain stays in one clock domain, so no lockup latches are
+needed, and no chain ends on a synchronizer's first stage. The RTL carries
+the scan ports, and the chains are stitched in placement order after a first
+placement.
+
+In the ``shift`` mode every clock runs at 100 MHz. ``scan_en`` is not held
+there but timed as an input with the tester's 5 ns budget against each of the
+three clocks, so its buffer tree to every scan flop and the clock gates
+has setup and hold checks, and so has the switch between shift and capture.
+The tree is built at global placement (a root, 16 branch and 256 leaf
+buffers of at most 20 loads). In ``func`` it is held at 0.
 
 Clock gates with ``scan_en`` on their test input stop the solver, the syndrome
 accumulators, the Chien lanes and the delineation lanes when they are idle.
@@ -721,6 +731,16 @@ more for the scan flops and 545 um2 of macros, so
 which is a core of 140.99 by 88.02 um (1.602:1) on the row and track grid,
 inside a die of 145.31 by 92.34 um. The run records give the figures and
 the commit that froze them.
+
+Pins are spread evenly along their edge in the order of the interface
+document, except ``clk_core``. Its tree has about 3,500 sinks spread over the
+whole core, so it enters the south edge at the x of their centre, which the
+global placement stage measures after a first placement, and the other south
+pins keep their order on either side. This shortened the tree's insertion
+delay at SS from 205 to 180 ps and its skew from 26 to 21 ps. ``clk_word``
+stays at the north end of the west edge: its sinks are the FIFO's write side
+next to it, and moving the pin to their centre shortened insertion by 20 ps
+but did not improve its skew of 3.5 ps. The run records give the figures.
 
 The macros of a column are 11.28 um apart, 80 nm more than their height.
 Their M4 obstruction covers the whole macro, and two stacked macros need the
