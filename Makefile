@@ -22,7 +22,7 @@ PYTHON ?= python3
 .DELETE_ON_ERROR:
 
 
-.PHONY: ci-function model targets equiv-final signoff all memories synth floorplan global place cts route gds final early equiv check-floorplan picture ci bench clean FORCE
+.PHONY: ci-function model targets equiv-final signoff all memories synth floorplan global place cts route gds final early equiv check-floorplan picture ci bench clean views check-views update-views FORCE
 
 all: place
 
@@ -193,7 +193,99 @@ equiv-final: $(FINAL_DB)
 signoff: final
 	$(MAKE) equiv-final
 	$(MAKE) scan-flush reset-x targets CHECK_NETLIST=$(ROUTE_DIR)/final.v CHECK_DEF=$(ROUTE_DIR)/final.def
+	$(MAKE) views
 	signoff run signoff/dsfec.toml --out build/signoff/dsfec
+
+# Hand-off views
+# They are written from the routed block as it stands and start no layout
+# stage, so a copy of a routed build given as BUILD is only read. make final
+# builds the routed block.
+VIEWS_DIR ?= $(BUILD)-views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEW_CORNERS := SS TT FF
+VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dsfec_$(corner).spef)
+VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dsfec_$(corner).lib)
+VIEW_SDC := $(VIEWS_DIR)/dsfec_func.sdc $(VIEWS_DIR)/dsfec_shift.sdc
+VIEW_FILES := $(VIEWS_DIR)/dsfec.gds $(VIEWS_DIR)/dsfec.lef $(VIEWS_DIR)/dsfec.v $(VIEW_SPEF) $(VIEW_LIBERTY) \
+    $(VIEW_SDC) $(VIEWS_DIR)/dsfec_pins.csv
+VIEW_CHECKS := $(VIEWS_WORK)/check_lef.log $(VIEWS_WORK)/check_liberty.log $(VIEWS_WORK)/check_pin_plan.log
+ROUTED_FILES := $(FINAL_DB) $(ROUTE_DIR)/final.def $(FINAL_GDS)
+# Latency and IR reports for the hand-off
+HANDOFF_REPORTS :=
+# Pin plan of the stage that places the pins last
+PIN_PLAN ?= $(firstword $(wildcard $(PLACE_DIR)/pin_plan.txt $(GLOBAL_DIR)/pin_plan.txt $(FLOORPLAN_DIR)/pin_plan.txt))
+
+views: $(VIEW_FILES) $(VIEW_CHECKS) $(HANDOFF_REPORTS)
+	@echo "views: $(VIEWS_DIR)"
+
+check-views: $(VIEW_CHECKS)
+
+# Copies the LEF and Liberty just built over the committed ones
+update-views: views
+	cp $(VIEWS_DIR)/dsfec.lef $(VIEW_LIBERTY) views/
+
+$(VIEWS_DIR)/inputs.sha256: $(MEMORIES) FORCE
+	@for file in $(ROUTED_FILES); do test -s $$file || { echo "views: no $$file, which make final builds"; exit 1; }; done
+	$(call stamp,$@,$(ROUTED_FILES) $(CONSTRAINTS) flow/config.tcl flow/common.tcl $(wildcard flow/views*) $(MEMORIES),$(TOOL_VERSIONS) klayout=$(shell klayout -v))
+
+$(VIEWS_DIR)/dsfec.gds: $(VIEWS_DIR)/inputs.sha256
+	cp $(FINAL_GDS) $@
+
+# Parasitics, netlist and the raw abstract
+$(VIEW_SPEF) $(VIEWS_DIR)/dsfec.v $(VIEWS_WORK)/extract/abstract.lef &: $(VIEWS_DIR)/inputs.sha256
+	@mkdir -p $(VIEWS_WORK)/extract
+	$(call lay_out,flow/views.tcl,$(VIEWS_WORK)/extract,VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB))
+	@grep '^views:' $(VIEWS_WORK)/extract/stdout.txt
+
+$(VIEWS_DIR)/dsfec.lef: $(VIEWS_WORK)/extract/abstract.lef
+	klayout -zz -r flow/views_lef.py -rd abstract=$< -rd design_def=$(ROUTE_DIR)/final.def \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd macro_lef=$(call sram_view,lef) -rd out=$@ \
+	    > $(VIEWS_WORK)/lef.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/lef.log; exit 1; }
+	@grep '^views:' $(VIEWS_WORK)/lef.log
+
+# Constraints of each mode, with the port budgets evaluated on the layout
+$(VIEWS_DIR)/dsfec_%.sdc: $(VIEWS_DIR)/dsfec_SS.spef $(VIEWS_DIR)/dsfec_FF.spef
+	@mkdir -p $(VIEWS_WORK)/sdc_$*
+	$(call lay_out,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*,FINAL_DB=$(FINAL_DB) SRAM_LIBERTY=$(call sram_view,liberty) \
+	    SLOW_SPEF=$(VIEWS_DIR)/dsfec_SS.spef FAST_SPEF=$(VIEWS_DIR)/dsfec_FF.spef \
+	    SDC=$(if $(filter func,$*),$(FUNC_SDC),$(SHIFT_SDC)) OUT=$@)
+	@grep '^views:' $(VIEWS_WORK)/sdc_$*/stdout.txt
+
+# The timing model reads the functional constraints without their driving
+# cells, so that no arc of it holds the delay of a cell outside the block.
+$(VIEWS_WORK)/model_func.sdc: $(VIEWS_DIR)/dsfec_func.sdc
+	sed '/^set_driving_cell /d' $< > $@
+
+$(VIEWS_DIR)/dsfec_%.lib: $(VIEWS_WORK)/model_func.sdc $(VIEWS_DIR)/dsfec_%.spef
+	@mkdir -p $(VIEWS_WORK)/liberty_$*
+	$(call lay_out,flow/views_liberty.tcl,$(VIEWS_WORK)/liberty_$*,CORNER=$* FINAL_DB=$(FINAL_DB) \
+	    SRAM_LIBERTY=$(call sram_view,liberty) SPEF=$(VIEWS_DIR)/dsfec_$*.spef MODEL_SDC=$< OUT=$@)
+	@grep '^views:' $(VIEWS_WORK)/liberty_$*/stdout.txt
+
+$(VIEWS_DIR)/dsfec_pins.csv: $(VIEWS_DIR)/inputs.sha256 scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py --def $(ROUTE_DIR)/final.def --out $@
+
+# Checks of the views. Each keeps its report as its target.
+# $(call view_check,REPORT,COMMAND)
+define view_check
+	@rm -f $1; $2 > $1.new 2>&1; status=$$?; cat $1.new; if [ $$status -eq 0 ]; then mv $1.new $1; else exit 1; fi
+endef
+
+$(VIEWS_WORK)/check_lef.log: $(VIEWS_DIR)/dsfec.lef scripts/check_lef.py scripts/pin_order.py
+	$(call view_check,$@,$(PYTHON) scripts/check_lef.py --lef $< --def $(ROUTE_DIR)/final.def \
+	    --platform $(FLOW_HOME)/platforms/asap7 --macro-lef $(call sram_view,lef))
+
+$(VIEWS_WORK)/port_timing_SS.tsv: $(VIEWS_DIR)/dsfec.v $(VIEWS_DIR)/dsfec_SS.spef scripts/port_timing.tcl $(CONSTRAINTS)
+	env CORNER=SS NETLIST=$(VIEWS_DIR)/dsfec.v SPEF=$(VIEWS_DIR)/dsfec_SS.spef SDC=$(FUNC_SDC) \
+	    SRAM_LIBERTY=$(call sram_view,liberty) OUT=$@ sta -no_splash -exit scripts/port_timing.tcl \
+	    > $(VIEWS_WORK)/port_timing.log 2>&1 || { grep -v '^Warning' $(VIEWS_WORK)/port_timing.log | tail -n 20; exit 1; }
+
+$(VIEWS_WORK)/check_liberty.log: $(VIEWS_DIR)/dsfec_SS.lib $(VIEWS_WORK)/port_timing_SS.tsv scripts/check_liberty.py
+	$(call view_check,$@,$(PYTHON) scripts/check_liberty.py --liberty $< --timing $(VIEWS_WORK)/port_timing_SS.tsv --corner SS)
+
+$(VIEWS_WORK)/check_pin_plan.log: $(VIEWS_DIR)/dsfec_pins.csv scripts/check_pin_plan.py $(if $(PIN_PLAN),$(PIN_PLAN),FORCE)
+	@test -n "$(PIN_PLAN)" || { rm -f $@; echo "pin plan: FAIL, no pin_plan.txt in $(PLACE_DIR), $(GLOBAL_DIR) or $(FLOORPLAN_DIR)"; exit 1; }
+	$(call view_check,$@,$(PYTHON) scripts/check_pin_plan.py --order $< --plan $(PIN_PLAN))
 
 # Reference model cross-check and the vectors in tests/cases
 model:
@@ -206,6 +298,6 @@ ci-function:
 ci: ci-function place equiv early check-floorplan
 
 clean:
-	rm -rf $(BUILD) build/memories
+	rm -rf $(BUILD) $(VIEWS_DIR) build/memories
 
 FORCE:
