@@ -91,14 +91,23 @@ module dsfec_tb;
   localparam int PLAN_DR6 = 4;
   localparam int PLAN_SCRIPT = 5;
   localparam int PLAN_REFERENCE = 6;
+  localparam int PLAN_STRADDLE = 7;
 
   localparam int CLASS_LIGHT = 0;
   localparam int CLASS_CLEAN = 1;
   localparam int CLASS_UNCORRECTABLE = 2;
 
-  localparam int BYTE_TAIL = 0;
   localparam int BYTE_EXACT = 1;
   localparam int BYTE_CONSISTENT = 2;
+
+  localparam int END_WHOLE = 0;
+  localparam int END_DROPPED = 1;
+  localparam int END_LOOKAHEAD = 2;
+
+  // delay-line accesses, in edges after a codeword's cycle 0
+  localparam int WRITE_EDGE = 6;
+  localparam int READ_EDGE = 101;
+  localparam int PLAN_CYCLES = 256;
 
   // run configuration
 
@@ -108,8 +117,11 @@ module dsfec_tb;
   real core_half_ns = 0.584545;
   real word_half_ns = 0.643;
   real ring_half_ns = 5.0;
+  real word_clock_delay_ns = 0.0;
   bit config_ready = 1'b0;
   bit checks_on = 1'b0;
+  bit x_checks_on = 1'b0;
+  bit quiet_checks = 1'b0;
   bit decoder_self_check = 1'b0;
   int fail_count = 0;
   bit run_finished = 1'b0;
@@ -155,7 +167,7 @@ module dsfec_tb;
 
   initial begin
     wait (config_ready);
-    #(1.300005);
+    #(1.300005 + word_clock_delay_ns);
     forever begin
       clk_word = 1'b1;
       #(word_half_ns);
@@ -202,6 +214,7 @@ module dsfec_tb;
   int frame_sfc_mode [longint];
   int forced_class [longint];
   bit [1:0] stream_marks [longint];
+  byte unsigned carried_nibble [longint];
 
   function automatic longint frame_key(input int s, input int m);
     return (longint'(s) << 32) | longint'(m);
@@ -486,6 +499,22 @@ module dsfec_tb;
     end
   endfunction
 
+  // Line byte (start_bit >> 3) + i + 1 holds the low half of codeword byte i
+  // and the high half of byte i + 1. We mark it weak and flip bits in both
+  // halves; past the codeword's end the high half belongs to the next one.
+  function automatic void weak_line_byte(input int s, input int m, input int k, input int slot, input int base,
+                                         input longint start_bit, input int i);
+    byte unsigned high;
+    byte unsigned low;
+    if (start_bit % 8 != 4) bench_unpredictable("weak line bytes are planned for offset 4 only");
+    high = 8'(1 + plan_random(15));
+    low = 8'(1 + plan_random(15));
+    stream_marks[mark_key(s, (start_bit >> 3) + i + 1)] = 2'(plan_random(2));
+    frame_line[slot][base + i] ^= high;
+    if (i + 1 < codeword_length(k)) frame_line[slot][base + i + 1] ^= low << 4;
+    else carried_nibble[codeword_key(s, m, k + 1)] = low << 4;
+  endfunction
+
   function automatic void corrupt_erasures(input int slot, input int base, input int n, input bit erased [FULL_LENGTH]);
     for (int i = 0; i < n; i++) begin
       if (erased[i] && plan_random(2) == 1) frame_line[slot][base + i] ^= 8'(1 + plan_random(255));
@@ -612,6 +641,17 @@ module dsfec_tb;
         end
       end
 
+      // At offset 4 every line byte straddles two codeword bytes. Codeword 3
+      // gets eleven weak, wrong line bytes 20 bytes apart, and codeword 4 one
+      // in its look-ahead word, which is also the start of codeword 5.
+      PLAN_STRADDLE: begin
+        if (k == 3) begin
+          for (int j = 0; j < 11; j++) weak_line_byte(s, m, k, slot, base, start_bit, 1 + 20 * j);
+        end
+        if (k == 4) weak_line_byte(s, m, k, slot, base, start_bit, n - 1);
+        if (carried_nibble.exists(codeword_key(s, m, k))) frame_line[slot][base] ^= carried_nibble[codeword_key(s, m, k)];
+      end
+
       default: begin
       end
     endcase
@@ -624,6 +664,7 @@ module dsfec_tb;
   int drive_gap = 0;
   int drive_junk = 0;
   bit cut_request = 1'b0;
+  bit hold_stream = 1'b0;
   int word_release_after = 0;
   int current_seg = -1;
   int current_word = 0;
@@ -661,7 +702,7 @@ module dsfec_tb;
       return;
     end
 
-    if (current_seg < 0 && drive_gap == 0 && stream_next < stream_count) begin
+    if (current_seg < 0 && drive_gap == 0 && stream_next < stream_count && !hold_stream) begin
       current_seg = stream_queue[stream_next];
       stream_next++;
       current_word = 0;
@@ -710,8 +751,9 @@ module dsfec_tb;
   logic [7:0] entry_mark [ENTRY_RING];
   int entry_seg [ENTRY_RING];
   int entry_word [ENTRY_RING];
-  int word_release_edges = 0;
-  bit word_active = 1'b0;
+  bit word_pin_sync1 = 1'b0;
+  bit word_pin_sync2 = 1'b0;
+  bit word_in_reset = 1'b1;
   bit core_blocks_words = 1'b1;
   int core_unblock_edges = 0;
   bit core_released_flag = 1'b0;
@@ -719,8 +761,6 @@ module dsfec_tb;
   int unsigned read_sync2 = 0;
   int peak_level = 0;
   int peak_writer_level = 0;
-  int unsigned discard_to = 0;
-  bit discard_pending = 1'b0;
   int measure_seg = -1;
   realtime frame_arrival [4] = '{default: -1.0};
   int words_lost = 0;
@@ -736,35 +776,32 @@ module dsfec_tb;
   function automatic void word_side();
     int unsigned slot;
     int writer_level;
-    bit was_active;
+    bit reset_before;
 
-    was_active = word_active;
-    if (!rst_word_n) word_release_edges = 0;
-    else if (word_release_edges < 3) word_release_edges++;
-    word_active = rst_word_n && word_release_edges >= 3;
+    // word domain reset synchronizer, as seen before and after this edge
+    reset_before = word_in_reset;
+    word_pin_sync2 = word_pin_sync1;
+    word_pin_sync1 = (rst_word_n === 1'b1);
+    word_in_reset = !word_pin_sync2;
 
-    // The core releases at its own second edge; the word side hears of it
-    // through a synchronizer, so we count words again from the fourth word
-    // edge after that and let the lead-in junk cover the uncertain edges.
+    // The core releases at its own second edge, and the word side hears of
+    // it through a synchronizer two word edges later. The port register
+    // samples again at the third word edge after the release.
     if (core_released_flag) begin
       core_released_flag = 1'b0;
-      core_unblock_edges = 4;
+      core_unblock_edges = 3;
     end
     if (core_unblock_edges > 0) begin
       core_unblock_edges--;
       if (core_unblock_edges == 0) core_blocks_words = 1'b0;
     end
 
-    if (word_active && !was_active) begin
-      discard_to = write_count;
-      discard_pending = 1'b1;
-    end
-
     // The port register holds the word sampled at the last edge, which is
-    // written now unless a reset has started in between.
-    if (port_valid && word_active && !core_blocks_words) begin
+    // written now unless the synchronized reset has reached the write side.
+    if (port_valid && !reset_before && !core_blocks_words) begin
       writer_level = int'(write_count - read_sync2);
-      if (writer_level >= FIFO_ENTRIES) fail($sformatf("the FIFO would take a word at level %0d (writer's view)", writer_level));
+      if (writer_level + 1 >= FIFO_ENTRIES)
+        fail($sformatf("the FIFO reaches full: a word written at level %0d (writer's view)", writer_level));
       if (writer_level + 1 > peak_writer_level) peak_writer_level = writer_level + 1;
       slot = write_count % ENTRY_RING;
       entry_data[slot] = port_data;
@@ -777,7 +814,7 @@ module dsfec_tb;
       words_lost++;
     end
 
-    port_valid = dsp_valid === 1'b1 && word_active && !core_blocks_words;
+    port_valid = dsp_valid === 1'b1 && !reset_before && !core_blocks_words;
     port_data = dsp_data;
     port_mark = dsp_mark;
     port_seg = drive_seg;
@@ -795,20 +832,30 @@ module dsfec_tb;
 
   // held and applied thresholds
 
+  localparam int UPDATE_QUEUE = 8;
+
   logic [15:0] held_thresholds = DEFAULT_THRESHOLDS;
   logic [15:0] core_thresholds = DEFAULT_THRESHOLDS;
-  bit threshold_pending = 1'b0;
-  logic [15:0] threshold_pending_value = DEFAULT_THRESHOLDS;
-  realtime threshold_pending_time = 0.0;
+  logic [15:0] update_value [UPDATE_QUEUE];
+  realtime update_time [UPDATE_QUEUE];
+  int update_head = 0;
+  int update_tail = 0;
 
+  // Every update reaches the core within 40 ns, in order, whatever the core
+  // reset does meanwhile.
   function automatic void threshold_event(input logic [15:0] value);
-    if (threshold_pending) begin
-      if ($realtime >= threshold_pending_time + THRESHOLD_DELAY_NS) core_thresholds = threshold_pending_value;
-      else fail("bench: two threshold changes within 40 ns");
+    threshold_retire();
+    if (update_tail - update_head >= UPDATE_QUEUE) bench_unpredictable("more threshold changes in 40 ns than the bench keeps");
+    update_value[update_tail % UPDATE_QUEUE] = value;
+    update_time[update_tail % UPDATE_QUEUE] = $realtime;
+    update_tail++;
+  endfunction
+
+  function automatic void threshold_retire();
+    while (update_head != update_tail && $realtime >= update_time[update_head % UPDATE_QUEUE] + THRESHOLD_DELAY_NS) begin
+      core_thresholds = update_value[update_head % UPDATE_QUEUE];
+      update_head++;
     end
-    threshold_pending = 1'b1;
-    threshold_pending_value = value;
-    threshold_pending_time = $realtime;
   endfunction
 
   // Model of the FIFO read side and of delineation, one call per core edge.
@@ -821,6 +868,9 @@ module dsfec_tb;
   int unsigned m_sync1 = 0;
   int unsigned m_sync2 = 0;
   int core_release_edges = 0;
+  bit word_reset_core1 = 1'b1;
+  bit word_reset_core2 = 1'b1;
+  int next_slot = 0;
 
   logic [31:0] window_data [3];
   int window_seg [3];
@@ -845,7 +895,6 @@ module dsfec_tb;
   int burst_length = 0;
   int burst_taken = 0;
   int burst_record = 0;
-  int burst_fuzzy_limit = 64;
   logic [31:0] burst_data [64];
   logic [7:0] burst_mark [64];
   int burst_seg [64];
@@ -875,7 +924,6 @@ module dsfec_tb;
   int losses_rule = 0;
   int losses_other = 0;
   int sfc_mismatch_count = 0;
-  bit ambiguous_losses = 1'b0;
 
   // status events, applied two edges after fs_status
   longint unsigned event_cycle [64];
@@ -897,12 +945,15 @@ module dsfec_tb;
   byte unsigned rec_received [RECORDS][216];
   bit rec_fixed [RECORDS][216];
   bit rec_erased [RECORDS][216];
-  bit rec_erased_known [RECORDS][216];
   int rec_mode [RECORDS][216];
   logic [11:0] rec_status [RECORDS];
-  logic [11:0] rec_status_mask [RECORDS];
+  bit rec_cut [RECORDS];
+  int rec_slot [RECORDS];
   int rec_head = 0;
   int rec_tail = 0;
+  int dropped_count = 0;
+  int last_drop_words = -1;
+  int lookahead_cuts = 0;
 
   always @(posedge clk_core) model_cycle();
 
@@ -937,10 +988,7 @@ module dsfec_tb;
   function automatic void go_hunt(input bit by_rule, input int early, input int late);
     if (m_state == M_SYNC) begin
       if (by_rule) losses_rule++;
-      else begin
-        losses_other++;
-        ambiguous_losses = 1'b1;
-      end
+      else losses_other++;
       history_add();
     end
     state_change(M_HUNT);
@@ -950,17 +998,16 @@ module dsfec_tb;
   function automatic void model_cycle();
     int unsigned level;
     bit removed;
-    bit discard;
-    bit aborted;
+    bit word_reset_seen;
 
     cyc++;
+    word_reset_seen = word_reset_core2;
 
     // core reset
     if (rst_core_n !== 1'b1) begin
       if (m_state != M_RESET) enter_core_reset();
       core_release_edges = 0;
-      m_sync2 = m_sync1;
-      m_sync1 = write_count;
+      sync_pointers();
       return;
     end
     if (m_state == M_RESET) begin
@@ -970,50 +1017,45 @@ module dsfec_tb;
         m_read = write_count;
         m_state = M_HUNT;
         core_released_flag = 1'b1;
-        core_thresholds = held_thresholds;
-        threshold_pending = 1'b0;
         have_previous = 1'b0;
         have_codeword_start = 1'b0;
+        next_slot = 0;
       end
-      m_sync2 = m_sync1;
-      m_sync1 = write_count;
+      sync_pointers();
       return;
     end
 
     apply_status_events();
 
-    // the words written before a word reset are gone, and so is the rest of
-    // a burst that was still reading them
-    discard = discard_pending && int'(discard_to - m_read) > 0;
-    discard_pending = 1'b0;
-    if (discard && int'(m_sync2 - discard_to) < 0) bench_unpredictable("word reset discard ahead of the synchronizer");
-
     level = m_sync2 - m_read;
     removed = 1'b0;
 
+    // A burst runs dry when the level is 0 or the core sees a word reset. A
+    // codeword that misses a word it must remove is dropped; one that misses
+    // only its look-ahead word is finished as uncorrectable.
     if (burst_active) begin
-      aborted = discard || (burst_taken < burst_length && level == 0);
-      if (!aborted && burst_taken < burst_length) begin
-        take_word(burst_taken);
-        burst_taken++;
-        removed = 1'b1;
-      end else begin
-        if (!aborted) begin
-          if (level != 0) peek_word(burst_length);
-          else if (lock_offset != 0) bench_unpredictable("look-ahead word not yet visible at the end of a burst");
+      bit dry;
+      dry = word_reset_seen || level == 0;
+      if (burst_taken < burst_length) begin
+        if (dry) begin
+          end_burst(END_DROPPED);
+        end else begin
+          take_word(burst_taken);
+          burst_taken++;
+          removed = 1'b1;
         end
-        end_burst(aborted);
+      end else begin
+        if (!dry) peek_word(burst_length);
+        end_burst((dry && burst_codeword && lock_offset != 0) ? END_LOOKAHEAD : END_WHOLE);
       end
     end
 
-    if (discard) begin
-      m_read = discard_to;
-      level = m_sync2 - m_read;
+    // While the core sees a word reset it discards every word it can see.
+    if (word_reset_seen) begin
+      m_read = m_sync2;
+      level = 0;
       if (m_state == M_PRESYNC || m_state == M_SYNC) go_hunt(1'b0, 2, 14);
       if (m_state == M_ACQUIRE) state_change(M_HUNT);
-    end
-
-    if (discard) begin
       start_pending = 1'b0;
       start_acquire = 1'b0;
       hunt_pending = 1'b0;
@@ -1041,16 +1083,25 @@ module dsfec_tb;
     end
 
     // decisions for the next cycle, on the level that this cycle leaves
-    case (m_state)
-      M_HUNT: if (!burst_active && level - removed != 0) hunt_pending = 1'b1;
-      M_ACQUIRE: if (!burst_active && !removed) acquire_step(level);
-      M_PRESYNC, M_SYNC: if (burst_may_start(level - removed)) start_pending = 1'b1;
-      default: begin
-      end
-    endcase
+    if (!word_reset_seen) begin
+      case (m_state)
+        M_HUNT: if (!burst_active && level - removed != 0) hunt_pending = 1'b1;
+        M_ACQUIRE: if (!burst_active && !removed) acquire_step(level);
+        M_PRESYNC, M_SYNC: if (burst_may_start(level - removed)) start_pending = 1'b1;
+        default: begin
+        end
+      endcase
+    end
 
+    sync_pointers();
+  endfunction
+
+  // write pointer and word reset through the core's synchronizers
+  function automatic void sync_pointers();
     m_sync2 = m_sync1;
     m_sync1 = write_count;
+    word_reset_core2 = word_reset_core1;
+    word_reset_core1 = word_in_reset;
   endfunction
 
   function automatic void enter_core_reset();
@@ -1064,6 +1115,7 @@ module dsfec_tb;
     core_unblock_edges = 0;
     set_sync(1'b0, 1, 4);
     counters_clear();
+    macro_plan_cut(cyc + 2);
   endfunction
 
   function automatic void take_word(input int index);
@@ -1074,6 +1126,7 @@ module dsfec_tb;
     burst_seg[index] = entry_seg[slot];
     burst_word[index] = entry_word[slot];
     m_read++;
+    if (burst_codeword) plan_macro_access(cyc + WRITE_EDGE, rec_slot[burst_record], index, 1'b1);
   endfunction
 
   function automatic void peek_word(input int index);
@@ -1190,7 +1243,6 @@ module dsfec_tb;
     burst_codeword = codeword;
     burst_length = length;
     burst_taken = 0;
-    burst_fuzzy_limit = 64;
     previous_start = cyc;
     previous_length = length;
     have_previous = 1'b1;
@@ -1208,14 +1260,8 @@ module dsfec_tb;
   endfunction
 
   function automatic void resolve_thresholds();
-    if (threshold_pending) begin
-      if ($realtime >= threshold_pending_time + THRESHOLD_DELAY_NS) begin
-        core_thresholds = threshold_pending_value;
-        threshold_pending = 1'b0;
-      end else if ($realtime >= threshold_pending_time) begin
-        bench_unpredictable("codeword start within 40 ns of a threshold change");
-      end
-    end
+    threshold_retire();
+    if (update_head != update_tail) bench_unpredictable("codeword start within 40 ns of a threshold change");
     current_enter = int'(core_thresholds[5:2]);
     current_miss = int'(core_thresholds[9:6]);
     current_uncorr = int'(core_thresholds[15:10]);
@@ -1234,18 +1280,38 @@ module dsfec_tb;
     rec_seg[r] = model_seg;
     rec_frame[r] = model_frame;
     rec_index[r] = next_part;
+    rec_slot[r] = next_slot;
+    rec_cut[r] = 1'b0;
     return r;
   endfunction
 
-  function automatic void end_burst(input bit aborted);
+  function automatic void end_burst(input int how);
     burst_active = 1'b0;
-    if (burst_codeword) begin
-      codeword_expect(aborted, aborted ? burst_taken : (lock_offset == 0) ? burst_length : burst_length + 1);
-      next_part = (next_part == SHORT_CODEWORD) ? -1 : next_part + 1;
-    end else if (!aborted) begin
+    if (burst_codeword && how == END_DROPPED) begin
+      drop_codeword();
+    end else if (burst_codeword) begin
+      codeword_expect(how == END_LOOKAHEAD);
+      for (int w = 0; w < (rec_n[burst_record] - PARITY_BYTES) / 4; w++)
+        plan_macro_access(rec_start[burst_record] + READ_EDGE + longint'(w), rec_slot[burst_record], w, 1'b0);
+      next_slot = (next_slot + 1) % 4;
+      if (how == END_LOOKAHEAD) lookahead_cuts++;
+    end else if (how != END_DROPPED) begin
       psbd_finish();
     end
-    if (aborted && (m_state == M_PRESYNC || m_state == M_SYNC)) go_hunt(1'b0, 2, 14);
+    if (burst_codeword) next_part = (next_part == SHORT_CODEWORD) ? -1 : next_part + 1;
+    if (how != END_WHOLE && (m_state == M_PRESYNC || m_state == M_SYNC)) go_hunt(1'b0, 2, 14);
+  endfunction
+
+  // A dropped codeword leaves nothing behind but the delay-line writes of the
+  // words it removed. Its slot goes to the next codeword, and the 62-cycle
+  // spacing counts from the codeword before it.
+  function automatic void drop_codeword();
+    if ((rec_tail - 1) % RECORDS != burst_record) bench_unpredictable("dropped codeword is not the last one opened");
+    rec_tail--;
+    have_codeword_start = 1'b0;
+    have_previous = 1'b0;
+    dropped_count++;
+    last_drop_words = burst_taken;
   endfunction
 
   function automatic void psbd_finish();
@@ -1353,8 +1419,9 @@ module dsfec_tb;
 
   // Expected output of the codeword just read, from the raw words themselves.
   // Within 2e + f <= 32 the answer is the transmitted codeword; beyond it we
-  // run the decoder of the Decoding section.
-  function automatic void codeword_expect(input bit aborted, input int have);
+  // run the decoder of the Decoding section. A missing look-ahead word reads
+  // as data 0 with marks 0, and the codeword passes as uncorrectable.
+  function automatic void codeword_expect(input bit lookahead_missing);
     int r;
     int n;
     int threshold;
@@ -1370,23 +1437,21 @@ module dsfec_tb;
     byte unsigned out [FULL_LENGTH];
     byte unsigned tx [FULL_LENGTH];
     byte unsigned decoded [FULL_LENGTH];
-    bit complete [FULL_LENGTH];
     bit erased [FULL_LENGTH];
     int mark [FULL_LENGTH];
     bit have_tx;
     bit flag;
     int degree;
     int roots;
-    int known_words;
+    int have;
 
     r = burst_record;
     n = rec_n[r];
     threshold = rec_threshold[r];
-    known_words = (have < burst_fuzzy_limit) ? have : burst_fuzzy_limit;
+    have = (lock_offset == 0 || lookahead_missing) ? burst_length : burst_length + 1;
     for (int i = 0; i < MAX_ERASURES; i++) erasure_pos[i] = 0;
     for (int i = 0; i < FULL_LENGTH; i++) begin
       received[i] = 0;
-      complete[i] = 1'b0;
       erased[i] = 1'b0;
       mark[i] = 3;
     end
@@ -1404,7 +1469,6 @@ module dsfec_tb;
       pair = {burst_data[word], burst_data[word + 1]};
       received[i] = 8'(pair >> (56 - (position & 31))) ^ scrambler_head(m_scrambler);
       m_scrambler = scrambler_step(m_scrambler);
-      complete[i] = ((position + 7) >> 5) < known_words;
       mark[i] = raw_mark(position >> 3);
       if ((position & 7) != 0 && raw_mark((position >> 3) + 1) < mark[i]) mark[i] = raw_mark((position >> 3) + 1);
     end
@@ -1412,7 +1476,7 @@ module dsfec_tb;
     candidates = 0;
     f = 0;
     for (int i = 0; i < n; i++) begin
-      if ((complete[i] || !aborted) && mark[i] < threshold) begin
+      if (mark[i] < threshold) begin
         candidates++;
         if (f < MAX_ERASURES) begin
           erasure_pos[f] = i;
@@ -1424,17 +1488,15 @@ module dsfec_tb;
     over = (candidates > MAX_ERASURES);
     root_count_failure = 1'b0;
 
-    if (aborted) begin
+    if (lookahead_missing) begin
       uncorrectable = 1'b1;
       rec_status[r] = {1'b1, over, 5'd0, 5'(f)};
-      // erasures among bytes that never arrived are unknown
-      rec_status_mask[r] = (threshold == 0 && known_words == have) ? 12'hFFF : 12'hBE0;
+      rec_cut[r] = 1'b1;
       for (int i = 0; i < n - PARITY_BYTES; i++) begin
-        rec_mode[r][i] = complete[i] ? BYTE_EXACT : BYTE_TAIL;
+        rec_mode[r][i] = BYTE_EXACT;
         rec_data[r][i] = received[i];
         rec_fixed[r][i] = 1'b0;
         rec_erased[r][i] = erased[i];
-        rec_erased_known[r][i] = complete[i] || threshold == 0;
         rec_received[r][i] = received[i];
       end
     end else begin
@@ -1470,13 +1532,11 @@ module dsfec_tb;
           rec_status[r] = {1'b1, over, 5'd0, 5'(f)};
         end
       end
-      rec_status_mask[r] = 12'hFFF;
       for (int i = 0; i < n - PARITY_BYTES; i++) begin
         rec_mode[r][i] = root_count_failure ? BYTE_CONSISTENT : BYTE_EXACT;
         rec_data[r][i] = out[i];
         rec_fixed[r][i] = (out[i] != received[i]);
         rec_erased[r][i] = erased[i];
-        rec_erased_known[r][i] = 1'b1;
         rec_received[r][i] = received[i];
       end
       // DR-6 output from the reference vectors
@@ -1510,7 +1570,6 @@ module dsfec_tb;
   longint unsigned last_fs_last = 0;
   longint unsigned status_due [32];
   logic [11:0] status_value [32];
-  logic [11:0] status_mask [32];
   int status_fixed [32];
   int status_seg [32];
   int status_frame [32];
@@ -1519,11 +1578,13 @@ module dsfec_tb;
   int status_tail = 0;
   int max_latency = 0;
   int min_latency = 1000;
+  int latency_count = 0;
   int codewords_checked = 0;
   int uncorrectable_seen = 0;
   int corrected_seen = 0;
   int root_failures_seen = 0;
-  int aborted_seen = 0;
+  int cut_seen = 0;
+  logic [11:0] status_by_codeword [longint];
   int frame_complete [MAX_SEGMENTS][4];
 
   // expected counters and their history, for ring captures
@@ -1531,11 +1592,11 @@ module dsfec_tb;
   int unsigned count_uncorrectable = 0;
   int unsigned count_corrected = 0;
   realtime history_time [HISTORY];
-  logic [87:0] history_value [HISTORY];
+  logic [79:0] history_value [HISTORY];
   int history_count = 0;
 
-  function automatic logic [87:0] counter_tuple();
-    return {8'(losses_rule), 8'(sfc_mismatch_count), 8'(losses_rule + losses_other), 24'(count_corrected),
+  function automatic logic [79:0] counter_tuple();
+    return {8'(sfc_mismatch_count), 8'(losses_rule + losses_other), 24'(count_corrected),
             16'(count_uncorrectable), 24'(count_codewords)};
   endfunction
 
@@ -1552,11 +1613,107 @@ module dsfec_tb;
     losses_rule = 0;
     losses_other = 0;
     sfc_mismatch_count = 0;
-    ambiguous_losses = 1'b0;
     history_add();
   endfunction
 
   always @(negedge clk_core) check_outputs();
+
+  // In a netlist scan_out is the last flop of each chain, which need not be
+  // reset, so it is left to the scan flush.
+  always @(negedge clk_core) begin
+    if (quiet_checks && (fs_valid !== 1'b0 || fs_status_valid !== 1'b0)) fail("output while the stale FIFO words are read");
+    if (x_checks_on && $isunknown({fs_valid, fs_data, fs_fixed, fs_erased, fs_first, fs_last, fs_sof,
+                                   fs_status_valid, fs_status, fs_sync, ring_out}))
+      fail($sformatf("unknown output: valid %b data %h fixed %b erased %b first %b last %b sof %b status %b %h sync %b ring_out %b",
+                     fs_valid, fs_data, fs_fixed, fs_erased, fs_first, fs_last, fs_sof, fs_status_valid, fs_status,
+                     fs_sync, ring_out));
+    check_macros();
+  end
+
+  // Delay-line accesses. The macro model counts each access by its place in
+  // the bank, and every cycle must show exactly the planned ones: word w of a
+  // codeword written at edge 6 + w, data word w read at edge 101 + w, into
+  // slot k mod 4, place 2 * slot for words 0 to 31 and 2 * slot + 1 above.
+
+  localparam int PLACES = fakeram_access_pkg::PLACES;
+
+  int plan_kind [PLACES][PLAN_CYCLES] = '{default: '{default: 0}};
+  int plan_address [PLACES][PLAN_CYCLES];
+  longint unsigned plan_start [PLACES][PLAN_CYCLES];
+  int unsigned macro_seen [PLACES] = '{default: 0};
+  int unsigned macro_unknown_seen [PLACES] = '{default: 0};
+  bit macro_checks = 1'b0;
+  int macro_accesses = 0;
+
+  function automatic string access_name(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  function automatic string place_name(input int place);
+    return $sformatf("u_dl[%0d].%s", place / 2, (place % 2 == 0) ? "lo" : "hi");
+  endfunction
+
+  function automatic void plan_macro_access(input longint unsigned at_edge, input int slot, input int word, input bit write);
+    int place;
+    int c;
+    place = 2 * slot + ((word >= 32) ? 1 : 0);
+    c = int'(at_edge % PLAN_CYCLES);
+    if (plan_kind[place][c] != 0) bench_unpredictable($sformatf("two accesses of %s planned in cycle %0d", place_name(place), at_edge));
+    plan_kind[place][c] = write ? 1 : 2;
+    plan_address[place][c] = word % 32;
+    plan_start[place][c] = rec_start[burst_record];
+  endfunction
+
+  // A core reset stops the delay line three edges after the pin falls. No
+  // access is planned more than 200 edges ahead.
+  function automatic void macro_plan_cut(input longint unsigned last_edge);
+    for (longint unsigned e = last_edge + 1; e <= last_edge + 200; e++) begin
+      for (int place = 0; place < PLACES; place++) plan_kind[place][e % PLAN_CYCLES] = 0;
+    end
+  endfunction
+
+  function automatic void check_macros();
+    int c;
+    c = int'(cyc % PLAN_CYCLES);
+    for (int place = 0; place < PLACES; place++) begin
+      int unsigned accesses;
+      bit write;
+      int address;
+      accesses = fakeram_access_pkg::access_count[place] - macro_seen[place];
+      macro_seen[place] = fakeram_access_pkg::access_count[place];
+      write = fakeram_access_pkg::access_write[place];
+      address = int'(fakeram_access_pkg::access_address[place]);
+      if (macro_checks) begin
+        macro_accesses += int'(accesses);
+        if (fakeram_access_pkg::unknown_enables[place] != macro_unknown_seen[place])
+          fail($sformatf("%s: chip enable unknown in cycle %0d", place_name(place), cyc));
+        if (accesses > 1) begin
+          fail($sformatf("%s: %0d accesses in cycle %0d", place_name(place), accesses, cyc));
+        end else if (accesses == 1 && plan_kind[place][c] == 0) begin
+          fail($sformatf("%s: %s of address %0d in cycle %0d, none planned", place_name(place), access_name(write), address, cyc));
+        end else if (accesses == 0 && plan_kind[place][c] != 0) begin
+          fail($sformatf("%s: no %s of address %0d at edge %0d of the codeword that started in cycle %0d", place_name(place),
+                         access_name(plan_kind[place][c] == 1), plan_address[place][c], cyc - plan_start[place][c], plan_start[place][c]));
+        end else if (accesses == 1 && (write != (plan_kind[place][c] == 1) || address != plan_address[place][c])) begin
+          fail($sformatf("%s: %s of address %0d at edge %0d of the codeword that started in cycle %0d, expected a %s of address %0d",
+                         place_name(place), access_name(write), address, cyc - plan_start[place][c], plan_start[place][c],
+                         access_name(plan_kind[place][c] == 1), plan_address[place][c]));
+        end
+      end
+      macro_unknown_seen[place] = fakeram_access_pkg::unknown_enables[place];
+      plan_kind[place][c] = 0;
+    end
+    macro_checks = checks_on;
+  endfunction
+
+  function automatic void check_macro_places();
+    for (int place = 0; place < PLACES; place++) begin
+      if (fakeram_access_pkg::instances[place] != 1)
+        fail($sformatf("%0d macros found at %s, expected one", fakeram_access_pkg::instances[place], place_name(place)));
+    end
+    if (fakeram_access_pkg::unplaced != 0) fail($sformatf("%0d macros outside the delay-line bank", fakeram_access_pkg::unplaced));
+  endfunction
 
   function automatic string label(input int s, input int m, input int k);
     return $sformatf("segment %0d frame %0d codeword %0d", s, m, k);
@@ -1628,6 +1785,9 @@ module dsfec_tb;
         fail($sformatf("%s: first word after %0d cycles, expected %0d", label(rec_seg[r], rec_frame[r], rec_index[r]), latency, LATENCY));
       if (latency > max_latency) max_latency = latency;
       if (latency < min_latency) min_latency = latency;
+      latency_count++;
+      $display("LATENCY %s %0d %0d %0d", test_name,
+               (rec_seg[r] >= 0 && rec_frame[r] >= 0) ? seg_first_frame[rec_seg[r]] + rec_frame[r] : -1, rec_index[r], latency);
       if (last_fs_last != 0 && cyc - last_fs_last < 9)
         fail($sformatf("fs_valid low for only %0d cycles between codewords", cyc - last_fs_last - 1));
       out_in_codeword = 1'b1;
@@ -1651,22 +1811,15 @@ module dsfec_tb;
       fixed = fs_fixed[3 - b];
       erased = fs_erased[3 - b];
       if (fixed === 1'b1) out_fixed_bytes++;
-      case (rec_mode[r][i])
-        BYTE_EXACT: begin
-          if (got !== rec_data[r][i] || fixed !== rec_fixed[r][i])
-            fail($sformatf("%s byte %0d: data %h fixed %b, expected %h fixed %b (received %h)",
-                           label(rec_seg[r], rec_frame[r], rec_index[r]), i, got, fixed, rec_data[r][i], rec_fixed[r][i], rec_received[r][i]));
-        end
-        BYTE_CONSISTENT: begin
-          if (fixed !== ((got !== rec_received[r][i]) ? 1'b1 : 1'b0))
-            fail($sformatf("%s byte %0d: fixed %b but data %h against received %h",
-                           label(rec_seg[r], rec_frame[r], rec_index[r]), i, fixed, got, rec_received[r][i]));
-        end
-        default: begin
-          if (fixed !== 1'b0) fail($sformatf("%s byte %0d: fixed set in a codeword not received whole", label(rec_seg[r], rec_frame[r], rec_index[r]), i));
-        end
-      endcase
-      if (rec_erased_known[r][i] && erased !== rec_erased[r][i])
+      if (rec_mode[r][i] == BYTE_EXACT) begin
+        if (got !== rec_data[r][i] || fixed !== rec_fixed[r][i])
+          fail($sformatf("%s byte %0d: data %h fixed %b, expected %h fixed %b (received %h)",
+                         label(rec_seg[r], rec_frame[r], rec_index[r]), i, got, fixed, rec_data[r][i], rec_fixed[r][i], rec_received[r][i]));
+      end else if (fixed !== ((got !== rec_received[r][i]) ? 1'b1 : 1'b0)) begin
+        fail($sformatf("%s byte %0d: fixed %b but data %h against received %h",
+                       label(rec_seg[r], rec_frame[r], rec_index[r]), i, fixed, got, rec_received[r][i]));
+      end
+      if (erased !== rec_erased[r][i])
         fail($sformatf("%s byte %0d: erased %b, expected %b", label(rec_seg[r], rec_frame[r], rec_index[r]), i, erased, rec_erased[r][i]));
     end
 
@@ -1674,13 +1827,12 @@ module dsfec_tb;
       if (fs_last !== 1'b1) fail($sformatf("%s: fs_last missing on word %0d", label(rec_seg[r], rec_frame[r], rec_index[r]), out_word));
       status_due[status_tail % 32] = cyc + 8;
       status_value[status_tail % 32] = rec_status[r];
-      status_mask[status_tail % 32] = rec_status_mask[r];
       status_fixed[status_tail % 32] = out_fixed_bytes;
       status_seg[status_tail % 32] = rec_seg[r];
       status_frame[status_tail % 32] = rec_frame[r];
       status_index[status_tail % 32] = rec_index[r];
       status_tail++;
-      if (rec_mode[r][words * 4 - 1] == BYTE_TAIL || rec_status_mask[r] != 12'hFFF) aborted_seen++;
+      if (rec_cut[r]) cut_seen++;
       if (rec_mode[r][0] == BYTE_CONSISTENT) root_failures_seen++;
       rec_head++;
       out_in_codeword = 1'b0;
@@ -1701,9 +1853,10 @@ module dsfec_tb;
       if (fs_status_valid !== 1'b1) begin
         fail($sformatf("%s: no status 8 cycles after fs_last", label(status_seg[h], status_frame[h], status_index[h])));
       end else begin
-        if ((fs_status & status_mask[h]) !== (status_value[h] & status_mask[h]))
-          fail($sformatf("%s: status %h, expected %h (mask %h)", label(status_seg[h], status_frame[h], status_index[h]),
-                         fs_status, status_value[h], status_mask[h]));
+        if (fs_status !== status_value[h])
+          fail($sformatf("%s: status %h, expected %h", label(status_seg[h], status_frame[h], status_index[h]),
+                         fs_status, status_value[h]));
+        if (status_seg[h] >= 0) status_by_codeword[codeword_key(status_seg[h], status_frame[h], status_index[h])] = fs_status;
         count_codewords++;
         if (fs_status[11] === 1'b1) begin
           count_uncorrectable++;
@@ -1814,12 +1967,8 @@ module dsfec_tb;
       valid_until = (i == 0) ? $realtime : history_time[(history_count - i) % HISTORY];
       if (history_time[h] > last_capture_time) continue;
       if (valid_until < last_capture_time - COPY_WINDOW_NS) break;
-      if (got[79:72] == history_value[h][79:72] && got[63:0] == history_value[h][63:0]) begin
-        // The register table counts every return from SYNC to HUNT, while the
-        // delineation text names only the two limit rules. Where a burst ran
-        // dry or a word reset hit in SYNC, we accept either reading.
-        if (got[71:64] == history_value[h][71:64] || (ambiguous_losses && got[71:64] == history_value[h][87:80])) matched = 1'b1;
-      end
+      // every return from SYNC to HUNT counts in sync_losses, whatever its cause
+      if (got == history_value[h]) matched = 1'b1;
     end
     if (history_count == 0 && got == 80'h0) matched = 1'b1;
     if (!matched)
@@ -1909,11 +2058,18 @@ module dsfec_tb;
 
   // common steps
 
+  // The three resets are low together for 40 ns or more while the clocks
+  // run. A word clock that starts late is given 50 ns of its own first.
   task automatic startup();
     rst_core_n = 1'b0;
     rst_word_n = 1'b0;
     rst_ring_n = 1'b0;
     repeat (6) @(posedge clk_ring);
+    x_checks_on = 1'b1;
+    if (word_clock_delay_ns > 0.0) begin
+      wait (clk_word === 1'b1);
+      #(50.0);
+    end
     #(1.7);
     rst_ring_n = 1'b1;
     #(2.3);
@@ -1922,6 +2078,7 @@ module dsfec_tb;
     rst_core_n = 1'b1;
     repeat (3) @(posedge clk_ring);
     checks_on = 1'b1;
+    check_macro_places();
   endtask
 
   task automatic wait_core(input int cycles);
@@ -1969,7 +2126,6 @@ module dsfec_tb;
   task automatic word_reset(input int cycles, input int next_seg);
     #(0.41);
     rst_word_n = 1'b0;
-    if (burst_active && burst_codeword) burst_fuzzy_limit = burst_taken;
     // delineation may leave SYNC as soon as it hears of the reset
     sync_window(0, 24);
     queue_segment(next_seg);
@@ -2022,8 +2178,53 @@ module dsfec_tb;
       if (sfc_mismatch_count != 1) fail($sformatf("sfc mismatches counted by the model: %0d, expected 1", sfc_mismatch_count));
       line_mbps = (fail_count == 0 && whole == 2 && seconds > 0.0) ? 2.0 * real'(FRAME_BITS) / seconds / 1.0e6 : 0.0;
     end
-    if (peak_level >= FIFO_ENTRIES) fail($sformatf("FIFO peak level %0d", peak_level));
     if (words_lost != 0) fail($sformatf("%0d words offered while the FIFO was in reset", words_lost));
+  endtask
+
+  // Power-up against the reset rule: the ring and core resets end while
+  // clk_word is still stopped, and only rst_word_n is pulsed once it runs.
+  // The FIFO pointers then start from whatever their flops held, so this run
+  // needs a two-state simulator with random initial values. Nothing may come
+  // out while HUNT reads the stale words, and the next PSync, about 1 us
+  // after the pulse, must be acquired and its codewords decoded as usual.
+  task automatic run_power_broken();
+    int s;
+    rst_core_n = 1'b0;
+    rst_word_n = 1'b0;
+    rst_ring_n = 1'b0;
+    repeat (6) @(posedge clk_ring);
+    x_checks_on = 1'b1;
+    #(1.7);
+    rst_ring_n = 1'b1;
+    #(2.3);
+    rst_word_n = 1'b1;
+    #(3.1);
+    rst_core_n = 1'b1;
+    repeat (3) @(posedge clk_ring);
+    quiet_checks = 1'b1;
+    program_and_check(2, 2, 2, 8);
+
+    wait (clk_word === 1'b1);
+    repeat (80) @(posedge clk_word);
+    @(negedge clk_word);
+    rst_word_n = 1'b0;
+    repeat (6) @(posedge clk_word);
+    @(negedge clk_word);
+    rst_word_n = 1'b1;
+    s = add_segment(19, 700, PLAN_MIXED);
+    seg_plan_threshold[s] = 2;
+    seg_length[s] = words_through(s, 0, 30) + 3;
+    queue_segment(s);
+    #(200.0);
+    quiet_checks = 1'b0;
+    checks_on = 1'b1;
+    check_macro_places();
+
+    wait_stream_done();
+    wait_quiet(300);
+    read_and_check(1'b0);
+    if (seg_acquired[s] != 19) fail("no lock after the broken power-up");
+    if (frame_complete[s][0] != 31) fail($sformatf("%0d codewords after the broken power-up, expected 31", frame_complete[s][0]));
   endtask
 
   task automatic program_and_check(input int erase, input int enter, input int miss, input int uncorr);
@@ -2149,7 +2350,8 @@ module dsfec_tb;
     decoder_self_check = 1'b1;
     program_and_check(2, 2, 2, 8);
     s = add_segment(20, 40, PLAN_ERASURES);
-    seg_length[s] = words_through(s, 0, 200) + 3;
+    seg_length[s] = words_through(s, 0, 200) + 30;
+    seg_gap[s] = 120;
     queue_segment(s);
     wait_codewords(10);
     write_thresholds(0, 2, 2, 8, 1'b1);
@@ -2165,6 +2367,27 @@ module dsfec_tb;
     wait_stream_done();
     wait_quiet(300);
     read_and_check(1'b0);
+
+    // Weak line bytes at offset 4 mark both codeword bytes they touch. In
+    // codeword 3, 11 of them give 22 candidates, 16 erasures and 6 errors
+    // (2 x 6 + 16 = 28), where whole-byte marks would give 11 and 11 (33).
+    // The weak byte in codeword 4's look-ahead word marks byte 247 of
+    // codeword 4 and byte 0 of codeword 5.
+    s = add_segment(4, 40, PLAN_STRADDLE);
+    seg_length[s] = words_through(s, 0, 7) + 3;
+    queue_segment(s);
+    wait_stream_done();
+    wait_quiet(300);
+    read_and_check(1'b0);
+    expect_status(s, 3, {1'b0, 1'b1, 5'd6, 5'd16});
+    expect_status(s, 4, {1'b0, 1'b0, 5'd0, 5'd1});
+    expect_status(s, 5, {1'b0, 1'b0, 5'd0, 5'd1});
+  endtask
+
+  task automatic expect_status(input int s, input int k, input logic [11:0] value);
+    if (!status_by_codeword.exists(codeword_key(s, 0, k))) fail($sformatf("codeword %0d of segment %0d was not output", k, s));
+    else if (status_by_codeword[codeword_key(s, 0, k)] !== value)
+      fail($sformatf("codeword %0d of segment %0d: status %h, expected %h", k, s, status_by_codeword[codeword_key(s, 0, k)], value));
   endtask
 
   task automatic run_dr6();
@@ -2222,6 +2445,7 @@ module dsfec_tb;
     int a;
     int b;
     int c;
+    int d;
     program_and_check(2, 2, 2, 8);
     a = add_segment(6, 40, PLAN_SCRIPT);
     seg_drop_at[a] = words_through(a, 0, 5) + 30;
@@ -2238,18 +2462,36 @@ module dsfec_tb;
 
     c = add_segment(14, 50, PLAN_SCRIPT);
     seg_length[c] = words_through(c, 0, 5) + 20;
+    seg_gap[c] = 40;
     queue_segment(c);
+
+    // dsp_valid falls at the look-ahead word of codeword 3, which is then
+    // output as uncorrectable
+    d = add_segment(13, 50, PLAN_SCRIPT);
+    seg_drop_at[d] = words_through(d, 0, 3) - 1;
+    seg_drop_length[d] = 150;
+    seg_length[d] = seg_drop_at[d] + 170;
+    queue_segment(d);
 
     wait_stream_done();
     wait_quiet(300);
     read_and_check(1'b0);
-    if (acquisitions != 3) fail($sformatf("%0d acquisitions, expected 3", acquisitions));
+    if (acquisitions != 4) fail($sformatf("%0d acquisitions, expected 4", acquisitions));
+    if (status_by_codeword.exists(codeword_key(a, 0, 6))) fail("the codeword cut by a 100-word gap was output");
+    if (!status_by_codeword.exists(codeword_key(d, 0, 3)) || status_by_codeword[codeword_key(d, 0, 3)][11] !== 1'b1)
+      fail("the codeword without its look-ahead word was not output as uncorrectable");
+    if (status_by_codeword.exists(codeword_key(d, 0, 4))) fail("a codeword after the missing look-ahead word was output");
+    if (lookahead_cuts != 1) fail($sformatf("%0d codewords without their look-ahead word, expected 1", lookahead_cuts));
   endtask
 
   task automatic run_core_reset();
     int a;
     int b;
     int c;
+    int d;
+    int e;
+    int erasures_d;
+    int erasures_e;
     program_and_check(2, 2, 2, 8);
     a = add_segment(10, 40, PLAN_MIXED);
     seg_plan_threshold[a] = 2;
@@ -2258,7 +2500,11 @@ module dsfec_tb;
     seg_plan_threshold[b] = 2;
     c = add_segment(2, 80, PLAN_MIXED);
     seg_plan_threshold[c] = 3;
-    seg_length[c] = words_through(c, 0, 10) + 3;
+    seg_length[c] = words_through(c, 0, 50) + 3;
+    d = add_segment(23, 0, PLAN_ERASURES);
+    seg_length[d] = words_through(d, 0, 80) + 3;
+    e = add_segment(14, 0, PLAN_ERASURES);
+    seg_length[e] = words_through(e, 0, 12) + 3;
 
     // after one update
     wait_codewords(8);
@@ -2271,15 +2517,74 @@ module dsfec_tb;
     // after two updates
     wait_mid_burst(33);
     core_reset(5, c);
+
+    // Two updates at consecutive ring edges with a core reset between the
+    // first and the core taking it, after an odd and then an even number of
+    // updates. The first pair sets erase_threshold 1 and then 0 (off), the
+    // second pair 2 and then 3.
+    wait_codewords(4);
+    write_thresholds(3, 2, 2, 8, 1'b1);
+    wait_codewords(3);
+    update_twice_in_core_reset({6'd8, 4'd2, 4'd2, 2'd1}, {6'd4, 4'd1, 4'd1, 2'd0}, d);
+    wait_codewords(6);
+    read_and_check(1'b0);
+    write_thresholds(3, 2, 2, 8, 1'b1);
+    wait_codewords(4);
+    update_twice_in_core_reset({6'd8, 4'd2, 4'd3, 2'd2}, {6'd36, 4'd1, 4'd1, 2'd3}, e);
     wait_stream_done();
     wait_quiet(300);
     read_and_check(1'b0);
+
+    erasures_d = 0;
+    erasures_e = 0;
+    for (int k = 0; k < 16; k++) begin
+      if (status_by_codeword.exists(codeword_key(d, 0, k))) erasures_d += int'(status_by_codeword[codeword_key(d, 0, k)][4:0]);
+      if (status_by_codeword.exists(codeword_key(e, 0, k))) erasures_e += int'(status_by_codeword[codeword_key(e, 0, k)][4:0]);
+    end
+    if (seg_acquired[d] != 23 || seg_acquired[e] != 14) fail("no lock on a PSync in the first word after a core reset");
+    if (frame_complete[d][0] < 10 || frame_complete[e][0] < 10)
+      fail($sformatf("codewords after the resets in the updates: %0d and %0d, expected 10 or more", frame_complete[d][0], frame_complete[e][0]));
+    if (erasures_d != 0) fail($sformatf("%0d erasures with erase_threshold 0 from the second of two updates", erasures_d));
+    if (erasures_e == 0) fail("no erasures with erase_threshold 3 from the second of two updates");
+  endtask
+
+  // The segment is loaded so that the update at the first edge takes the
+  // first word and the shift at that edge brings up the second, which the
+  // update at the next edge takes. The core reset pin falls just after the
+  // first edge, before the core can have taken that update, and holds over
+  // the second.
+  task automatic update_twice_in_core_reset(input logic [15:0] first, input logic [15:0] second, input int next_seg);
+    if (second[14:0] != first[15:1]) fail("bench: the second threshold word must be the first shifted by one bit");
+    ring_shift_in({79'h0, second[15], first});
+    wait_codeword_start();
+    ring_drive(1'b0, 1'b1, 1'b1, 1'b0);
+    @(posedge clk_ring);
+    #(0.2);
+    rst_core_n = 1'b0;
+    cut_request = 1'b1;
+    hold_stream = 1'b1;
+    queue_segment(next_seg);
+    ring_drive(1'b0, 1'b0, 1'b1, 1'b0);
+    ring_idle();
+    repeat (2) @(posedge clk_ring);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    if (held_thresholds !== second) fail("bench: the second update did not take the second word");
+
+    // The next frame's first word comes in the first word cycle in which
+    // the write side takes words again, the third word edge after the core
+    // reset ends.
+    repeat (2) @(posedge clk_core);
+    repeat (2) @(posedge clk_word);
+    hold_stream = 1'b0;
   endtask
 
   task automatic run_word_reset();
     int a;
     int b;
     int c;
+    int e;
+    int drops;
     program_and_check(2, 2, 2, 8);
     a = add_segment(25, 40, PLAN_MIXED);
     seg_plan_threshold[a] = 2;
@@ -2288,7 +2593,10 @@ module dsfec_tb;
     seg_plan_threshold[b] = 2;
     c = add_segment(31, 0, PLAN_MIXED);
     seg_plan_threshold[c] = 1;
-    seg_length[c] = words_through(c, 0, 10) + 3;
+    seg_length[c] = words_through(c, 0, 20) + 3;
+    e = add_segment(5, 0, PLAN_MIXED);
+    seg_plan_threshold[e] = 1;
+    seg_length[e] = words_through(e, 0, 10) + 3;
 
     wait_codewords(8);
     wait_mid_burst(20);
@@ -2299,9 +2607,21 @@ module dsfec_tb;
 
     wait_mid_burst(41);
     word_reset(3, c);
+
+    // A word reset in the third word of a burst, with the next PSync in the
+    // first word after the reset ends: delineation locks again at once, and
+    // the dropped codeword must not hold back codeword 0 of the new frame.
+    wait_codewords(6);
+    wait_mid_burst(2);
+    drops = dropped_count;
+    word_reset(3, e);
     wait_stream_done();
     wait_quiet(300);
     read_and_check(1'b0);
+    if (dropped_count != drops + 1 || last_drop_words > 12)
+      fail($sformatf("the early word reset dropped %0d codewords, the last after %0d words", dropped_count - drops, last_drop_words));
+    if (seg_acquired[e] != 5) fail("no lock on the PSync right after the early word reset");
+    if (frame_complete[e][0] != 11) fail($sformatf("%0d codewords after the early word reset, expected 11", frame_complete[e][0]));
   endtask
 
   task automatic run_ring_reset();
@@ -2436,6 +2756,7 @@ module dsfec_tb;
       core_half_ns = round_half(period_ns / 1.0001);
       word_half_ns = round_half(1.286 * 1.0001);
     end
+    if (test_name == "word_reset" || test_name == "power_broken") word_clock_delay_ns = 2000.0;
     case (test_name)
       "workload": watchdog_ns = 300000.0;
       "sync": watchdog_ns = 300000.0;
@@ -2444,7 +2765,8 @@ module dsfec_tb;
     endcase
     config_ready = 1'b1;
 
-    startup();
+    if (test_name == "power_broken") run_power_broken();
+    else startup();
     case (test_name)
       "workload": run_workload(1'b0);
       "slow_word": run_workload(1'b1);
@@ -2458,6 +2780,8 @@ module dsfec_tb;
       "word_reset": run_word_reset();
       "ring_reset": run_ring_reset();
       "ring": run_ring();
+      "power_broken": begin
+      end
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
@@ -2477,11 +2801,16 @@ module dsfec_tb;
       $display("FIGURE line_mbps %0.1f", (fail_count == 0) ? line_mbps : 0.0);
       $display("FIGURE latency_cycles %0d", max_latency);
     end
-    $display("SUMMARY %s: codewords %0d (uncorrectable %0d, with errors or erasures %0d, root-count failures %0d, cut %0d), acquisitions %0d, latency %0d..%0d, FIFO peak %0d (writer %0d), losses %0d+%0d, errors %0d",
-             test_name, codewords_checked, uncorrectable_seen, corrected_seen, root_failures_seen, aborted_seen, acquisitions,
-             (min_latency > max_latency) ? 0 : min_latency, max_latency, peak_level, peak_writer_level,
-             losses_rule, losses_other, fail_count);
+    if (peak_level >= FIFO_ENTRIES || peak_writer_level >= FIFO_ENTRIES)
+      fail($sformatf("the FIFO reached full: peak level %0d, %0d in the writer's view", peak_level, peak_writer_level));
     if (codewords_checked == 0) fail("no codeword was checked");
+    if (macro_accesses == 0) fail("no delay-line access was seen");
+    $display("SUMMARY %s: codewords %0d (uncorrectable %0d, with errors or erasures %0d, root-count failures %0d, look-ahead missing %0d), dropped %0d, acquisitions %0d, latency %0d..%0d, FIFO peak %0d (writer %0d), losses %0d+%0d, macro accesses %0d, errors %0d",
+             test_name, codewords_checked, uncorrectable_seen, corrected_seen, root_failures_seen, cut_seen, dropped_count, acquisitions,
+             (min_latency > max_latency) ? 0 : min_latency, max_latency, peak_level, peak_writer_level,
+             losses_rule, losses_other, macro_accesses, fail_count);
+    $display("LATENCY_SUMMARY %s count=%0d min=%0d max=%0d", test_name, latency_count,
+             (latency_count == 0) ? 0 : min_latency, max_latency);
     if (fail_count == 0) begin
       $display("BENCH PASS");
       $finish;
