@@ -24,33 +24,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL only carries the ports"
 
-# Raw reset pins into their own domain's reset synchronizer
+# Raw reset pins into their own domain's reset synchronizer. The shift mode
+# sees them too, because scan_en is timed there rather than held at 1, and
+# the synchronizers have no bypass.
 [[crossing]]
 scheme = "reset"
 from = ["rst_word_n"]
 to = ["u_word_reset.stage1"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the word reset is asynchronous at the pin and synchronized in clk_word"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
 to = ["u_ring_reset.stage1"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the ring reset is asynchronous at the pin and synchronized in clk_ring"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset.stage1"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the core reset is asynchronous at the pin and synchronized in clk_core"
 
 # In-reset flags of each domain into the others
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2", "u_ring_reset.stage2", "u_word_reset.stage2"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "each domain's synchronized reset reaches the other domains through a two-flop synchronizer as an in-reset flag"
 
 # Gray pointers and handshake toggles
@@ -77,3 +79,4 @@ scheme = "qualified"
 from = ["u_reg_ring.held_thresholds"]
 to = ["u_reg_ring.active_thresholds"]
 reason = "the held thresholds change only with the request toggle and are taken in the core when the synchronized toggle changes"
+
