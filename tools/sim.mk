@@ -15,6 +15,7 @@ UNIT_FRONT_FILES := rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/in_
     rtl/psync_lane.sv rtl/frame_sync.sv rtl/descrambler.sv tests/unit/front_tb.sv
 UNIT_BACK_FILES := rtl/sync_cell.sv rtl/dl_ram.sv rtl/delay_line.sv rtl/out_stage.sv rtl/reg_ring.sv \
     tb/fakeram_32x46.sv tests/unit/back_tb.sv
+UNIT_DELAY_CHECKS_FILES := rtl/dl_ram.sv rtl/delay_line.sv tb/fakeram_32x46.sv tests/unit/delay_line_checks_tb.sv
 
 # $(call unit_bench,NAME,TOP,FILES,PARAMETERS)
 # Passes when both simulators exit 0 and print the bench's PASS line.
@@ -34,9 +35,25 @@ define unit_bench
 	@echo "$1: pass in both simulators"
 endef
 
-.PHONY: unit unit-decoder unit-front unit-front-8 unit-back
+# $(call delay_check,LOG,CHECK,COMMAND)
+# With CHECK empty the run passes when it ends normally and no check of the
+# delay line failed; otherwise CHECK must be the only one that failed.
+DELAY_CHECKS := write_read_apart codeword_length reads_in_turn
 
-unit: unit-decoder unit-front unit-front-8 unit-back
+define delay_check
+$3 > $1 2>&1; status=$$?; \
+	    failed=$$(grep -oE 'u_delay_line\.($(subst $(space),|,$(DELAY_CHECKS)))' $1 | sed 's/.*\.//' | sort -u | xargs); \
+	    if [ -z "$2" ]; then \
+	        [ $$status -eq 0 ] && [ -z "$$failed" ] && grep -q 'end of case' $1; \
+	    else \
+	        [ $$status -ne 0 ] && [ "$$failed" = "$2" ]; \
+	    fi \
+	    || { tail -n 10 $1; echo "$1: wanted $(or $2,no failed check), got exit $$status and '$$failed'"; exit 1; }
+endef
+
+.PHONY: unit unit-decoder unit-front unit-front-8 unit-back unit-delay-checks
+
+unit: unit-decoder unit-front unit-front-8 unit-back unit-delay-checks
 
 unit-decoder:
 	$(call unit_bench,unit_decoder,decoder_tb,$(UNIT_DECODER_FILES),)
@@ -49,3 +66,68 @@ unit-front-8:
 
 unit-back:
 	$(call unit_bench,unit_back,back_tb,$(UNIT_BACK_FILES),)
+
+# The delay line's checks: quiet from an unknown and a random start while the
+# reset comes late, and each tripped alone by its own bad input
+DELAY_DIR = $(SIM_DIR)/unit_delay_checks
+DELAY_FOUR_STATE = $(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top delay_line_checks_tb \
+    $(UNIT_DELAY_CHECKS_FILES)
+DELAY_TWO_STATE = $(DELAY_DIR)/two_state/Vdelay_line_checks_tb
+
+unit-delay-checks:
+	@mkdir -p $(DELAY_DIR)
+	$(TWO_STATE) --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal --top-module delay_line_checks_tb \
+	    -Mdir $(DELAY_DIR)/two_state $(UNIT_DELAY_CHECKS_FILES) > $(DELAY_DIR)/two_state_build.log 2>&1 \
+	    || { tail -n 20 $(DELAY_DIR)/two_state_build.log; echo "unit_delay_checks: two-state build failed"; exit 1; }
+	@$(call delay_check,$(DELAY_DIR)/unknown_start.log,,$(DELAY_FOUR_STATE) +case=random_start)
+	@$(call delay_check,$(DELAY_DIR)/random_start_four_state.log,,$(DELAY_FOUR_STATE) \
+	    --two-state=random:1 --two-state-module delay_line +case=random_start)
+	@$(call delay_check,$(DELAY_DIR)/random_start_two_state.log,,$(DELAY_TWO_STATE) +case=random_start \
+	    +verilator+rand+reset+2 +verilator+seed+1)
+	@$(call delay_check,$(DELAY_DIR)/write_read_four_state.log,write_read_apart,$(DELAY_FOUR_STATE) +case=write_read)
+	@$(call delay_check,$(DELAY_DIR)/write_read_two_state.log,write_read_apart,$(DELAY_TWO_STATE) +case=write_read)
+	@$(call delay_check,$(DELAY_DIR)/long_codeword_four_state.log,codeword_length,$(DELAY_FOUR_STATE) +case=long_codeword)
+	@$(call delay_check,$(DELAY_DIR)/long_codeword_two_state.log,codeword_length,$(DELAY_TWO_STATE) +case=long_codeword)
+	@$(call delay_check,$(DELAY_DIR)/early_done_four_state.log,reads_in_turn,$(DELAY_FOUR_STATE) +case=early_done)
+	@$(call delay_check,$(DELAY_DIR)/early_done_two_state.log,reads_in_turn,$(DELAY_TWO_STATE) +case=early_done)
+	@echo "unit_delay_checks: pass in both simulators"
+
+# Top-level bench outside sign-off: every run of design.json in the
+# four-state simulator, and the power-up that breaks the reset rule in the
+# two-state one from random starts. A four-state run of that power-up keeps
+# the FIFO pointers unknown and cannot pass, so it is not in design.json.
+BENCH_TOP := dsfec_tb
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(*d["files"], *d["bench"]["files"])')
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(*[r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]])')
+BENCH_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_FOUR_STATE_DIR = $(SIM_DIR)/bench_four_state
+POWER_BROKEN_DIR = $(SIM_DIR)/bench_power_broken
+POWER_BROKEN_SEEDS := 1 2 3 4
+
+.PHONY: bench-four-state bench-power-broken
+
+bench-four-state:
+	@mkdir -p $(BENCH_FOUR_STATE_DIR)
+	@for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_FOUR_STATE_DIR)/$$(echo $$run | tr -d '+').log; \
+	    $(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1fs --top $(BENCH_TOP) -v $(CELL_MODELS) \
+	        tb/fakeram_32x46.sv $(BENCH_FILES) $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+	        && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+	        || { grep -E 'ERROR|BENCH' $$log | head -n 10; echo "$$run: four-state run failed, log in $$log"; exit 1; }; \
+	    echo "$$(echo $$run | tr ',' ' '): $$(grep '^SUMMARY' $$log)"; \
+	done
+
+bench-power-broken:
+	@mkdir -p $(POWER_BROKEN_DIR)
+	$(TWO_STATE) --binary --timing -j $(SIM_THREADS) --timescale 1ns/1fs -Wno-fatal -Wno-SPECIFYIGN \
+	    --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Mdir $(POWER_BROKEN_DIR)/obj \
+	    -v $(CELL_MODELS) tb/fakeram_32x46.sv $(BENCH_FILES) > $(POWER_BROKEN_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(POWER_BROKEN_DIR)/build.log; echo "bench-power-broken: build failed"; exit 1; }
+	@for seed in $(POWER_BROKEN_SEEDS); do \
+	    log=$(POWER_BROKEN_DIR)/seed$$seed.log; \
+	    $(POWER_BROKEN_DIR)/obj/V$(BENCH_TOP) +verilator+rand+reset+2 +verilator+seed+$$seed \
+	        +test=power_broken +seed=13 +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+	        && grep -q '^BENCH PASS' $$log \
+	        || { grep -E 'ERROR|BENCH' $$log | head -n 10; echo "power_broken, random start $$seed: failed, log in $$log"; exit 1; }; \
+	    echo "power_broken, random start $$seed: $$(grep '^SUMMARY' $$log)"; \
+	done
