@@ -9,3 +9,8 @@ proc count_wiring_faults {} {
 proc balance_clock_trees {max_skew} {
     repair_clock_tree -max_skew $max_skew -judge_by skew
 }
+
+# Gates whose inputs share one net, timed one input at a time as OpenSTA does
+proc time_inputs_one_by_one {} {
+    set_joint_inputs 0
+}
