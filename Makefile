@@ -226,7 +226,7 @@ update-views: views
 
 $(VIEWS_DIR)/inputs.sha256: $(MEMORIES) FORCE
 	@for file in $(ROUTED_FILES); do test -s $$file || { echo "views: no $$file, which make final builds"; exit 1; }; done
-	$(call stamp,$@,$(ROUTED_FILES) $(CONSTRAINTS) flow/config.tcl flow/common.tcl $(wildcard flow/views*) $(MEMORIES),$(TOOL_VERSIONS) klayout=$(shell klayout -v))
+	$(call stamp,$@,$(ROUTED_FILES) $(CONSTRAINTS) flow/config.tcl flow/common.tcl $(wildcard flow/views*) $(LAYOUT_HOOKS) $(MEMORIES),$(TOOL_VERSIONS) klayout=$(shell klayout -v))
 
 $(VIEWS_DIR)/dsfec.gds: $(VIEWS_DIR)/inputs.sha256
 	cp $(FINAL_GDS) $@

@@ -1,5 +1,6 @@
 # Timing model of the routed block at one corner
 source [file join [file dirname [info script]] config.tcl]
+source $::env(LAYOUT_HOOKS)
 
 set corner $::env(CORNER)
 set stage_dir $::env(STAGE_DIR)
@@ -21,6 +22,12 @@ read_spef $::env(SPEF)
 # The constraints have no driving cells, since the top level drives the
 # pins with cells of its own.
 read_sdc $::env(MODEL_SDC)
+
+# The router's timer takes the inputs of a gate that one net drives as
+# switching together, with a delay that no library arc has (10 to 17 ps on
+# the ring ports at SS). We time each input alone, as OpenSTA and sign-off
+# do, so that the model agrees with the block's own timing.
+time_inputs_one_by_one
 
 set library dsfec_$corner
 write_timing_model -library_name $library -cell_name dsfec $stage_dir/model.lib

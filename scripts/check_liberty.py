@@ -10,14 +10,11 @@ from pathlib import Path
 # Figures may differ by 2 ps or by 1% of the figure, whichever is larger.
 # The model's tables are interpolated between their slew and load points,
 # and the timer that writes the model and OpenSTA differ by about 1 ps on
-# the same parasitics.
+# the same parasitics. Setup and hold are held to it on both sides. A model
+# timed with a gate's inputs on one net switching together was 10 to 17 ps
+# off at the ports whose worst paths pass such a gate.
 TOLERANCE_PS = 2.0
 TOLERANCE_SHARE = 0.01
-# Hold is judged on the optimistic side only. A model that asks for more hold
-# than the block needs costs the top level margin but hides no failure, and
-# the router's timer takes faster conditional arcs of some complex cells than
-# OpenSTA does on early paths.
-ONE_SIDED = {"hold"}
 
 
 class Failure(Exception):
@@ -206,12 +203,6 @@ def compare(model, timing, corner):
         compared.add(port)
         if kind not in worst or abs(difference) > abs(worst[kind][0]):
             worst[kind] = (difference, port, edge, flat, modelled)
-        if kind in ONE_SIDED:
-            key = f"{kind} below"
-            if key not in worst or difference < worst[key][0]:
-                worst[key] = (difference, port, edge, flat, modelled)
-            if difference > 0:
-                continue
         if abs(difference) > allowed:
             faults.append(f"{port} {kind} {edge}: model {modelled:.2f} ps, block {flat:.2f} ps, {difference:+.2f} ps "
                           f"(allowed {allowed:.2f})")
@@ -224,14 +215,12 @@ def compare(model, timing, corner):
         if timed and name not in compared and name not in skipped:
             faults.append(f"{name}: arcs in the model, but no timing of the block to compare")
 
-    for kind in ("setup", "hold", "hold below", "late", "early"):
+    for kind in ("setup", "hold", "late", "early"):
         if kind in worst:
             difference, port, edge, flat, modelled = worst[kind]
-            side = ", more than the block needs" if kind in ONE_SIDED and difference > 0 else ""
-            label = "hold  most optimistic" if kind == "hold below" else f"{kind:5s} largest difference"
-            print(f"liberty {corner}: {label} {difference:+.2f} ps at {port} {edge} "
-                  f"(model {modelled:.2f}, block {flat:.2f}{side})")
-        elif kind != "hold below":
+            print(f"liberty {corner}: {kind:5s} largest difference {difference:+.2f} ps at {port} {edge} "
+                  f"(model {modelled:.2f}, block {flat:.2f})")
+        else:
             faults.append(f"no {kind} figures compared")
     for port, reasons in sorted(skipped.items()):
         print(f"liberty {corner}: {port} not compared, {'; '.join(reasons)}")
@@ -255,7 +244,7 @@ def main():
     if faults:
         print(f"liberty {args.corner}: FAIL, {len(faults)} figures outside the tolerance or missing")
         return 1
-    print(f"liberty {args.corner}: PASS, within {TOLERANCE_PS} ps or {100 * TOLERANCE_SHARE:.0f}%, hold on the optimistic side")
+    print(f"liberty {args.corner}: PASS, within {TOLERANCE_PS} ps or {100 * TOLERANCE_SHARE:.0f}%")
     return 0
 
 
