@@ -19,6 +19,10 @@ set dont_use {DFFHQx4* DFFHQN* DFFASRHQN* DFFL* DHL* DLL* *xp*_ASAP7* *x1p*_ASAP
 # Floorplan
 set target_utilization 0.52
 set aspect_width_over_height 1.6
+# Core frozen at the RTL freeze, from the scan netlist's measured area at
+# the two settings above
+set frozen_core_width 140.994
+set frozen_core_height 88.020
 # Die margin around the core. A multiple of both the row height (0.27) and
 # the M4 pitch (0.048), so macros placed on that grid land pins on tracks.
 set core_margin 2.16

@@ -94,8 +94,13 @@ foreach library [$db getLibs] {
         break
     }
 }
-set core_width [snap [expr {sqrt($core_area * $aspect_width_over_height)}] [microns [$row_site getWidth]]]
-set core_height [snap [expr {$core_width / $aspect_width_over_height}] [microns [$row_site getHeight]]]
+# The outline was frozen with the RTL, so later netlists keep it and only
+# the utilization moves.
+set sized_width [snap [expr {sqrt($core_area * $aspect_width_over_height)}] [microns [$row_site getWidth]]]
+set sized_height [snap [expr {$sized_width / $aspect_width_over_height}] [microns [$row_site getHeight]]]
+puts "floorplan: this netlist alone would give a core of $sized_width by $sized_height um"
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set utilization [expr {$needed / ($core_width * $core_height)}]
