@@ -6,7 +6,9 @@ The plan was reviewed before design work started, by readers who had only
 the requirements and the plan. Each row is a failing case that they could
 show, the fix that the specification now carries, and the bench run or flow
 run that covers it. Runs are named as the testbench's plusargs
-(``+test=NAME``). A second review of the plan added R2-1. The result column
+(``+test=NAME``). A second review of the plan added R2-1 to R2-3, and a
+reading of the design after its first sign-off added F-1 to F-9. The result
+column
 gives the state at the commit that last changed this table; every bench run
 named there passes in the sign-off's runner at that commit.
 
@@ -98,11 +100,11 @@ named there passes in the sign-off's runner at that commit.
      - The memory section read codeword k in cycles 100 to 161 while the
        schedule issued the first read in cycle 101.
      - minor
-     - Reads are issued at edges 101 to 155; macro access, read mux and
+     - Reads are issued at edges 101 to 154; macro access, read mux and
        correction fit one cycle.
-     - read-path timing in the placed and signed-off layout; fixed latency
-       in every bench run
-     - flow timing met; sign-off open
+     - read-path timing in the signed-off layout; fixed latency in every
+       bench run
+     - pass
    * - R2-1
      - In SYNC, one bit error in the uncoded superframe counter gives a
        wrong descrambler preset, and all 1,568 codewords of the frame become
@@ -112,4 +114,104 @@ named there passes in the sign-off's runner at that commit.
        increments every frame; the line's counter is loaded only at
        acquisition, after its check bits pass.
      - ``sync``
+     - pass
+   * - R2-2
+     - At a nonzero offset a codeword byte takes bits from two received
+       bytes with different marks. With 11 separated weak and wrong bytes
+       at offset 4, marks shifted by whole bytes give 2 x 11 + 11 = 33
+       (uncorrectable), while the lower-of-the-two rule gives 22
+       candidates, 16 erasures and 6 errors, 2 x 6 + 16 = 28.
+     - minor
+     - None needed: the specification's lower-of-the-two rule already
+       settles it, for the look-ahead byte shared with the next codeword
+       too. The run shows the two readings apart.
+     - ``erasures`` (status 0x4D0 on that codeword, 0x001 on both
+       codewords beside a weak look-ahead byte)
+     - pass
+   * - R2-3
+     - A core reset falls between ``ring_update`` and the core taking the
+       thresholds, and a second update follows at the next ring edge. If the
+       reset cleared the request's seen flop, the core would miss or invent
+       an update, depending on the toggle's polarity.
+     - minor
+     - None needed in the RTL: a core reset leaves the active thresholds and
+       the seen flop alone, and the core takes an update within four core
+       cycles, long before the next ring edge. The specification now says
+       so, for both polarities.
+     - ``core_reset`` (after an odd and an even number of updates)
+     - pass
+   * - F-1
+     - A word reset early in a burst, followed at once by a PSync, made
+       codeword 0 wait behind the aborted codeword's 62-cycle slot, and the
+       bench's model of the FIFO reached all 32 entries.
+     - serious
+     - A codeword whose burst runs dry is dropped at once, with no words or
+       status, and its slot and delay-line slot are given back.
+     - ``word_reset`` (word reset in word 2 of a burst, PSync right after
+       it; the FIFO may never reach 32 in any run), unit bench
+       ``RESET_QUICK``
+     - pass
+   * - F-2
+     - The core reset ends while ``clk_word`` is stopped, and only
+       ``rst_word_n`` is pulsed when the recovered clock starts. The FIFO
+       pointers and the handshake toggles then never reset.
+     - serious
+     - The specification makes the power-up rule a requirement on the SoC:
+       the core and word resets stay low until ``clk_word`` has run 40 ns.
+       It states what the block does if the rule is broken.
+     - ``word_reset`` (clock stopped for 2 us, then the rule kept);
+       ``make bench-power-broken`` (rule broken, two-state, recovers)
+     - pass
+   * - F-3
+     - The delay line's assertions fire from a random start, because
+       ``rst !== 1'b0`` lets them run before the reset synchronizer has
+       delivered a reset.
+     - minor
+     - They start at the edge after the first reset edge.
+     - ``make unit-delay-checks`` (quiet from random starts, each assertion
+       tripped by its own bad input)
+     - pass
+   * - F-4
+     - A mutant that adds macro reads that no output uses survived.
+     - minor
+     - The specification gives each macro's chip-enable schedule, and the
+       bench checks every macro in every cycle against it.
+     - every bench run; the mutants check
+     - pass
+   * - F-5
+     - CI did not run the coverage check after the RTL freeze.
+     - minor
+     - CI's sign-off run includes ``coverage``.
+     - ``.ci/run``
+     - pass
+   * - F-6
+     - ``scan_en`` was held by case analysis in both modes, so its tree to
+       about 4,900 pins and the switch from shift to capture were never
+       timed. Timed, the old tree missed hold by 11 ps at FF.
+     - serious
+     - ``scan_en`` is timed in ``shift`` under the 5 ns scan budget, with a
+       buffer tree built at global placement.
+     - the sign-off's slack check in ``shift``; the flow's scan-enable report
+     - pass
+   * - F-7
+     - The chains held 556 flops on each of six core chains and 1,349 on the
+       word chain, so shift time followed the word chain.
+     - minor
+     - Five core, two word and one ring chain, the longest 675 flops.
+     - ``make scan-flush``, ``make check-floorplan``
+     - pass
+   * - F-8
+     - ``clk_core`` entered at the south-west corner, far from the centre
+       of its sinks (insertion 206 ps, skew 25 ps).
+     - minor
+     - ``clk_core`` enters the south edge at the centre of its sinks.
+     - run record r08
+     - pass
+   * - F-9
+     - The run record of the signed-off layout gave no paths, and the
+       README's picture did not show the macros.
+     - minor
+     - The closing run's record gives the five worst setup and hold paths;
+       the picture outlines the macros and the M7 stripes.
+     - run record r08, README
      - pass
