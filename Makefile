@@ -275,13 +275,26 @@ $(VIEWS_WORK)/check_lef.log: $(VIEWS_DIR)/dsfec.lef scripts/check_lef.py scripts
 	$(call view_check,$@,$(PYTHON) scripts/check_lef.py --lef $< --def $(ROUTE_DIR)/final.def \
 	    --platform $(FLOW_HOME)/platforms/asap7 --macro-lef $(call sram_view,lef))
 
-$(VIEWS_WORK)/port_timing_SS.tsv: $(VIEWS_DIR)/dsfec.v $(VIEWS_DIR)/dsfec_SS.spef scripts/port_timing.tcl $(CONSTRAINTS)
+# Port timing of the block at SS, first with the driving cells of the
+# constraints, then with ramps of the slews that those gave at the pins
+# $(call port_timing,OUT,LOG,VARIABLES)
+define port_timing
 	env CORNER=SS NETLIST=$(VIEWS_DIR)/dsfec.v SPEF=$(VIEWS_DIR)/dsfec_SS.spef SDC=$(FUNC_SDC) \
-	    SRAM_LIBERTY=$(call sram_view,liberty) OUT=$@ sta -no_splash -exit scripts/port_timing.tcl \
-	    > $(VIEWS_WORK)/port_timing.log 2>&1 || { grep -v '^Warning' $(VIEWS_WORK)/port_timing.log | tail -n 20; exit 1; }
+	    SRAM_LIBERTY=$(call sram_view,liberty) OUT=$1 $3 sta -no_splash -exit scripts/port_timing.tcl \
+	    > $2 2>&1 || { grep -v '^Warning' $2 | tail -n 20; exit 1; }
+endef
+
+PORT_TIMING_INPUTS := $(VIEWS_DIR)/dsfec.v $(VIEWS_DIR)/dsfec_SS.spef scripts/port_timing.tcl $(CONSTRAINTS)
+
+$(VIEWS_WORK)/port_timing_SS_driven.tsv: $(PORT_TIMING_INPUTS)
+	$(call port_timing,$@,$(VIEWS_WORK)/port_timing_driven.log)
+
+$(VIEWS_WORK)/port_timing_SS.tsv: $(VIEWS_WORK)/port_timing_SS_driven.tsv $(PORT_TIMING_INPUTS)
+	$(call port_timing,$@,$(VIEWS_WORK)/port_timing.log,SLEWS=$<)
 
 $(VIEWS_WORK)/check_liberty.log: $(VIEWS_DIR)/dsfec_SS.lib $(VIEWS_WORK)/port_timing_SS.tsv scripts/check_liberty.py
-	$(call view_check,$@,$(PYTHON) scripts/check_liberty.py --liberty $< --timing $(VIEWS_WORK)/port_timing_SS.tsv --corner SS)
+	$(call view_check,$@,$(PYTHON) scripts/check_liberty.py --liberty $< --timing $(VIEWS_WORK)/port_timing_SS.tsv \
+	    --driven $(VIEWS_WORK)/port_timing_SS_driven.tsv --corner SS)
 
 $(VIEWS_WORK)/check_pin_plan.log: $(VIEWS_DIR)/dsfec_pins.csv scripts/check_pin_plan.py $(if $(PIN_PLAN),$(PIN_PLAN),FORCE)
 	@test -n "$(PIN_PLAN)" || { rm -f $@; echo "pin plan: FAIL, no pin_plan.txt in $(PLACE_DIR), $(GLOBAL_DIR) or $(FLOORPLAN_DIR)"; exit 1; }

@@ -13,6 +13,14 @@ from pathlib import Path
 # the same parasitics. Setup and hold are held to it on both sides. A model
 # timed with a gate's inputs on one net switching together was 10 to 17 ps
 # off at the ports whose worst paths pass such a gate.
+#
+# The block is timed with an ideal ramp on each pin, because that is what a
+# Liberty pin assumes, and the model carries the wire from the pin to the
+# first cell on that ramp. With the driving cells of the constraints,
+# OpenSTA folds that wire into the driving cell's delay. On a layout whose
+# clk_core tree root and ring input buffers sat 40 to 80 um from their pins,
+# that moved the block's figures by 3 to 7 ps against the model. The figures
+# with driving cells are therefore only printed.
 TOLERANCE_PS = 2.0
 TOLERANCE_SHARE = 0.01
 
@@ -151,12 +159,16 @@ def arc(pin, clock, timing_type, early):
 
 
 def port_timing(path):
-    rows, clocks, skipped, derate = [], {}, {}, None
+    rows, clocks, skipped, derate, stimulus = [], {}, {}, None, None
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split("\t")
         try:
             if words[0] == "derate" and len(words) == 3:
                 derate = {"early": float(words[1]), "late": float(words[2])}
+            elif words[0] == "stimulus" and len(words) == 2:
+                stimulus = words[1]
+            elif words[0] == "slew" and len(words) == 5:
+                pass
             elif words[0] == "clock" and len(words) == 6:
                 clocks[words[1]] = {"early": float(words[4]), "late": float(words[5])}
             elif words[0] in ("setup", "hold", "late", "early") and len(words) == 6:
@@ -167,14 +179,16 @@ def port_timing(path):
                 raise ValueError("unknown row")
         except ValueError as error:
             raise Failure(f"{path}:{number}: cannot read '{line}' ({error})")
-    if derate is None or not clocks or not rows:
-        raise Failure(f"{path} lacks the derates, the clocks or the port rows")
-    return rows, clocks, skipped, derate
+    if derate is None or stimulus is None or not clocks or not rows:
+        raise Failure(f"{path} lacks the derates, the stimulus, the clocks or the port rows")
+    return rows, clocks, skipped, derate, stimulus
 
 
 def compare(model, timing, corner):
     pins, templates = model_pins(model)
-    rows, clocks, skipped, derate = timing
+    rows, clocks, skipped, derate, stimulus = timing
+    if stimulus != "ramp":
+        raise Failure(f"the block was timed with {stimulus.replace('_', ' ')}s on its pins, not with ramps")
     faults, worst, compared = [], {}, set()
     for kind, port, edge, clock, flat, other in rows:
         pin = pins.get(port)
@@ -228,14 +242,37 @@ def compare(model, timing, corner):
     return faults
 
 
+def pin_wires(timing, driven, corner):
+    """Largest move of the block's own figures from ramps to driving cells, for each kind."""
+    ramp = {(kind, port, edge): flat for kind, port, edge, _, flat, _ in timing[0]}
+    largest = {}
+    for kind, port, edge, _, flat, _ in driven[0]:
+        if (kind, port, edge) in ramp:
+            move = flat - ramp[kind, port, edge]
+            if kind not in largest or abs(move) > abs(largest[kind][0]):
+                largest[kind] = (move, port, edge)
+    for kind in ("setup", "hold", "late", "early"):
+        if kind in largest:
+            move, port, edge = largest[kind]
+            print(f"liberty {corner}: {kind:5s} with driving cells instead of ramps, not judged: {move:+.2f} ps "
+                  f"at {port} {edge}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--liberty", required=True, help="timing model of the block")
-    parser.add_argument("--timing", required=True, help="port figures that scripts/port_timing.tcl wrote")
+    parser.add_argument("--timing", required=True, help="port figures that scripts/port_timing.tcl wrote with ramps")
+    parser.add_argument("--driven", help="the same with driving cells, whose difference is printed")
     parser.add_argument("--corner", required=True)
     args = parser.parse_args()
     try:
-        faults = compare(parse(Path(args.liberty).read_text()), port_timing(args.timing), args.corner)
+        timing = port_timing(args.timing)
+        faults = compare(parse(Path(args.liberty).read_text()), timing, args.corner)
+        if args.driven:
+            driven = port_timing(args.driven)
+            if driven[4] != "driving_cell":
+                raise Failure(f"{args.driven} was not timed with driving cells")
+            pin_wires(timing, driven, args.corner)
     except (Failure, OSError, KeyError, IndexError) as error:
         print(f"liberty {args.corner}: FAIL, cannot check: {error}")
         return 1
