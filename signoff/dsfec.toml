@@ -1,10 +1,14 @@
 include = "signoff/dsfec.limits.toml"
 design = "design.json"
 
+# Layout build folder under build/, for judging a trial layout with -D build=NAME
+[vars]
+build = "dsfec"
+
 [files]
-synth = "build/dsfec/synth/dsfec.v"
-def = "build/dsfec/route/final.def"
-gds = "build/dsfec/route/final.gds"
+synth = "build/$build/synth/dsfec.v"
+def = "build/$build/route/final.def"
+gds = "build/$build/route/final.gds"
 
 [[mode]]
 name = "func"
@@ -80,3 +84,19 @@ from = ["u_reg_ring.held_thresholds"]
 to = ["u_reg_ring.active_thresholds"]
 reason = "the held thresholds change only with the request toggle and are taken in the core when the synchronized toggle changes"
 
+# Hand-off views, committed as make views writes them from the routed block
+[[rebuilt]]
+committed = "views/dsfec.lef"
+built = "build/dsfec-views/dsfec.lef"
+
+[[rebuilt]]
+committed = "views/dsfec_SS.lib"
+built = "build/dsfec-views/dsfec_SS.lib"
+
+[[rebuilt]]
+committed = "views/dsfec_TT.lib"
+built = "build/dsfec-views/dsfec_TT.lib"
+
+[[rebuilt]]
+committed = "views/dsfec_FF.lib"
+built = "build/dsfec-views/dsfec_FF.lib"
