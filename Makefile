@@ -7,6 +7,7 @@
 include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/reports.mk
 
 .DEFAULT_GOAL := all
 
@@ -22,7 +23,7 @@ PYTHON ?= python3
 .DELETE_ON_ERROR:
 
 
-.PHONY: ci-function model targets equiv-final signoff all memories synth floorplan global place cts route gds final early equiv check-floorplan picture ci bench clean views check-views update-views FORCE
+.PHONY: ci-function model targets equiv-final signoff release latency-report ir-report all memories synth floorplan global place cts route gds final early equiv check-floorplan picture ci bench clean views check-views update-views FORCE
 
 all: place
 
@@ -189,12 +190,18 @@ scan-flush reset-x-netlist: $(PLACED_DB)
 equiv-final: $(FINAL_DB)
 	$(call prove_equal,$(BUILD)/equiv_final,$(ROUTE_DIR)/final.v,$(SYNTH_DIR)/stages,$(EQUIV_LIBERTY))
 
-# The whole sign-off on the routed block, then the project's own checks on it
+# The whole sign-off on the routed block, then the project's own checks on it.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final
 	$(MAKE) equiv-final
 	$(MAKE) scan-flush reset-x targets CHECK_NETLIST=$(ROUTE_DIR)/final.v CHECK_DEF=$(ROUTE_DIR)/final.def
 	$(MAKE) views
-	signoff run signoff/dsfec.toml --out build/signoff/dsfec
+	signoff run signoff/dsfec.toml $(SIGNOFF_FLAGS) --out build/signoff/dsfec
+
+# The release bars, on the build that make signoff judged
+release:
+	signoff run signoff/dsfec.toml --release --out build/signoff/release
 
 # Hand-off views
 # They are written from the routed block as it stands and start no layout
@@ -210,8 +217,16 @@ VIEW_FILES := $(VIEWS_DIR)/dsfec.gds $(VIEWS_DIR)/dsfec.lef $(VIEWS_DIR)/dsfec.v
     $(VIEW_SDC) $(VIEWS_DIR)/dsfec_pins.csv
 VIEW_CHECKS := $(VIEWS_WORK)/check_lef.log $(VIEWS_WORK)/check_liberty.log $(VIEWS_WORK)/check_pin_plan.log
 ROUTED_FILES := $(FINAL_DB) $(ROUTE_DIR)/final.def $(FINAL_GDS)
-# Latency and IR reports for the hand-off
-HANDOFF_REPORTS :=
+# Latency of every codeword of every bench run, on the RTL
+LATENCY_REPORT := $(VIEWS_DIR)/dsfec_latency.rst
+LATENCY_WORK := $(VIEWS_WORK)/latency
+# Static IR drop of the routed block, with the activity of the sustained
+# workload on the routed netlist
+IR_REPORT := $(VIEWS_DIR)/dsfec_ir.rst
+IR_WORK := $(VIEWS_WORK)/ir
+IR_SOURCE_PITCHES := 0.27 1 2 5 10 20 ends
+MACRO_POWER_MW = $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/dsfec.limits.toml", "rb"))["power"]["macro_mw"]["fakeram_32x46"])')
+HANDOFF_REPORTS := $(LATENCY_REPORT) $(IR_REPORT)
 # Pin plan of the stage that places the pins last
 PIN_PLAN ?= $(firstword $(wildcard $(PLACE_DIR)/pin_plan.txt $(GLOBAL_DIR)/pin_plan.txt $(FLOORPLAN_DIR)/pin_plan.txt))
 
@@ -299,6 +314,43 @@ $(VIEWS_WORK)/check_liberty.log: $(VIEWS_DIR)/dsfec_SS.lib $(VIEWS_WORK)/port_ti
 $(VIEWS_WORK)/check_pin_plan.log: $(VIEWS_DIR)/dsfec_pins.csv scripts/check_pin_plan.py $(if $(PIN_PLAN),$(PIN_PLAN),FORCE)
 	@test -n "$(PIN_PLAN)" || { rm -f $@; echo "pin plan: FAIL, no pin_plan.txt in $(PLACE_DIR), $(GLOBAL_DIR) or $(FLOORPLAN_DIR)"; exit 1; }
 	$(call view_check,$@,$(PYTHON) scripts/check_pin_plan.py --order $< --plan $(PIN_PLAN))
+
+# Hand-off reports
+latency-report: $(LATENCY_REPORT)
+
+$(LATENCY_WORK)/inputs.sha256: FORCE
+	$(call stamp,$@,$(RTL) $(REPORT_TB_FILES) tb/fakeram_32x46.sv design.json tools/reports.mk,$(REPORT_SIMULATOR))
+
+$(LATENCY_REPORT): $(LATENCY_WORK)/inputs.sha256 scripts/latency_report.py signoff/dsfec.limits.toml
+	$(call latency_runs,$(LATENCY_WORK)/runs)
+	$(PYTHON) scripts/latency_report.py --design design.json --limits signoff/dsfec.limits.toml \
+	    --logs $(LATENCY_WORK)/runs --simulator "$(REPORT_SIMULATOR)" --out $@
+
+ir-report: $(IR_REPORT)
+
+$(IR_WORK)/activity.sha256: FORCE
+	@test -s $(ROUTE_DIR)/final.v || { echo "ir: no $(ROUTE_DIR)/final.v, which make final builds"; exit 1; }
+	$(call stamp,$@,$(ROUTE_DIR)/final.v $(REPORT_TB_FILES) tb/fakeram_32x46.sv design.json tools/reports.mk,$(ACTIVITY_SIMULATOR))
+
+$(IR_WORK)/activity/workload.vcd: $(IR_WORK)/activity.sha256 $(FLAVOUR_MODELS)
+	$(call workload_activity,$(IR_WORK)/activity,$(ROUTE_DIR)/final.v)
+
+$(IR_WORK)/analysis.sha256: $(MEMORIES) FORCE
+	@for file in $(FINAL_DB) $(ROUTE_DIR)/final.spef; do test -s $$file || { echo "ir: no $$file, which make final builds"; exit 1; }; done
+	$(call stamp,$@,$(FINAL_DB) $(ROUTE_DIR)/final.spef $(CONSTRAINTS) flow/config.tcl flow/checks.tcl flow/ir.tcl \
+	    signoff/dsfec.limits.toml $(MEMORIES),$(TOOL_VERSIONS) $(IR_SOURCE_PITCHES))
+
+$(IR_WORK)/analysis/stdout.txt: $(IR_WORK)/analysis.sha256 $(IR_WORK)/activity/workload.vcd
+	@test -n "$(MACRO_POWER_MW)" || { echo "ir: no [power] macro_mw for fakeram_32x46 in signoff/dsfec.limits.toml"; exit 1; }
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)
+	$(call lay_out,flow/ir.tcl,$(dir $@),FINAL_DB=$(FINAL_DB) SPEF=$(ROUTE_DIR)/final.spef SDC=$(FUNC_SDC) \
+	    SRAM_LIBERTY=$(call sram_view,liberty) ACTIVITY=$(IR_WORK)/activity/workload.vcd ACTIVITY_SCOPE=activity_top/bench/dut \
+	    MACRO_POWER_MW=$(MACRO_POWER_MW) SOURCE_PITCHES="$(IR_SOURCE_PITCHES)")
+
+$(IR_REPORT): $(IR_WORK)/analysis/stdout.txt scripts/ir_report.py
+	$(PYTHON) scripts/ir_report.py --stage $(dir $<) --def $(ROUTE_DIR)/final.def \
+	    --activity "the sustained workload run ($(subst $(comma), ,$(WORKLOAD_RUN))) of the routed netlist in the simulator, over the whole run" \
+	    --activity-log $(IR_WORK)/activity/run.log $(addprefix --signoff ,$(wildcard build/signoff/dsfec/report.json)) --out $@
 
 # Reference model cross-check and the vectors in tests/cases
 model:
