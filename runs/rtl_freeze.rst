@@ -32,3 +32,33 @@ recorded here.
 The floorplan uses this outline from now on. The scan and clock-tree cells,
 the repair buffers and the fillers bring the routed block to 55%
 utilization (r04).
+
+Changes after the freeze
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Reason
+     - Change
+     - Run again on it
+   * - 92311eb
+     - Finding F-1 of the design review: a word reset early in a burst,
+       followed at once by a PSync, made codeword 0 wait behind the aborted
+       slot and the FIFO could fill.
+     - A codeword whose burst runs dry is dropped at once
+       (``frame_sync``, ``syndrome``, ``delay_line``, ``dsfec``).
+     - unit benches (both simulators), top-level bench (12 runs), coverage
+       (100% lines and branches), mutants (30 of 30 and 19 of 20),
+       gate-level simulation, equivalence, RTL comparison
+   * - 92311eb
+     - Finding F-3: the delay line's assertions fired from a random start.
+     - The assertions start at the edge after the first reset edge
+       (simulation only, no cell).
+     - ``make unit-delay-checks``, as above
+
+After these changes synthesis gives 41,433 cells (4,885 registers) against
+41,628. The outline stays as frozen above, and the floorplan now takes it
+from the configuration instead of sizing it from each netlist
+(utilization 52.0% at the floorplan).
