@@ -84,3 +84,12 @@ named in the first column. The RTL freeze is recorded in
      - 6 edges (adjusted)
      - 0
      - 6,194 (sign-off's cell area)
+   * - ``r08_closure_release.rst``
+     - 3efdfe6
+     - whole sign-off from a clean checkout, PASS; release run
+     - +86.3
+     - 0
+     - +2.4 (shift), +12.5 (func)
+     - 5 edges (adjusted)
+     - 0
+     - 6,149 (sign-off's cell area)

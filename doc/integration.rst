@@ -1,0 +1,276 @@
+=================
+Integration notes
+=================
+
+``dsfec`` is delivered as one hardened block of 145.314 by 92.340 um. It
+takes the DSP's words on the west edge, sends the corrected stream to the
+framing sublayer on the east edge, joins the register ring on the north edge
+and has its clock, reset and scan pins on the south edge. These notes are for
+the engineer who places it in the SoC. The figures come from run r08 (see
+``runs/``), and the views are built from that layout by ``make views``.
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``build/dsfec-views/dsfec.gds``
+     - merged final GDS. The kit ships no layout of ``fakeram_32x46``, so
+       its eight instances are empty cells; LVS takes them by their LEF pins.
+   * - Abstract
+     - ``views/dsfec.lef`` (committed)
+     - size, 127 signal pins, ``VDD`` and ``VSS`` on M9 as POWER and GROUND,
+       obstructions by layer that leave the reserved M7 stripes open
+   * - Timing models
+     - ``views/dsfec_SS.lib``, ``_TT.lib``, ``_FF.lib`` (committed)
+     - functional mode only, each written with only its corner loaded and
+       without driving cells
+   * - Netlist
+     - ``build/dsfec-views/dsfec.v``
+     - final Verilog without taps and fillers
+   * - Parasitics
+     - ``build/dsfec-views/dsfec_SS.spef``, ``_TT``, ``_FF``
+     - the flow's own extraction. The kit has one set of RC rules, so the
+       three files hold the same extraction.
+   * - Constraints
+     - ``build/dsfec-views/dsfec_func.sdc``, ``dsfec_shift.sdc``
+     - each reads on its own: clocks, uncertainty, derates, port budgets as
+       numbers, case analysis and the crossing exceptions with their reasons
+   * - Pin order
+     - ``build/dsfec-views/dsfec_pins.csv``
+     - edge, order from the west or south end, port, direction, layer,
+       centre and size of every signal pin
+   * - Latency report
+     - ``build/dsfec-views/dsfec_latency.rst``
+     - every codeword of every bench run with its latency
+   * - IR report
+     - ``build/dsfec-views/dsfec_ir.rst``, ``dsfec_ir_VDD.png``, ``dsfec_ir_VSS.png``
+     - static drop of each rail at the sustained workload
+
+``make views`` builds them from the routed database, and ``make
+update-views`` copies the LEF and Liberty into ``views/``. The sign-off
+compares the committed files with the ones just built.
+
+Clocks
+======
+
+The three clocks are asynchronous to each other. The top must balance its
+own tree to the block's insertion delay. The table gives the mean clock
+arrival at the block's registers from its clock pin, and in parentheses the
+largest offset of any register from that mean, both from the sign-off of
+r08 (``port_skew`` items of the ``shift`` mode, which cover every register,
+with the 5% on-chip variation and the ``BUFx2`` driver at the pin). The
+timing models give the same insertion as minimum and maximum clock tree
+paths by input transition, without the variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 1.16909 ns
+     - 183.4 ps (7.0)
+     - 133.4 ps (6.1)
+     - 105.8 ps (6.3)
+   * - ``clk_word``
+     - 1.28600 ns
+     - 126.3 ps (1.8)
+     - 94.5 ps (1.7)
+     - 76.6 ps (2.2)
+   * - ``clk_ring``
+     - 10 ns
+     - 96.3 ps (1.0)
+     - 72.9 ps (1.0)
+     - 59.7 ps (1.1)
+
+The flow's own report of the same layout gives a skew (latest less
+earliest register) of 14.3 ps on ``clk_core`` at SS and 11.5 ps at FF, and
+under 4 ps on the other two clocks.
+
+``clk_core`` enters the south edge at x = 75.85 um, above the centre of its
+sinks, so its tree is short and even. The eight SRAMs hang on the register
+tree and are clocked within 14 ps of the registers' mean. In ``shift`` all
+three clocks run at 100 MHz from the tester.
+
+Resets and power-up
+===================
+
+Each reset is active low, asynchronous at the pin and synchronized in its
+own domain. A reset must be held for at least three cycles of its clock.
+Once after power-up the three resets must be low together for at least 40 ns
+while the three clocks run, because the FIFO pointers and the handshake
+toggles between domains reset only while both of their domains are in
+reset. If ``clk_word`` starts only when the receiver locks, the SoC must keep
+``rst_core_n`` and ``rst_word_n`` low until ``clk_word`` has run for 40 ns.
+After that, any reset may be asserted alone. The specification's section on
+clocks and resets gives what a reset of one domain alone does and what
+happens when the power-up rule is broken.
+
+The timing models carry setup and hold arcs on ``rst_core_n``,
+``rst_word_n`` and ``rst_ring_n``, because the model leaves out the block's
+own exceptions. They are asynchronous at the pin, and the top should not
+time them as synchronous inputs.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Contents
+   * - west
+     - 43
+     - M4
+     - ``clk_word``, ``rst_word_n``, ``dsp_valid``, ``dsp_data[31:0]``,
+       ``dsp_mark[7:0]``
+   * - east
+     - 58
+     - M4
+     - every ``fs_*`` output
+   * - north
+     - 7
+     - M5
+     - ``clk_ring``, ``rst_ring_n`` and the ring ports
+   * - south
+     - 19
+     - M5
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+
+The pin order file is generated from the routed DEF by
+``scripts/pin_order.py`` and checked against the pins that the flow placed.
+Port budgets are those of the interface document: 580 ps from the DSP,
+470 ps to the framing sublayer, 5 ns on the ring and on the scan ports, each
+port driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF.
+
+Routing over the block
+======================
+
+The block routes its signals on M1 to M7 and keeps a third of M7 free for
+the top. Sixteen vertical stripes hold 767 of the 2,271 M7 tracks (33.8%)
+and carry no shape of the block. The LEF obstructs M1 to M6 whole, M7 in 16
+bands that leave the stripes open, and M8 with the exact rectangles of the
+block's straps and via pads. M9 carries only the supply pins, 0.4 um wide
+vertical straps from y = 2.15 to 90.19 um, VDD and VSS in pairs 9.12 um
+apart.
+
+Power
+=====
+
+The supply pins are 15 ``VDD`` and 15 ``VSS`` straps on M9. The top must
+connect every strap. The block's grid runs M1 and M2 rails, M8 and M9 straps
+and M5 straps over each SRAM.
+
+The specification allows 3% of static IR drop on each rail for the block and
+the top together, since their drops add. The block's own drop, from its M9
+pins at the sustained workload, is given in the table below from the IR
+report at SS (0.63 V), so the top has the rest up to the block's pins. The
+SRAMs count with 2 mW each at one access per cycle, and the drop is an
+estimate because it rests on that figure. The sign-off's own analysis at TT
+gave 1.99% (13.9 mV) on the worst rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop at SS
+     - Left for the top
+   * - ``VDD``
+     - 14.3 mV, 2.27%
+     - 0.73%, 4.6 mV
+   * - ``VSS``
+     - 11.9 mV, 1.88%
+     - 1.12%, 7.0 mV
+
+These figures hold only with every M9 pin held at the supply along its
+length. The straps are thin, so the top must feed each of them from above
+at 5 um spacing or closer. The IR report gives the drop against the feed
+spacing (2.70% on VDD at 5 um, 3.27% at 10 um, and 25% for a strap fed from
+its ends alone). The worst point lies at the SRAMs of slots 1 and 2, in the
+middle of the bank.
+
+Scan
+====
+
+Eight mux-D chains, each in one clock domain, stitched in placement order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - ``scan_in[4:0]`` to ``scan_out[4:0]``
+     - ``clk_core``
+     - 667, 667, 667, 667, 668
+   * - ``scan_in[6:5]`` to ``scan_out[6:5]``
+     - ``clk_word``
+     - 674, 675
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - ``clk_ring``
+     - 200
+
+A load takes 675 shifts, 6.75 us at 100 MHz. Chains 0 to 3 and 6 invert
+their data between ``scan_in`` and ``scan_out`` (the scan flops have only
+an inverted output), and chains 4, 5 and 7 do not. ``make scan-flush``
+writes the flops of each chain in order to ``build/checks/scan/expected.txt``. ``scan_en`` drives the scan flops
+and the four clock gates' test inputs through its own tree, and in ``shift``
+it is timed against all three clocks with the 5 ns budget, so the top can
+switch it from the tester at 100 MHz. In ``func`` it must be held at 0.
+
+Register ring
+=============
+
+The block is one 96-bit segment of the SoC's register ring, with
+``ring_in`` from the previous segment and ``ring_out`` to the next. The
+interface document gives the segment's fields, defaults and what a capture,
+shift and update do. The ring ports have 5 ns budgets at 100 MHz. A master can
+shift from the ring edge after a capture.
+
+Latency
+=======
+
+A codeword's first corrected word leaves 102 core cycles after its first raw
+word leaves the input FIFO, 119.25 ns, the same for every codeword. The
+latency report lists every codeword of every bench run. Ranging can take the
+downstream delay as fixed. A codeword whose burst runs dry (the DSP drops
+``dsp_valid`` in mid-codeword) is dropped and produces no output.
+
+SRAM views
+==========
+
+The kit gives ``fakeram_32x46`` a typical Liberty view only, no slow or fast
+view and no layout. Its arcs carry a 10% derate in the block's constraints,
+and every figure through it (the read path's slack, the macros' share of the
+power, the IR drop) is an estimate.
+
+What the top must allow for
+===========================
+
+* Hold inside the block at FF is thin: the sign-off's worst hold slack is
+  +12.5 ps in ``func`` and +2.4 ps in ``shift`` (a scan input's
+  path to its first flop). The top should keep margin for this at the
+  block's inputs and time the top flat, with the block's netlist and
+  parasitics, before tape-out.
+* The ring input buffers stand up to 82 um from their north pins, next to
+  the ring flops in the north-west. Through the Liberty model the top reads
+  up to about 7 ps of setup pessimism and 6 ps of hold optimism at
+  ``ring_shift``, and about 3 ps on the framing outputs' minimum
+  clock-to-output, against flat timing with a ``BUFx2`` driver.
+* The hand-off SDC's port budgets are exact at the corner that binds each
+  check (SS for setup, FF for hold) and can be off by tens of ps at the
+  other corners.
+* The parasitics of the three corners are one extraction.
+* The GDS holds the SRAMs as empty cells.
