@@ -1,12 +1,15 @@
 # Simulator commands for the checks outside sign-off: the scan flush through
 # every chain and the four-state reset check. Both run in Poppy.
 
-CHECK_DIR := build/checks
+CHECK_DIR ?= build/checks
 CHECK_NETLIST ?= $(BUILD)/place/placed.v
 SCAN_CHAIN_LIST ?= $(BUILD)/global/scan_chains.txt
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODEL_FILES := $(notdir $(wildcard $(KIT_CELLS)/asap7sc7p5t_*.v)) empty.v
-DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
+# Benches, which the ECO takes from its patched copy
+SCAN_TB ?= tests/scan/scan_flush_tb.sv
+RESET_TB ?= tests/reset/reset_x_tb.sv
+DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')
 
 # The kit models its RVT cells only. LVT and SLVT cells have the same
 # functions, so their models are the RVT ones under the other suffix.
@@ -40,18 +43,18 @@ scan-flush: $(FLAVOUR_MODELS)
 	$(PYTHON) scripts/scan_chains.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAIN_LIST) \
 	    --platform $(FLOW_HOME)/platforms/asap7 --out $(CHECK_DIR)/scan/expected.txt
 	$(call check_sim,scan,scan_flush_tb,$(addprefix -v ,$(NETLIST_MODELS)) tb/fakeram_32x46.sv $(CHECK_NETLIST) \
-	    tests/scan/scan_flush_tb.sv +expected=$(CHECK_DIR)/scan/expected.txt,-nospecify,SCAN PASS)
+	    $(SCAN_TB) +expected=$(CHECK_DIR)/scan/expected.txt,-nospecify,SCAN PASS)
 	@grep -E '^(chain|SCAN)' $(CHECK_DIR)/scan/sim.log
 
 reset-x: reset-x-rtl reset-x-netlist
 
 reset-x-rtl:
 	$(call check_sim,reset_rtl,reset_x_tb,-v $(CELL_MODELS) $(DESIGN_FILES) \
-	    tb/fakeram_32x46.sv tests/reset/reset_x_tb.sv,,RESET PASS)
+	    tb/fakeram_32x46.sv $(RESET_TB),,RESET PASS)
 	@echo "reset-x-rtl: $$(grep '^RESET' $(CHECK_DIR)/reset_rtl/sim.log)"
 
 reset-x-netlist: $(FLAVOUR_MODELS)
 	@test -n "$(wildcard $(KIT_CELLS)/asap7sc7p5t_*.v)" || { echo "reset-x-netlist: no cell models in $(KIT_CELLS)"; exit 1; }
 	$(call check_sim,reset_netlist,reset_x_tb,$(addprefix -v ,$(NETLIST_MODELS)) tb/fakeram_32x46.sv $(CHECK_NETLIST) \
-	    tests/reset/reset_x_tb.sv,-nospecify,RESET PASS)
+	    $(RESET_TB),-nospecify,RESET PASS)
 	@echo "reset-x-netlist: $$(grep '^RESET' $(CHECK_DIR)/reset_netlist/sim.log)"

@@ -1,14 +1,14 @@
 # Simulator runs of the hand-off reports
 
 REPORT_BENCH_TOP := dsfec_tb
-REPORT_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
-REPORT_TB_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
-REPORT_RUNS = $(shell $(PYTHON) -c 'import json; print(*[r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]])')
-REPORT_PERIOD = $(shell $(PYTHON) -c 'import json; print(*[c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"])')
+REPORT_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')
+REPORT_TB_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["files"])')
+REPORT_RUNS = $(shell $(PYTHON) -c 'import json; print(*[r.replace(" ", ",") for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]])')
+REPORT_PERIOD = $(shell $(PYTHON) -c 'import json; print(*[c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk_core"])')
 REPORT_SIMULATOR = $(shell $(TWO_STATE) --version 2>&1 | head -n 1)
 ACTIVITY_SIMULATOR = $(shell $(SIM_TOOL) --version 2>&1 | head -n 1)
 
-# The sustained workload is the first bench run of design.json.
+# The sustained workload is the first bench run of the design file.
 WORKLOAD_RUN = $(firstword $(REPORT_RUNS))
 
 # $(call latency_runs,LOG_DIR)

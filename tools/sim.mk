@@ -97,9 +97,9 @@ unit-delay-checks:
 # two-state one from random starts. A four-state run of that power-up keeps
 # the FIFO pointers unknown and cannot pass, so it is not in design.json.
 BENCH_TOP := dsfec_tb
-BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(*d["files"], *d["bench"]["files"])')
-BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(*[r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]])')
-BENCH_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(*d["files"], *d["bench"]["files"])')
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(*[r.replace(" ", ",") for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]])')
+BENCH_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 BENCH_FOUR_STATE_DIR = $(SIM_DIR)/bench_four_state
 POWER_BROKEN_DIR = $(SIM_DIR)/bench_power_broken
 POWER_BROKEN_SEEDS := 1 2 3 4

@@ -25,6 +25,15 @@ define synthesize
 	@! grep -E 'SDC-002' $1/synth.log || { echo "synthesis dropped constraints, log in $1/synth.log"; exit 1; }
 endef
 
+# $(call synthesize_copy,SOURCE_DIR,OUT_DIR,SRAM_LIBERTY,SDC)
+# The same run on a copy of the source tree, whose rtl/files.f it reads
+define synthesize_copy
+	@cd $1 && $(SYNTH_TOOL) $(abspath tools/synth.tcl) $(abspath $2) $(PSYNC_LANES) "$(SYNTH_FLAVOURS)" $(abspath $3) $(abspath $4) \
+	    > $(abspath $2)/synth.log 2>&1 || { tail -n 20 $2/synth.log; echo "synthesis failed, log in $2/synth.log"; exit 1; }
+	@grep -E 'FLOW-04[0-6]' $2/synth.log || true
+	@! grep -E 'SDC-002' $2/synth.log || { echo "synthesis dropped constraints, log in $2/synth.log"; exit 1; }
+endef
+
 # $(call lay_out,SCRIPT,STAGE_DIR,VARIABLES)
 define lay_out
 	@env STAGE_DIR=$2 LAYOUT_HOOKS=$(LAYOUT_HOOKS) $3 $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $2/stage.log $1 > $2/stdout.txt 2>&1 \
@@ -38,11 +47,15 @@ endef
 # are taken off both sides and scan_en is held low.
 EQUIV_BUDGET_S := 1800
 
+# The RTL side is EQUIV_RTL, the released RTL unless the ECO names its
+# patched copy.
+EQUIV_RTL ?= $(RTL)
+
 # $(call prove_equal,WORK_DIR,NETLIST,STAGES_DIR,LIBERTY_FILES)
 define prove_equal
 	@rm -rf $1 && mkdir -p $1/in
 	@$(SYNTH_TOOL) ref --top dsfec $(foreach lib,$4,--lib $(lib)) -G PSYNC_LANES=$(PSYNC_LANES) \
-	    --remove-port scan_out --findings $1/in/findings.txt -o $1/in/ref.v $(RTL) > $1/ref.log 2>&1 \
+	    --remove-port scan_out --findings $1/in/findings.txt -o $1/in/ref.v $(EQUIV_RTL) > $1/ref.log 2>&1 \
 	    || { tail -n 20 $1/ref.log; exit 1; }
 	@perl -0777 -pe 's/(module dsfec \((?:[^;])*?)(?:,\s*scan_out\b|\bscan_out,\s*)/$$1/; s/^(\s*)output (\[7:0\] )?scan_out;/$$1wire $$2scan_out;/m' \
 	    $2 > $1/in/netlist.v
