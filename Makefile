@@ -4,6 +4,9 @@
 # each has a stamp with the SHA-256 of its inputs, rewritten only when that
 # sum changes.
 
+# The ECO names its own design file, with the patched copy of the sources
+DESIGN_JSON ?= design.json
+
 include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
@@ -23,7 +26,7 @@ PYTHON ?= python3
 .DELETE_ON_ERROR:
 
 
-.PHONY: ci-function model targets equiv-final signoff release latency-report ir-report all memories synth floorplan global place cts route hold-repair hold-paths gds final early equiv check-floorplan picture ir-quick grid-trial ci bench clean views check-views update-views FORCE
+.PHONY: ci-function ci-eco-function model targets equiv-final signoff release latency-report ir-report all memories synth floorplan global place cts route hold-repair hold-paths gds final early equiv check-floorplan picture ir-quick grid-trial ci bench clean views check-views update-views FORCE
 
 all: place
 
@@ -122,10 +125,12 @@ $(ROUTED_DB): $(ROUTE_DIR)/inputs.sha256
 	$(call lay_out,flow/route.tcl,$(ROUTE_DIR),$(LAYOUT_VARIABLES) SHIFT_SDC=$(SHIFT_SDC) CTS_DB=$(CTS_DB))
 
 # Hold repair on the extracted wires of the routed block. Everything after
-# it reads the routed block from FINAL_DIR.
-FINAL_DIR := $(BUILD)/hold_repair
+# it reads the routed block from FINAL_DIR, which the ECO points at its own
+# stage; the hold repair rules then stay out.
+FINAL_DIR ?= $(BUILD)/hold_repair
 FINAL_DB := $(FINAL_DIR)/final.odb
 
+ifeq ($(FINAL_DIR),$(BUILD)/hold_repair)
 hold-repair: $(FINAL_DB)
 
 $(FINAL_DIR)/inputs.sha256: $(ROUTED_DB) FORCE
@@ -135,6 +140,7 @@ $(FINAL_DIR)/inputs.sha256: $(ROUTED_DB) FORCE
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
 	$(call lay_out,flow/hold_repair.tcl,$(FINAL_DIR),$(LAYOUT_VARIABLES) SHIFT_SDC=$(SHIFT_SDC) \
 	    ROUTED_DB=$(ROUTED_DB) ROUTED_SPEF=$(ROUTE_DIR)/final.spef)
+endif
 
 # GDS: the cells' and macros' layouts merged into the routed DEF
 FINAL_GDS := $(FINAL_DIR)/final.gds
@@ -246,21 +252,32 @@ $(FINAL_DIR)/reports/hold_paths_FF_%.rpt: $(MEMORIES) FORCE
 CHECK_DEF ?= $(PLACE_DIR)/placed.def
 scan-flush reset-x-netlist: $(PLACED_DB)
 
-equiv-final: $(FINAL_DB)
-	$(call prove_equal,$(BUILD)/equiv_final,$(FINAL_DIR)/final.v,$(SYNTH_DIR)/stages,$(EQUIV_LIBERTY))
+EQUIV_FINAL_DIR ?= $(BUILD)/equiv_final
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 
-# The whole sign-off on the routed block, then the project's own checks on it.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+equiv-final: $(FINAL_DB)
+	$(call prove_equal,$(EQUIV_FINAL_DIR),$(FINAL_DIR)/final.v,$(EQUIV_STAGES),$(EQUIV_LIBERTY))
+
+# The whole sign-off of release 1.1 on its routed block and of release 1.2
+# on the ECO's, each with the project's own checks on it. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: final
 	$(MAKE) equiv-final
 	$(MAKE) scan-flush reset-x targets CHECK_NETLIST=$(FINAL_DIR)/final.v CHECK_DEF=$(FINAL_DIR)/final.def
 	$(MAKE) views
-	signoff run signoff/dsfec.toml $(SIGNOFF_FLAGS) --out build/signoff/dsfec
+	$(MAKE) eco-final $(ECO_NETLIST)
+	@echo "ECO checks and views in the background, log in build/signoff/eco_prepare.log"
+	@mkdir -p build/signoff
+	@$(MAKE) eco-checks eco-views > build/signoff/eco_prepare.log 2>&1 & prepare=$$!; \
+	    signoff run signoff/dsfec.toml $(SIGNOFF_FLAGS) --out build/signoff/dsfec; status=$$?; \
+	    wait $$prepare; prepare_status=$$?; tail -n 40 build/signoff/eco_prepare.log; \
+	    test $$status -eq 0 && test $$prepare_status -eq 0
+	signoff run signoff/dsfec_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/dsfec_eco
 
-# The release bars, on the build that make signoff judged
+# The release bars, on the ECO build that make signoff judged
 release:
-	signoff run signoff/dsfec.toml --release --out build/signoff/release
+	signoff run signoff/dsfec_eco.toml --release --out build/signoff/release
 
 # Hand-off views
 # They are written from the routed block as it stands and start no layout
@@ -305,8 +322,10 @@ views: $(VIEW_FILES) $(VIEW_CHECKS) $(HANDOFF_REPORTS)
 check-views: $(VIEW_CHECKS)
 
 # Copies the views just built over the committed ones
+COMMITTED_VIEWS_DIR ?= views
+
 update-views: views
-	cp $(COMMITTED_VIEWS) views/
+	cp $(COMMITTED_VIEWS) $(COMMITTED_VIEWS_DIR)/
 
 $(VIEWS_DIR)/inputs.sha256: $(MEMORIES) FORCE
 	@for file in $(ROUTED_FILES); do test -s $$file || { echo "views: no $$file, which make final builds"; exit 1; }; done
@@ -388,18 +407,18 @@ $(VIEWS_WORK)/check_pin_plan.log: $(VIEWS_DIR)/dsfec_pins.csv scripts/check_pin_
 latency-report: $(LATENCY_REPORT)
 
 $(LATENCY_WORK)/inputs.sha256: FORCE
-	$(call stamp,$@,$(RTL) $(REPORT_TB_FILES) tb/fakeram_32x46.sv design.json tools/reports.mk,$(REPORT_SIMULATOR))
+	$(call stamp,$@,$(REPORT_RTL_FILES) $(REPORT_TB_FILES) tb/fakeram_32x46.sv $(DESIGN_JSON) tools/reports.mk,$(REPORT_SIMULATOR))
 
 $(LATENCY_REPORT): $(LATENCY_WORK)/inputs.sha256 scripts/latency_report.py signoff/dsfec.limits.toml
 	$(call latency_runs,$(LATENCY_WORK)/runs)
-	$(PYTHON) scripts/latency_report.py --design design.json --limits signoff/dsfec.limits.toml \
+	$(PYTHON) scripts/latency_report.py --design $(DESIGN_JSON) --limits signoff/dsfec.limits.toml \
 	    --logs $(LATENCY_WORK)/runs --simulator "$(REPORT_SIMULATOR)" --out $@
 
 ir-report: $(IR_REPORT)
 
 $(IR_WORK)/activity.sha256: FORCE
 	@test -s $(FINAL_DIR)/final.v || { echo "ir: no $(FINAL_DIR)/final.v, which make final builds"; exit 1; }
-	$(call stamp,$@,$(FINAL_DIR)/final.v $(REPORT_TB_FILES) tb/fakeram_32x46.sv design.json tools/reports.mk,$(ACTIVITY_SIMULATOR))
+	$(call stamp,$@,$(FINAL_DIR)/final.v $(REPORT_TB_FILES) tb/fakeram_32x46.sv $(DESIGN_JSON) tools/reports.mk,$(ACTIVITY_SIMULATOR))
 
 $(IR_WORK)/activity/workload.vcd: $(IR_WORK)/activity.sha256 $(FLAVOUR_MODELS)
 	$(call workload_activity,$(IR_WORK)/activity,$(FINAL_DIR)/final.v)
@@ -429,9 +448,16 @@ model:
 ci-function:
 	signoff run signoff/dsfec.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-ci: ci-function place equiv early check-floorplan
+# The ECO's bench and mutants on the patched copy, beside the release's
+ci-eco-function: eco-src
+	signoff run signoff/dsfec_eco.toml --only lock,design,bench,mutants --out build/signoff/ci-eco
+
+ci: ci-function ci-eco-function place equiv early check-floorplan
 
 clean:
 	rm -rf $(BUILD) $(VIEWS_DIR) build/memories
+
+# Release 1.2
+include eco/eco.mk
 
 FORCE:

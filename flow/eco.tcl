@@ -1,0 +1,409 @@
+# Release 1.2 on the routed release 1.1 block: erase_threshold resets to 1,
+# and sync_losses and sfc_mismatches stop at 255
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/checks.tcl
+source $flow_dir/report.tcl
+source $flow_dir/modes.tcl
+source $::env(LAYOUT_HOOKS)
+
+read_db $::env(START_DB)
+set ::clock_tree_built 1
+read_modes
+set_wire_values
+puts "threads: [thread_count]"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $stage_dir/reports
+file mkdir $reports
+
+foreach scene [get_scenes] {
+    read_spef -corner [get_name $scene] $::env(START_SPEF)
+}
+report_stage $reports/start
+set start_setup {}
+foreach scene {slow shift_slow} {
+    dict set start_setup $scene [lindex [scene_slack $scene max] 0]
+}
+
+# Start cells
+set masters {}
+set locations {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
+}
+
+lassign [split $signal_layers -] bottom_layer top_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -start_incremental
+
+# Lookups and edits
+proc register {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no register $name in the start database"
+    }
+    return $inst
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "[$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+set added {}
+set new_nets {}
+set touched {}
+
+proc touch {net} {
+    global touched
+    if {$net ni $touched} {
+        lappend touched $net
+    }
+}
+
+proc new_net {name} {
+    global new_nets
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    lappend new_nets $net
+    touch $net
+    return $net
+}
+
+# A gate named NAME of MASTER, with PINS a list of pin and net
+proc add_gate {name master pins} {
+    global added
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        error "no master $master"
+    }
+    set inst [odb::dbInst_create $block $cell $name]
+    foreach {pin net} $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "$master has no pin $pin"
+        }
+        $iterm connect $net
+        touch $net
+    }
+    lappend added $inst
+    return $inst
+}
+
+# Moves the D pin of a register onto a new net, which the caller drives
+proc split_data_pin {flop name} {
+    set iterm [$flop findITerm D]
+    set old [$iterm getNet]
+    touch $old
+    $iterm disconnect
+    set net [new_net $name]
+    $iterm connect $net
+    return [list $old $net]
+}
+
+# Nets that carry the signal of ROOT through its buffers (same) or through an
+# odd number of inverters (inverted)
+proc tree_nets {root polarity} {
+    set found {}
+    set queue [list $root 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue net inverted]
+        if {$inverted == ($polarity eq "inverted")} {
+            lappend found $net
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match {BUF*} $master] || [string match {HB*} $master]} {
+                set flip 0
+            } elseif {[string match {INV*} $master]} {
+                set flip 1
+            } else {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet] [expr {$inverted ^ $flip}]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+# Of NETS, the one whose driver stands closest to INST
+proc nearest_net {nets inst} {
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach net $nets {
+        lassign [driver_location $net] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Reset signals
+# The synchronizers' last stages have only QN, which carries the in-reset
+# flag of the ring domain (ring_rst) and of the core domain (core_rst), and
+# the inverse of the ring's flag in the core domain (ring_rst_c).
+set ring_reset [pin_net [register {u_ring_reset.stage2$_DFF_P_}] QN]
+set ring_reset_core_inverted [pin_net [register {u_ring_rst_c.stage2$_DFF_P_}] QN]
+set core_reset [pin_net [register {u_core_reset.stage2$_DFF_P_}] QN]
+
+# erase_threshold default
+# The existing logic still loads 0 in reset, so OR-ing the reset into each D
+# pin loads 1 there and changes nothing else.
+foreach {register_name domain} {
+    u_reg_ring.segment[0] ring
+    u_reg_ring.held_thresholds[0] ring
+    u_reg_ring.active_thresholds[0] core
+} {
+    set flop [register "$register_name\$_DFFE_PP_"]
+    set tag [string map {u_reg_ring. eco_ [ _ ] {}} $register_name]
+    lassign [split_data_pin $flop ${tag}_d] old_d new_d
+    if {$domain eq "ring"} {
+        set reset [nearest_net [tree_nets $ring_reset same] $flop]
+    } else {
+        set candidates [tree_nets $ring_reset_core_inverted inverted]
+        if {[llength $candidates]} {
+            set reset [nearest_net $candidates $flop]
+        } else {
+            set reset [new_net ${tag}_reset]
+            add_gate ${tag}_reset_inv INVx1_ASAP7_75t_R [list A [nearest_net [tree_nets $ring_reset_core_inverted same] $flop] Y $reset]
+        }
+    }
+    add_gate ${tag}_default OR2x2_ASAP7_75t_R [list A $old_d B $reset Y $new_d]
+}
+
+# Saturating counters
+# A flop's QN is the inverse of its bit, so the count is 255 when all eight
+# QN are 0. Then each D pin is forced to 1 unless the core is in reset.
+foreach counter {sync_losses sfc_mismatches} {
+    set flops {}
+    set bits {}
+    foreach bit {0 1 2 3 4 5 6 7} {
+        set flop [register "u_reg_ring.${counter}\[$bit\]\$_DFFE_PP_"]
+        lappend flops $flop
+        lappend bits [pin_net $flop QN]
+    }
+    set low [new_net eco_${counter}_low]
+    set high [new_net eco_${counter}_high]
+    set full [new_net eco_${counter}_full]
+    add_gate eco_${counter}_low_or OR4x1_ASAP7_75t_R [list A [lindex $bits 0] B [lindex $bits 1] C [lindex $bits 2] D [lindex $bits 3] Y $low]
+    add_gate eco_${counter}_high_or OR4x1_ASAP7_75t_R [list A [lindex $bits 4] B [lindex $bits 5] C [lindex $bits 6] D [lindex $bits 7] Y $high]
+    add_gate eco_${counter}_full_nor NOR2x1_ASAP7_75t_R [list A $low B $high Y $full]
+
+    set running [tree_nets $core_reset inverted]
+    if {![llength $running]} {
+        error "no inverse of the core reset among the buffers of [$core_reset getName]"
+    }
+    foreach flop $flops bit {0 1 2 3 4 5 6 7} {
+        lassign [split_data_pin $flop eco_${counter}_${bit}_d] old_d new_d
+        set core_running [nearest_net $running $flop]
+        add_gate eco_${counter}_${bit}_stop AO21x1_ASAP7_75t_R [list A1 $full A2 $core_running B $old_d Y $new_d]
+    }
+}
+puts "cells: [llength $added] added by the change"
+
+# Placement of the new cells
+# Each goes to the middle of the cells that it connects to, taken in the
+# order of creation, and only the new cells move in legalisation.
+set located {}
+foreach inst $added {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set owner [$other getInst]
+            if {$owner ni $added || $owner in $located} {
+                lassign [$owner getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend located $inst
+}
+# Room for the new cells
+# The rows are filled, so the fillers around each new cell's spot are taken
+# out before legalisation and put back where no new cell landed.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set freed {}
+foreach inst $added {
+    lassign [$inst getLocation] x y
+    set reach [expr {max(1.0 * $dbu, 3 * [[$inst getMaster] getWidth])}]
+    set x0 [expr {$x - $reach}]
+    set x1 [expr {$x + $reach}]
+    set y0 [expr {$y - $row_height}]
+    set y1 [expr {$y + 2 * $row_height}]
+    foreach other [$block getInsts] {
+        if {![string match FILLER* [[$other getMaster] getName]] || [dict exists $freed [$other getName]]} {
+            continue
+        }
+        set box [$other getBBox]
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            dict set freed [$other getName] [list [[$other getMaster] getName] [$other getLocation] [$other getOrient]]
+            odb::dbInst_destroy $other
+        }
+    }
+}
+
+set held {}
+foreach inst [$block getInsts] {
+    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# Fillers back, except under the new cells
+set removed {}
+dict for {name record} $freed {
+    lassign $record master location orient
+    lassign $location x y
+    set cell [[ord::get_db] findMaster $master]
+    set x1 [expr {$x + [$cell getWidth]}]
+    set y1 [expr {$y + [$cell getHeight]}]
+    set covered 0
+    foreach inst $added {
+        set box [$inst getBBox]
+        if {[$box xMax] > $x && [$box xMin] < $x1 && [$box yMax] > $y && [$box yMin] < $y1} {
+            set covered 1
+            break
+        }
+    }
+    if {$covered} {
+        lappend removed $name
+        continue
+    }
+    set filler [odb::dbInst_create $block $cell $name]
+    $filler setOrient $orient
+    $filler setLocation $x $y
+    $filler setPlacementStatus PLACED
+}
+filler_placement $filler_cells
+global_connect
+puts "cells: [llength $removed] fillers removed under the new cells"
+set out [open $reports/removed.txt w]
+foreach name [lsort $removed] {
+    puts $out $name
+}
+close $out
+check_placement -verbose
+
+set moved {}
+foreach inst $held {
+    if {[dict get $locations [$inst getName]] ne [$inst getLocation]} {
+        lappend moved [$inst getName]
+    }
+}
+if {[llength $moved]} {
+    error "legalisation moved start cells: $moved"
+}
+set out [open $reports/added.txt w]
+foreach inst $added {
+    lassign [$inst getLocation] x y
+    puts $out [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+                   [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $out
+
+# Wires of the touched nets
+# A net that lost a pin or gained one is routed again from scratch, since
+# the detailed router keeps every wire that it finds.
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+set out [open $reports/nets.txt w]
+foreach net [lsort [lmap net $touched { $net getName }]] {
+    puts $out $net
+}
+close $out
+puts "route: [llength $touched] nets to route again"
+
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+set violations [detailed_route_num_drvs]
+set faults [count_wiring_faults]
+puts "route: $violations violations after detailed routing, $faults opens or dead ends"
+if {$violations || $faults} {
+    write_db $stage_dir/unclean.odb
+    error "routing left $violations violations and $faults opens or dead ends, database in $stage_dir/unclean.odb"
+}
+
+check_constrained
+check_macros
+check_supplies
+
+write_stage eco
+write_verilog $stage_dir/eco.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/eco.spef
+foreach scene [get_scenes] {
+    read_spef -corner [get_name $scene] $stage_dir/eco.spef
+}
+report_stage $reports/eco
+
+# Timing against the release's aims
+set worst_hold ""
+foreach scene [get_scenes] {
+    set slack [lindex [scene_slack [get_name $scene] min] 0]
+    if {$worst_hold eq "" || $slack < $worst_hold} {
+        set worst_hold $slack
+    }
+}
+puts [format "hold: worst %.1f ps after the change, aim %.1f ps" $worst_hold $routed_hold_margin]
+foreach scene {slow shift_slow} {
+    set before [dict get $start_setup $scene]
+    set after [lindex [scene_slack $scene max] 0]
+    puts [format "setup: %s %.1f ps at the start, %.1f ps after the change" $scene $before $after]
+    if {$after < min($before, $setup_margin)} {
+        error [format "the change took setup in %s from %.1f to %.1f ps" $scene $before $after]
+    }
+}
+if {$worst_hold < $routed_hold_margin} {
+    error [format "hold of %.1f ps after the change is under the aim of %.1f ps" $worst_hold $routed_hold_margin]
+}
+
+write_stage final
+file copy -force $stage_dir/eco.v $stage_dir/final.v
+file copy -force $stage_dir/eco.spef $stage_dir/final.spef
+puts "netlist: $stage_dir/final.v"
