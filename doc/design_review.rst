@@ -6,12 +6,18 @@ The plan was reviewed before design work started, by readers who had only
 the requirements and the plan. Each row is a failing case that they could
 show, the fix that the specification now carries, and the bench run or flow
 run that covers it. Runs are named as the testbench's plusargs
-(``+test=NAME``). A second review of the plan added R2-1 to R2-3, and a
-reading of the design after its first sign-off added F-1 to F-9, and a
-reading of the plan for release 1.1 (the new power grid) added G-1 to G-5.
-The result column
-gives the state at the commit that last changed this table; every bench run
-named there passes in the sign-off's runner at that commit.
+(``+test=NAME``). A second review of the plan added R2-1 to R2-3. A
+reading of the design after its first sign-off added F-1 to F-9, a reading
+of the plan for release 1.1 (the new power grid) added G-1 to G-5, and a
+reading of the plan for release 1.2 (the ECO) added E-1 to E-4. For E-1 to
+E-4 the bench runs are those of the patched bench. The minor points of that
+reading are taken up without a row: the ECO's synthesis is a whole
+resynthesis of the patched copy, the interface and specification describe
+release 1.2, the frozen layers are only M8, M9 and their vias since signals
+use the layers below, and the bound on rerouted nets comes from a trial.
+The result column gives the state at the commit that last changed this
+table; every bench run named there passes in the sign-off's runner at that
+commit.
 
 .. list-table::
    :header-rows: 1
@@ -266,4 +272,50 @@ named there passes in the sign-off's runner at that commit.
        views are committed before the clean-checkout run that records the
        release.
      - the sign-off's ``rebuilt`` check
+     - pass
+   * - E-1
+     - ``sfc_mismatches`` rises at most once a frame, so 256 of them take
+       about 27 M core cycles, far beyond the top-level bench's 40 s for
+       all twelve runs, and the bench cannot reach the counters otherwise.
+     - moderate
+     - Both counters saturate in the register ring's unit bench (254 to 255
+       with an event and a counter copy in the same cycle, an event at 255,
+       a core reset at 255). The top-level bench takes ``sync_losses`` past
+       255 in the ``sync`` run, and ``sfc_mismatches`` is tested at unit
+       level only.
+     - ``make eco-unit``, ``sync``
+     - pass
+   * - E-2
+     - The four-state reset bench expects ``ring_out`` 0 after a ring
+       reset, and the back-end unit bench holds the old defaults and wraps
+       both counters, so both fail on the patched RTL.
+     - serious
+     - Every bench and the model that holds a default or the wrap has a
+       patch in ``eco/``. The ECO's checks run them on the patched copy and
+       on the ECO netlist.
+     - ``make eco-checks``, the ECO's sign-off ``bench`` and ``gatesim``
+     - pass
+   * - E-3
+     - Copying the new next-state cones leaves dead gates to sweep, and the
+       hold repair leaves resized cells free in legalisation, so the
+       ``[frozen]`` placement check would fail on removed or moved start
+       cells.
+     - serious
+     - The ECO only adds gates: an OR of the ring reset into each
+       ``erase_threshold[0]`` register and a hold at 255 on each counter
+       bit, placed with every start cell locked. Its goals bound cells
+       moved and removed at 0. The fillers taken out under the new gates
+       are listed in the stage's reports and are not start cells for the
+       check.
+     - the ECO's sign-off ``frozen`` and ``goals``
+     - pass
+   * - E-4
+     - The release's ``rebuilt`` entries compare ``views/`` with views of
+       the release 1.1 layout, so views of the ECO layout in ``views/``
+       fail the release's check, and the release's fail the ECO's.
+     - moderate
+     - Each configuration compares its own views. The ECO's are built from
+       its database and the patched copy and committed in ``views/eco/``,
+       which is the set handed off.
+     - ``rebuilt`` in both sign-off configurations
      - pass

@@ -262,7 +262,7 @@ codeword start. The read-only fields are ignored by an update.
    * - 1:0
      - ``erase_threshold``
      - read, write
-     - 0
+     - 1
      - a byte whose mark is below this is an erasure candidate; 0 turns erasures off
    * - 5:2
      - ``enter_count``
@@ -305,14 +305,35 @@ codeword start. The read-only fields are ignored by an update.
      - 0
      - frames whose superframe counter passed its check but differed from the local count
 
-Counters wrap. They count in the core and are copied to the ring domain
-after every event that changes them (a codeword status, a sync loss, a
-counter mismatch), so a capture shows them as they were about 50 ns
-earlier. A core reset clears them and the cleared values are copied at
-once. A ring reset clears the ring-domain copy. A capture at the first or
-second ring edge after the reset ends shows the cleared copy (counters 0,
-default thresholds), and from the third edge on the copy holds the core's
+With the default ``erase_threshold`` of 1, a byte marked 0 is an erasure
+candidate from power-up or a ring reset on, so codewords are decoded with
+erasures before the ring is first written. They stay on until 0 is written.
+
+``sync_losses`` and ``sfc_mismatches`` stop at 255, and a further event
+leaves them at 255. ``codewords``, ``uncorrectable`` and ``corrected_bytes``
+wrap. The two that stop count rare events that software reads seldom, where
+a wrap would show 256 events as none, while software takes the differences
+of the other three between reads.
+
+The counters count in the core and are copied to the ring domain after
+every event that changes them (a codeword status, a sync loss, a counter
+mismatch), so a capture shows them as they were about 50 ns earlier. A core
+reset clears them, saturated ones included, and the cleared values are
+copied at once. A ring reset clears the ring-domain copy and loads the
+segment with the defaults, so ``ring_out`` is 1 until the first shift. A
+capture at the first or second ring edge after the reset ends shows the
+cleared copy (counters 0 and the default thresholds, with
+``erase_threshold`` 1), and from the third edge on the copy holds the core's
 counters again.
+
+A ring reset alone also sets the core's thresholds to the defaults within
+40 ns after ``rst_ring_n`` falls, and they stay there until the next update
+reaches the core.
+
+This is release 1.2, made as an ECO on the frozen release 1.1 block. Release
+1.1 reset ``erase_threshold`` to 0 and let ``sync_losses`` and
+``sfc_mismatches`` wrap, and is otherwise the same at the ports and
+registers.
 
 Where requests meet
 ===================
@@ -325,6 +346,10 @@ Where requests meet
    * - ``ring_update`` while a codeword is in flight
      - the codeword finishes with the thresholds it started with; the new
        ones apply from the first codeword that starts after they reach the core
+   * - a ring reset while a codeword is in flight
+     - the codeword finishes with the thresholds it started with; the
+       defaults apply from the first codeword that starts after they reach
+       the core
    * - ``ring_capture`` while counters increment
      - the capture takes the last complete copy; an increment in the same
        codeword shows at the next capture

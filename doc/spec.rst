@@ -11,7 +11,7 @@ codeword. The block is one flat level on ASAP7 with eight ``fakeram_32x46``
 macros and runs its decoder on ``clk_core`` at 855.36 MHz.
 
 The ports and ring registers are specified in the interface document
-(``interface.rst``). This document gives the line format, the units, the cycle
+(dsfec interface). This document gives the line format, the units, the cycle
 schedule, the memories, clocking and resets, test, and the floorplan.
 
 Line format
@@ -94,6 +94,8 @@ A byte is an erasure candidate when its 2-bit quality mark is below the
 programmed ``erase_threshold``. The first 16 candidates of a codeword, in
 arrival order, become erasures; later candidates are ignored and the status
 says that there were more than 16. A threshold of 0 turns erasures off.
+The default is 1, so bytes marked 0 are erasures from power-up or a ring
+reset on, before the ring is first written.
 
 Payload bytes are not aligned with the DSP's words at most bit offsets. An
 aligned byte that spans two received bytes takes the lower of their two marks.
@@ -335,7 +337,8 @@ A missing look-ahead word matters only at a nonzero offset, where the last
 aligned word needs it, and never for a PSBd. By then the codeword's slot has
 run out, so that codeword is finished on its schedule with the missing bits
 as 0 and their marks as 0, flagged uncorrectable and output, and delineation
-returns to HUNT. With erasures on, the missing bytes are erasure candidates.
+returns to HUNT. With erasures on, as they are by default, the missing bytes
+are erasure candidates.
 
 FIFO size
 ---------
@@ -490,8 +493,12 @@ sends a synchronized in-reset flag to the domains that need it.
        and returns to HUNT. Codewords already read from the FIFO are
        finished and output.
    * - ``rst_ring_n``
-     - The ring segment and held thresholds return to their defaults, which
-       the core takes at the next codeword boundary. Decoding goes on.
+     - The ring segment and held thresholds return to their defaults
+       (``erase_threshold`` 1), and the core holds its active thresholds at
+       the defaults while the ring is in reset. A codeword in flight
+       finishes with the thresholds it started with, and the defaults apply
+       from the next codeword start. The ring-domain copy of the counters
+       clears. Decoding goes on.
 
 The FIFO's Gray pointers are reset only while the word and the core domains
 are both in reset, so neither side ever sees the other's pointer jump. The
@@ -560,7 +567,20 @@ the first codeword that starts after it reached the core. A core reset
 leaves the active thresholds and the request's seen flop alone, so an update
 that reaches the core during its reset is taken as usual, and the first
 codeword after the reset uses the last thresholds that reached the core. A
-ring reset sets both the held and the active thresholds to their defaults.
+ring reset sets the held thresholds to their defaults, and the core keeps
+its active thresholds at the defaults while the ring's in-reset flag is set,
+taking no request in that time. The units sample the thresholds at each
+codeword start, so a codeword in flight finishes with the thresholds it
+started with, and the defaults apply from the next codeword start until the
+next update reaches the core.
+
+The interface document gives the counters and their rules, under which
+``sync_losses`` and ``sfc_mismatches`` stop at 255. The top-level testbench
+takes ``sync_losses`` past 255 through repeated word resets from SYNC. The
+saturation of ``sfc_mismatches`` is tested in the back end's unit bench
+only, which drives the register ring directly, because the count rises at
+most once a frame. Reaching 255 takes 255 frames, about 27 M core cycles,
+far beyond the top-level bench's time.
 
 Test
 ====
@@ -811,3 +831,13 @@ Static IR drop must stay within 3% on each rail for the block and the top
 level together, since their drops add. The block takes 2.0% of it, with
 the sustained workload at SS (0.63 V), 2 mW for each macro, and the feed
 above at its worst phase. The top level keeps 1.0% up to the block's pins.
+
+Release 1.2
+===========
+
+This specification describes release 1.2. Release 1.1 is the frozen design,
+and release 1.2 was made from its routed block as an ECO. The two differ
+only in the register ring. Release 1.1 reset ``erase_threshold`` to 0, so
+erasures were off until the ring was written, and let ``sync_losses`` and
+``sfc_mismatches`` wrap. No port, flop, clock, crossing or segment bit was
+added.
