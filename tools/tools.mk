@@ -82,6 +82,33 @@ define prove_equal
 	    if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status), log in $1/eqcheck.log"; exit 1; fi
 endef
 
+# Equivalence of two netlists, each with its scan outputs taken off and
+# scan_en held low: for the ECO, its routed netlist against the whole
+# resynthesis of the patched copy.
+# $(call prove_netlists,WORK_DIR,GOLDEN,CANDIDATE,LIBERTY_FILES)
+define prove_netlists
+	@rm -rf $1 && mkdir -p $1/in
+	@for side in golden:$2 candidate:$3; do \
+	    perl -0777 -pe 's/(module dsfec\s*\((?:[^;])*?)(?:,\s*scan_out\b|\bscan_out,\s*)/$$1/; s/^(\s*)output (\[7:0\] )?scan_out;/$$1wire $$2scan_out;/m' \
+	        $${side#*:} > $1/in/$${side%%:*}.v; \
+	done
+	@{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+	  echo "verilog_design1_top: dsfec"; \
+	  echo "verilog_design2_top: dsfec"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$4,'$(lib)')))]"; \
+	  echo "mode: replace"; \
+	  echo "clock: [clk_core, clk_word, clk_ring]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "report_json: report.json"; } > $1/job.yaml
+	@cd $$(realpath $1) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -n 5 eqcheck.log; \
+	    if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status), log in $1/eqcheck.log"; exit 1; fi
+endef
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
