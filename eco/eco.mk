@@ -103,6 +103,7 @@ eco-final: $(ECO_DB) $(ECO_SRC)/patched.txt
 eco-checks: eco-final $(ECO_NETLIST)
 	$(MAKE) --no-print-directory eco-unit
 	$(ECO_MAKE) equiv-final
+	$(MAKE) --no-print-directory eco-equiv-synth
 	$(ECO_MAKE) scan-flush reset-x targets CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DEF=$(ECO_DIR)/final.def
 
 eco-views: eco-final
@@ -137,3 +138,10 @@ $(ECO_PICTURE): $(ECO_DB) flow/eco_picture.tcl
 	    SRAM_LEF=$(call sram_view,lef) openroad -exit -no_splash -threads $(THREADS) flow/eco_picture.tcl \
 	    > $(ECO_DIR)/eco_picture.log 2>&1 || { tail -n 20 $(ECO_DIR)/eco_picture.log; exit 1; }
 	@echo "picture: $@"
+
+# The ECO's routed netlist against the whole resynthesis of the patched copy
+.PHONY: eco-equiv-synth
+
+eco-equiv-synth: $(ECO_NETLIST)
+	@test -s $(ECO_DIR)/final.v || { echo "eco-equiv-synth: no $(ECO_DIR)/final.v, which make eco builds"; exit 1; }
+	$(call prove_netlists,$(ECO_BUILD)/equiv_synth,$(ECO_NETLIST),$(ECO_DIR)/final.v,$(EQUIV_LIBERTY))
