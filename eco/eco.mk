@@ -145,3 +145,9 @@ $(ECO_PICTURE): $(ECO_DB) flow/eco_picture.tcl
 eco-equiv-synth: $(ECO_NETLIST)
 	@test -s $(ECO_DIR)/final.v || { echo "eco-equiv-synth: no $(ECO_DIR)/final.v, which make eco builds"; exit 1; }
 	$(call prove_netlists,$(ECO_BUILD)/equiv_synth,$(ECO_NETLIST),$(ECO_DIR)/final.v,$(EQUIV_LIBERTY))
+
+# Five worst hold paths of each mode at FF on the ECO's block
+.PHONY: eco-hold-paths
+
+eco-hold-paths: eco-final
+	$(ECO_MAKE) hold-paths
