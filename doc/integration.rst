@@ -6,8 +6,17 @@ Integration notes
 takes the DSP's words on the west edge, sends the corrected stream to the
 framing sublayer on the east edge, joins the register ring on the north edge
 and has its clock, reset and scan pins on the south edge. These notes are for
-the engineer who places it in the SoC. The figures come from run r09 (see
-``runs/``), and the views are built from that layout by ``make views``.
+the engineer who places it in the SoC.
+
+These notes cover release 1.2, an ECO on the routed release 1.1 block that
+changes two register defaults and rules of the register ring and adds 25
+gates. Pins, pin order, outline, grid, M7 stripes and clock trees are those
+of release 1.1. The integration takes the views of release 1.2, which ``make
+eco-views`` builds from the ECO layout into ``build/dsfec_eco-views`` and
+which are committed in ``views/eco/``. The views in ``views/`` are release
+1.1's, kept so that its own sign-off can compare them, and are not for
+integration. Figures come from run r10 (see ``runs/``), and where release
+1.2 did not change them, from run r09.
 
 Views
 =====
@@ -19,43 +28,43 @@ Views
      - File
      - Notes
    * - Layout
-     - ``build/dsfec-views/dsfec.gds``
+     - ``build/dsfec_eco-views/dsfec.gds``
      - merged final GDS. The kit ships no layout of ``fakeram_32x46``, so
        its eight instances are empty cells; LVS takes them by their LEF pins.
    * - Abstract
-     - ``views/dsfec.lef`` (committed)
+     - ``views/eco/dsfec.lef`` (committed)
      - size, 127 signal pins, ``VDD`` and ``VSS`` on M9 as POWER and GROUND,
        obstructions by layer that leave the reserved M7 stripes open
    * - Timing models
-     - ``views/dsfec_SS.lib``, ``_TT.lib``, ``_FF.lib`` (committed)
+     - ``views/eco/dsfec_SS.lib``, ``_TT.lib``, ``_FF.lib`` (committed)
      - functional mode only, each written with only its corner loaded and
        without driving cells
    * - Netlist
-     - ``build/dsfec-views/dsfec.v``
+     - ``build/dsfec_eco-views/dsfec.v``
      - final Verilog without taps and fillers
    * - Parasitics
-     - ``build/dsfec-views/dsfec_SS.spef``, ``_TT``, ``_FF``
+     - ``build/dsfec_eco-views/dsfec_SS.spef``, ``_TT``, ``_FF``
      - the flow's own extraction. The kit has one set of RC rules, so the
        three files hold the same extraction.
    * - Constraints
-     - ``build/dsfec-views/dsfec_func.sdc``, ``dsfec_shift.sdc``
+     - ``build/dsfec_eco-views/dsfec_func.sdc``, ``dsfec_shift.sdc``
      - each reads on its own: clocks, uncertainty, derates, port budgets as
        numbers, case analysis and the crossing exceptions with their reasons
    * - Pin order
-     - ``views/dsfec_pins.csv`` (committed)
+     - ``views/eco/dsfec_pins.csv`` (committed)
      - edge, order from the west or south end, port, direction, layer,
        centre and size of every signal pin
    * - Latency report
-     - ``views/dsfec_latency.rst`` (committed)
+     - ``views/eco/dsfec_latency.rst`` (committed)
      - every codeword of every bench run with its latency
    * - IR report
-     - ``views/dsfec_ir.rst``, ``dsfec_ir_VDD.png``, ``dsfec_ir_VSS.png``
+     - ``views/eco/dsfec_ir.rst``, ``dsfec_ir_VDD.png``, ``dsfec_ir_VSS.png``
        (committed)
      - static drop of each rail at the sustained workload, under the top's
        feed at its worst phase and against the feed spacing
 
-``make views`` builds them from the routed database, and ``make
-update-views`` copies the committed ones into ``views/``. Each of those
+``make eco-views`` builds them from the ECO database, and ``make
+eco-update-views`` copies the committed ones into ``views/eco/``. Each of those
 names its generator in its first lines, and none holds a commit or a build
 path, so the sign-off can compare the committed files with the ones just
 built.
@@ -190,7 +199,7 @@ two V9 cuts where a Pad strap lands on them.
 The specification allows 3% of static IR drop on each rail for the block
 and the top together, since their drops add. The block takes 2.0% of it
 under the feed above at its worst phase, and the top keeps 1.0% from its
-bumps to the block's pins. The IR report (``views/dsfec_ir.rst``) gives the
+bumps to the block's pins. The IR report (``views/eco/dsfec_ir.rst``) gives the
 block's drop at SS (0.63 V) with the activity of the sustained workload on
 the routed netlist, each SRAM at 2 mW, and the layer resistances of the
 flow's own settings (the kit's values for M1 to M7 and vias, 8.4 and
@@ -261,7 +270,9 @@ Register ring
 The block is one 96-bit segment of the SoC's register ring, with
 ``ring_in`` from the previous segment and ``ring_out`` to the next. The
 interface document gives the segment's fields, defaults and what a capture,
-shift and update do. The ring ports have 5 ns budgets at 100 MHz. A master can
+shift and update do. From release 1.2, ``erase_threshold`` resets to 1, so
+bytes marked 0 are erasures until software writes the field, and
+``sync_losses`` and ``sfc_mismatches`` stop at 255. The ring ports have 5 ns budgets at 100 MHz. A master can
 shift from the ring edge after a capture.
 
 Latency

@@ -103,3 +103,13 @@ named in the first column. The RTL freeze is recorded in
      - 0 edges (first global route)
      - 0
      - 6,154 (sign-off's cell area)
+   * - ``r10_eco_release.rst``
+     - fbfb658
+     - release 1.2: ECO of 25 gates on the routed release 1.1 block, 67
+       nets rerouted; whole sign-off of both releases from a clean checkout
+     - +91.1
+     - 0
+     - +12.5 (both modes)
+     - not routed again globally; 0 router violations
+     - 0
+     - 6,156 (sign-off's cell area)
