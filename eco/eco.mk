@@ -81,10 +81,10 @@ eco: $(ECO_DB)
 
 $(ECO_DIR)/inputs.sha256: $(ECO_START_DIR)/final.odb FORCE
 	$(call stamp,$@,$(ECO_START_DIR)/final.odb $(ECO_START_DIR)/final.spef $(CONSTRAINTS) $(FLOW_COMMON) $(REPORT_SCRIPT) \
-	    $(LAYOUT_HOOKS) flow/eco.tcl,$(TOOL_VERSIONS))
+	    $(LAYOUT_HOOKS) tools/eco_hooks.tcl flow/eco.tcl,$(TOOL_VERSIONS))
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha256
-	$(call lay_out,flow/eco.tcl,$(ECO_DIR),$(LAYOUT_VARIABLES) SHIFT_SDC=$(SHIFT_SDC) \
+	$(call lay_out,flow/eco.tcl,$(ECO_DIR),$(LAYOUT_VARIABLES) SHIFT_SDC=$(SHIFT_SDC) ECO_HOOKS=tools/eco_hooks.tcl \
 	    START_DB=$(ECO_START_DIR)/final.odb START_SPEF=$(ECO_START_DIR)/final.spef)
 
 # The rest of the flow on the ECO's database: the same rules as for the

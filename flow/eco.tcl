@@ -5,6 +5,7 @@ source $flow_dir/checks.tcl
 source $flow_dir/report.tcl
 source $flow_dir/modes.tcl
 source $::env(LAYOUT_HOOKS)
+source $::env(ECO_HOOKS)
 
 read_db $::env(START_DB)
 set ::clock_tree_built 1
@@ -254,87 +255,182 @@ foreach inst $added {
     $inst setPlacementStatus PLACED
     lappend located $inst
 }
-# Room for the new cells
-# The rows are filled, so the fillers around each new cell's spot are taken
-# out before legalisation and put back where no new cell landed.
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set freed {}
-foreach inst $added {
-    lassign [$inst getLocation] x y
-    set reach [expr {max(1.0 * $dbu, 3 * [[$inst getMaster] getWidth])}]
-    set x0 [expr {$x - $reach}]
-    set x1 [expr {$x + $reach}]
-    set y0 [expr {$y - $row_height}]
-    set y1 [expr {$y + 2 * $row_height}]
+
+# Fillers taken out of the rows, all of them or those around each of CELLS,
+# as a record to put them back from
+proc take_out_fillers {cells} {
+    global dbu
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set boxes {}
+    foreach inst [expr {$cells eq "all" ? {} : $cells}] {
+        lassign [$inst getLocation] x y
+        set reach [expr {max(1.0 * $dbu, 3 * [[$inst getMaster] getWidth])}]
+        lappend boxes [list [expr {$x - $reach}] [expr {$y - $row_height}] [expr {$x + $reach}] [expr {$y + 2 * $row_height}]]
+    }
+    set freed {}
     foreach other [$block getInsts] {
-        if {![string match FILLER* [[$other getMaster] getName]] || [dict exists $freed [$other getName]]} {
+        if {![string match FILLER* [[$other getMaster] getName]]} {
             continue
         }
         set box [$other getBBox]
-        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        set near [expr {$cells eq "all"}]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                set near 1
+                break
+            }
+        }
+        if {$near} {
             dict set freed [$other getName] [list [[$other getMaster] getName] [$other getLocation] [$other getOrient]]
             odb::dbInst_destroy $other
         }
     }
+    return $freed
 }
 
-set held {}
-foreach inst [$block getInsts] {
-    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-
-# Fillers back, except under the new cells
-set removed {}
-dict for {name record} $freed {
-    lassign $record master location orient
-    lassign $location x y
-    set cell [[ord::get_db] findMaster $master]
-    set x1 [expr {$x + [$cell getWidth]}]
-    set y1 [expr {$y + [$cell getHeight]}]
-    set covered 0
-    foreach inst $added {
-        set box [$inst getBBox]
-        if {[$box xMax] > $x && [$box xMin] < $x1 && [$box yMax] > $y && [$box yMin] < $y1} {
-            set covered 1
-            break
+# Legalisation of new cells with every other cell locked. The fillers in
+# FREED go back wherever no new cell landed and no resized cell grew, and
+# those that stay out are returned.
+proc legalise {new_cells freed {resized {}}} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
         }
     }
-    if {$covered} {
-        lappend removed $name
-        continue
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
     }
-    set filler [odb::dbInst_create $block $cell $name]
-    $filler setOrient $orient
-    $filler setLocation $x $y
-    $filler setPlacementStatus PLACED
+
+    set removed {}
+    dict for {name record} $freed {
+        lassign $record master location orient
+        lassign $location x y
+        set cell [[ord::get_db] findMaster $master]
+        set x1 [expr {$x + [$cell getWidth]}]
+        set y1 [expr {$y + [$cell getHeight]}]
+        set covered 0
+        foreach inst [concat $new_cells $resized] {
+            set box [$inst getBBox]
+            if {[$box xMax] > $x && [$box xMin] < $x1 && [$box yMax] > $y && [$box yMin] < $y1} {
+                set covered 1
+                break
+            }
+        }
+        if {$covered} {
+            lappend removed $name
+            continue
+        }
+        set filler [odb::dbInst_create $block $cell $name]
+        $filler setOrient $orient
+        $filler setLocation $x $y
+        $filler setPlacementStatus PLACED
+    }
+    return $removed
 }
+
+# Every start cell must stand where it stood
+proc check_start_places {} {
+    global locations
+    set moved {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
+            lappend moved $name
+        }
+    }
+    if {[llength $moved]} {
+        error "start cells moved: $moved"
+    }
+}
+
+# Detailed routing of NETS from scratch, since the detailed router keeps
+# every wire that it finds
+proc route_again {nets} {
+    global reports bottom_layer top_layer stage_dir
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    puts "route: [llength $nets] nets to route again"
+
+    detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    set violations [detailed_route_num_drvs]
+    set faults [count_wiring_faults]
+    puts "route: $violations violations after detailed routing, $faults opens or dead ends"
+    if {$violations || $faults} {
+        write_db $stage_dir/unclean.odb
+        error "routing left $violations violations and $faults opens or dead ends, database in $stage_dir/unclean.odb"
+    }
+    check_constrained
+    check_macros
+    check_supplies
+}
+
+# Databases, netlist and extraction under NAME, and the timing on it. The
+# databases are written before the extraction, which drops the router's
+# patches.
+proc extract {name} {
+    global stage_dir platform reports
+    write_stage $name
+    write_verilog $stage_dir/$name.v
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $stage_dir/$name.spef
+    foreach scene [get_scenes] {
+        read_spef -corner [get_name $scene] $stage_dir/$name.spef
+    }
+    report_stage $reports/$name
+}
+
+# Misses against the release's aims: hold at every corner and mode, and
+# setup at SS no worse than at the start or than the margin
+proc timing_misses {step} {
+    global hold_aim setup_margin start_setup
+    set worst_hold ""
+    foreach scene [get_scenes] {
+        set slack [lindex [scene_slack [get_name $scene] min] 0]
+        if {$worst_hold eq "" || $slack < $worst_hold} {
+            set worst_hold $slack
+        }
+    }
+    puts [format "hold: worst %.1f ps after the %s, aim %.1f ps" $worst_hold $step $hold_aim]
+    set misses {}
+    if {$worst_hold < $hold_aim} {
+        lappend misses hold
+    }
+    foreach scene {slow shift_slow} {
+        set before [dict get $start_setup $scene]
+        set after [lindex [scene_slack $scene max] 0]
+        puts [format "setup: %s %.1f ps at the start, %.1f ps after the %s" $scene $before $after $step]
+        if {$after < min($before, $setup_margin) && "setup" ni $misses} {
+            lappend misses setup
+        }
+    }
+    return $misses
+}
+
+# Placement and routing of the change
+# The rows are filled, so the fillers around each new cell's spot are taken
+# out first.
+set removed [legalise $added [take_out_fillers $added]]
 filler_placement $filler_cells
 global_connect
+check_placement -verbose
+check_start_places
 puts "cells: [llength $removed] fillers removed under the new cells"
 set out [open $reports/removed.txt w]
 foreach name [lsort $removed] {
     puts $out $name
 }
 close $out
-check_placement -verbose
-
-set moved {}
-foreach inst $held {
-    if {[dict get $locations [$inst getName]] ne [$inst getLocation]} {
-        lappend moved [$inst getName]
-    }
-}
-if {[llength $moved]} {
-    error "legalisation moved start cells: $moved"
-}
 set out [open $reports/added.txt w]
 foreach inst $added {
     lassign [$inst getLocation] x y
@@ -342,68 +438,83 @@ foreach inst $added {
                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 close $out
-
-# Wires of the touched nets
-# A net that lost a pin or gained one is routed again from scratch, since
-# the detailed router keeps every wire that it finds.
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
 set out [open $reports/nets.txt w]
 foreach net [lsort [lmap net $touched { $net getName }]] {
     puts $out $net
 }
 close $out
-puts "route: [llength $touched] nets to route again"
+route_again $touched
+extract eco
+set final eco
 
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set violations [detailed_route_num_drvs]
-set faults [count_wiring_faults]
-puts "route: $violations violations after detailed routing, $faults opens or dead ends"
-if {$violations || $faults} {
-    write_db $stage_dir/unclean.odb
-    error "routing left $violations violations and $faults opens or dead ends, database in $stage_dir/unclean.odb"
-}
-
-check_constrained
-check_macros
-check_supplies
-
-write_stage eco
-write_verilog $stage_dir/eco.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/eco.spef
-foreach scene [get_scenes] {
-    read_spef -corner [get_name $scene] $stage_dir/eco.spef
-}
-report_stage $reports/eco
-
-# Timing against the release's aims
-set worst_hold ""
-foreach scene [get_scenes] {
-    set slack [lindex [scene_slack [get_name $scene] min] 0]
-    if {$worst_hold eq "" || $slack < $worst_hold} {
-        set worst_hold $slack
+# Repair round
+# The aim is the release's hold aim unless ECO_HOLD_AIM raises it, which
+# serves to try this round on a change that needs none.
+set hold_aim [expr {[info exists ::env(ECO_HOLD_AIM)] ? $::env(ECO_HOLD_AIM) : $routed_hold_margin}]
+set misses [timing_misses change]
+if {[llength $misses]} {
+    set eco_masters {}
+    foreach inst [$block getInsts] {
+        dict set eco_masters [$inst getName] [[$inst getMaster] getName]
     }
-}
-puts [format "hold: worst %.1f ps after the change, aim %.1f ps" $worst_hold $routed_hold_margin]
-foreach scene {slow shift_slow} {
-    set before [dict get $start_setup $scene]
-    set after [lindex [scene_slack $scene max] 0]
-    puts [format "setup: %s %.1f ps at the start, %.1f ps after the change" $scene $before $after]
-    if {$after < min($before, $setup_margin)} {
-        error [format "the change took setup in %s from %.1f to %.1f ps" $scene $before $after]
+    # The resizer moves a cell that it resizes, so every cell is locked
+    # during the repair, which then only adds buffers.
+    set freed [take_out_fillers all]
+    global_route -start_incremental
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
     }
-}
-if {$worst_hold < $routed_hold_margin} {
-    error [format "hold of %.1f ps after the change is under the aim of %.1f ps" $worst_hold $routed_hold_margin]
+    if {"setup" in $misses} {
+        repair_setup_in_place $setup_margin
+    }
+    if {"hold" in $misses} {
+        repair_hold_in_place $hold_aim $setup_margin
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    set repair_added {}
+    set repair_resized {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $eco_masters $name]} {
+            lappend repair_added $inst
+        } elseif {[dict get $eco_masters $name] ne [[$inst getMaster] getName]} {
+            lappend repair_resized $inst
+        }
+    }
+    set removed_by_repair [legalise $repair_added $freed $repair_resized]
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+    check_start_places
+    puts "cells: [llength $repair_added] added and [llength $repair_resized] resized by the repair,\
+          [llength $removed_by_repair] fillers removed under them"
+
+    set repair_touched {}
+    foreach inst [concat $repair_added $repair_resized] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && $net ni $repair_touched} {
+                lappend repair_touched $net
+            }
+        }
+    }
+    route_again $repair_touched
+    extract repair
+    set final repair
+    set misses [timing_misses repair]
+    if {[llength $misses]} {
+        error "the repair left $misses under the release's aims"
+    }
 }
 
 write_stage final
-file copy -force $stage_dir/eco.v $stage_dir/final.v
-file copy -force $stage_dir/eco.spef $stage_dir/final.spef
+file copy -force $stage_dir/$final.v $stage_dir/final.v
+file copy -force $stage_dir/$final.spef $stage_dir/final.spef
 puts "netlist: $stage_dir/final.v"
