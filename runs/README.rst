@@ -104,9 +104,11 @@ named in the first column. The RTL freeze is recorded in
      - 0
      - 6,154 (sign-off's cell area)
    * - ``r10_eco_release.rst``
-     - fbfb658
+     - 0032352
      - release 1.2: ECO of 25 gates on the routed release 1.1 block, 67
-       nets rerouted; whole sign-off of both releases from a clean checkout
+       nets rerouted; whole sign-off of both releases from a clean
+       checkout, 1.1 PASS and 1.2 OPEN (``equiv``); release run of 1.2 FAIL
+       on ``equiv``
      - +91.1
      - 0
      - +12.5 (both modes)

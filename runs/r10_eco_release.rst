@@ -75,7 +75,18 @@ The stage then ran in about three minutes::
     hold: worst 13.1 ps after the change, aim 12.0 ps
     setup: slow 85.2 ps at the start, 85.2 ps after the change
 
-No repair was needed. The new paths have at least 67.7 ps of hold at FF
+No repair was needed. The script's repair round (setup, then hold, with
+every cell locked so that only buffers are added) was tried once with the
+hold aim raised to 14 ps (``ECO_HOLD_AIM=14``). In its first form the
+resizer moved a hold buffer that it upsized (``start cells moved:
+hold2677``), so the round now locks every cell before it repairs::
+
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    cells: 8 added and 0 resized by the repair, 24 fillers removed under them
+    route: 16 nets to route again
+    hold: worst 14.2 ps after the repair, aim 14.0 ps
+
+The new paths have at least 67.7 ps of hold at FF
 (``sync_losses[2]`` into its own counter) and 517.9 ps of setup at SS (the
 core's copy of the ring's in-reset flag into ``active_thresholds[0]``).
 
@@ -88,9 +99,9 @@ with the routing hidden.
 Results
 =======
 
-The figures are those of the ECO's sign-off on the ECO build of the working
-tree (``build/dsfec_eco``), with release 1.1's from r09. The clean-checkout
-run below repeats them.
+The figures are those of the ECO's sign-off in the clean-checkout run below,
+which equal those of the working tree's ECO build, with release 1.1's from
+r09.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +158,8 @@ eco-hold-paths``)::
     shift  13.95  u_out_stage.fs_data[27] -> u_chien_forney.odd_inverse[3][7]/SI
     shift  14.00  u_out_stage.fs_data[28] -> u_chien_forney.odd_inverse[1][1]/SI
 
-The patched bench passes its twelve runs in 23.4 s, and its mutants score
+The patched bench passes its twelve runs in 21.5 s of simulation (the
+sign-off's ``rtl_simulation_s``), and its mutants score
 30 of 30 and 19 of 20 (the survivor is release 1.1's mutant 101). Gate
 simulation of the ECO netlist passes 24 of 24 items, coverage passes.
 
@@ -175,6 +187,44 @@ a fixed 50,000 conflicts. A run with ``patience = 4`` left the same 8. The
 sign-off's ``rtl`` check (ECO netlist against the patched RTL) passes. The
 item stands in the pending list as a fault of the tool, so the ECO's
 sign-off is open rather than passed, and its release bars cannot pass.
+
+Clean-checkout run
+==================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of 0032352
+with the locked files beside it, an empty ``HOME`` and a new build folder.
+It rebuilt release 1.1 (its routed DEF equal to the working tree's, byte for
+byte), then the ECO, and ran both sign-offs one after the other, with the
+ECO's checks and views built while release 1.1's sign-off ran. Release 1.1's
+figures in ``runs/signoff.csv`` came out unchanged, and the ECO's figures
+equal those in the table above::
+
+    SIGNOFF PASS dsfec: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    PASS  frozen       10 of 10 items passed
+    PASS  rebuilt      9 of 9 items passed
+    OPEN  equiv        5 of 6 items passed
+    PASS  goals        8 of 8 items passed
+    SIGNOFF OPEN dsfec_eco (not signed off): 29 passed; open: equiv; not applicable: antenna, levels, faults, record
+
+On the same build our own checks of the ECO passed::
+
+    unit_back: pass in both simulators
+    Verdict: EQUIVALENT (exit 0)        ECO netlist against the patched RTL
+    Verdict: EQUIVALENT (exit 0)        ECO netlist against the resynthesis
+    SCAN PASS: 8 chains flushed
+    reset-x-rtl: RESET PASS: 2527 core and 294 ring samples after reset, no control output unknown
+    reset-x-netlist: RESET PASS: 2527 core and 294 ring samples after reset, no control output unknown
+    target hold_slack_ff +13.11ps >=+10.0ps PASS
+    latency: PASS, 9515 codewords in 12 runs, 102 cycles, limit 103
+
+``make release`` (the release bars of release 1.2) on the same build then
+failed on that item alone, since the bars admit no open item::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF FAIL dsfec_eco (not signed off): 30 passed; failed: equiv; not applicable: antenna, levels, faults
+
+Its ``rtl`` check noted that 75 of 15,146 compare points, all in
+``u_chien_forney``, rest on 20,000 random cycles rather than a proof.
 
 Not checked or left open
 ========================
