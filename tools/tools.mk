@@ -57,7 +57,7 @@ define prove_equal
 	@$(SYNTH_TOOL) ref --top dsfec $(foreach lib,$4,--lib $(lib)) -G PSYNC_LANES=$(PSYNC_LANES) \
 	    --remove-port scan_out --findings $1/in/findings.txt -o $1/in/ref.v $(EQUIV_RTL) > $1/ref.log 2>&1 \
 	    || { tail -n 20 $1/ref.log; exit 1; }
-	@perl -0777 -pe 's/(module dsfec \((?:[^;])*?)(?:,\s*scan_out\b|\bscan_out,\s*)/$$1/; s/^(\s*)output (\[7:0\] )?scan_out;/$$1wire $$2scan_out;/m' \
+	@perl -0777 -pe 's/(module dsfec\s*\((?:[^;])*?)(?:,\s*scan_out\b|\bscan_out,\s*)/$$1/; s/^(\s*)output (\[7:0\] )?scan_out;/$$1wire $$2scan_out;/m' \
 	    $2 > $1/in/netlist.v
 	@cp -r $3 $1/in/stages
 	@{ echo "input_paths:"; \
