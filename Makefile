@@ -266,7 +266,7 @@ signoff: final
 	$(MAKE) equiv-final
 	$(MAKE) scan-flush reset-x targets CHECK_NETLIST=$(FINAL_DIR)/final.v CHECK_DEF=$(FINAL_DIR)/final.def
 	$(MAKE) views
-	$(MAKE) eco-final $(ECO_NETLIST)
+	$(MAKE) eco-final $(ECO_NETLIST) $(ECO_RESYNTH)
 	@echo "ECO checks and views in the background, log in build/signoff/eco_prepare.log"
 	@mkdir -p build/signoff
 	@$(MAKE) eco-checks eco-views > build/signoff/eco_prepare.log 2>&1 & prepare=$$!; \

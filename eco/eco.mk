@@ -29,18 +29,21 @@ $(ECO_SRC)/patched.txt: $(ECO_SRC)/inputs.sha256
 	done | tee $@.new
 	@mv $@.new $@
 
-# Synthesis of the patched copy, with the release's script and settings
-ECO_SYNTH_DIR := $(ECO_BUILD)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/dsfec.v
+# Whole resynthesis of the patched copy, with the release's script and
+# settings. It finds the change (make eco-compare) and is proved equal to
+# the ECO's routed netlist (make eco-equiv-synth); it is not the ECO's
+# synthesised netlist, which the netlist stage below writes.
+ECO_SYNTH_DIR := $(ECO_BUILD)/resynth
+ECO_RESYNTH := $(ECO_SYNTH_DIR)/dsfec.v
 
 .PHONY: eco-synth
 
-eco-synth: $(ECO_NETLIST)
+eco-synth: $(ECO_RESYNTH)
 
 $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/patched.txt $(MEMORIES) FORCE
 	$(call stamp,$@,$(addprefix $(ECO_SRC)/,$(RTL) rtl/files.f) $(CONSTRAINTS) tools/synth.tcl $(MEMORIES),lanes=$(PSYNC_LANES) flavours=$(SYNTH_FLAVOURS) $(TOOL_VERSIONS))
 
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+$(ECO_RESYNTH): $(ECO_SYNTH_DIR)/inputs.sha256
 	rm -rf $(ECO_SYNTH_DIR)/stages
 	$(call synthesize_copy,$(ECO_SRC),$(ECO_SYNTH_DIR),$(call sram_view,liberty),$(FUNC_SDC))
 	$(PYTHON) scripts/check_memories.py --list $(MEMORIES) $@
@@ -54,11 +57,38 @@ ECO_COMPARE := $(ECO_BUILD)/compare/registers.txt
 
 eco-compare: $(ECO_COMPARE)
 
-$(ECO_COMPARE): $(NETLIST) $(ECO_NETLIST) scripts/eco_compare.py
+$(ECO_COMPARE): $(NETLIST) $(ECO_RESYNTH) scripts/eco_compare.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/eco_compare.py --before $(NETLIST) --after $(ECO_NETLIST) \
+	$(PYTHON) scripts/eco_compare.py --before $(NETLIST) --after $(ECO_RESYNTH) \
 	    --liberty $(EQUIV_LIBERTY) --out $@
 	@cat $@
+
+# The netlist stage: release 1.1's synthesised netlist with the change of
+# eco/change.tcl applied, the ECO's synthesised netlist (files.synth of its
+# sign-off configuration)
+ECO_CHANGE := eco/change.tcl
+ECO_NETLIST_DIR := $(ECO_BUILD)/netlist
+ECO_NETLIST := $(ECO_NETLIST_DIR)/dsfec.v
+
+.PHONY: eco-netlist eco-equiv-netlist
+
+eco-netlist: $(ECO_NETLIST)
+
+$(ECO_NETLIST_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call stamp,$@,$(NETLIST) $(ECO_CHANGE) flow/config.tcl flow/common.tcl flow/eco_change.tcl flow/eco_netlist.tcl $(MEMORIES),$(TOOL_VERSIONS))
+
+$(ECO_NETLIST): $(ECO_NETLIST_DIR)/inputs.sha256
+	$(call lay_out,flow/eco_netlist.tcl,$(ECO_NETLIST_DIR),$(LAYOUT_VARIABLES) NETLIST=$(NETLIST) ECO_CHANGE=$(ECO_CHANGE))
+	$(PYTHON) scripts/check_memories.py --list $(MEMORIES) $@
+
+# The ECO's synthesised netlist against the patched RTL. ECO_NETLIST_UNDER_TEST
+# names another netlist for the check's failing case: release 1.1's
+# synthesised netlist must fail it.
+ECO_NETLIST_UNDER_TEST ?= $(ECO_NETLIST)
+
+eco-equiv-netlist: $(ECO_NETLIST) $(ECO_SRC)/patched.txt
+	$(MAKE) --no-print-directory prove-equal-eco EQUIV_RTL="$(ECO_RTL)" EQUIV_WORK=$(ECO_BUILD)/equiv_netlist \
+	    EQUIV_NETLIST=$(ECO_NETLIST_UNDER_TEST) EQUIV_STAGES=$(SYNTH_DIR)/stages
 
 # Equivalence of a netlist with the patched RTL
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
@@ -81,11 +111,11 @@ eco: $(ECO_DB)
 
 $(ECO_DIR)/inputs.sha256: $(ECO_START_DIR)/final.odb FORCE
 	$(call stamp,$@,$(ECO_START_DIR)/final.odb $(ECO_START_DIR)/final.spef $(CONSTRAINTS) $(FLOW_COMMON) $(REPORT_SCRIPT) \
-	    $(LAYOUT_HOOKS) tools/eco_hooks.tcl flow/eco.tcl,$(TOOL_VERSIONS))
+	    $(LAYOUT_HOOKS) tools/eco_hooks.tcl flow/eco.tcl flow/eco_change.tcl $(ECO_CHANGE),$(TOOL_VERSIONS))
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha256
 	$(call lay_out,flow/eco.tcl,$(ECO_DIR),$(LAYOUT_VARIABLES) SHIFT_SDC=$(SHIFT_SDC) ECO_HOOKS=tools/eco_hooks.tcl \
-	    START_DB=$(ECO_START_DIR)/final.odb START_SPEF=$(ECO_START_DIR)/final.spef)
+	    START_DB=$(ECO_START_DIR)/final.odb START_SPEF=$(ECO_START_DIR)/final.spef ECO_CHANGE=$(ECO_CHANGE))
 
 # The rest of the flow on the ECO's database: the same rules as for the
 # release, with the final stage, the views, the equivalence check and the
@@ -100,9 +130,10 @@ ECO_MAKE = $(MAKE) --no-print-directory FINAL_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIE
 eco-final: $(ECO_DB) $(ECO_SRC)/patched.txt
 	$(ECO_MAKE) final
 
-eco-checks: eco-final $(ECO_NETLIST)
+eco-checks: eco-final $(ECO_NETLIST) $(ECO_RESYNTH)
 	$(MAKE) --no-print-directory eco-unit
 	$(ECO_MAKE) equiv-final
+	$(MAKE) --no-print-directory eco-equiv-netlist
 	$(MAKE) --no-print-directory eco-equiv-synth
 	$(ECO_MAKE) scan-flush reset-x targets CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DEF=$(ECO_DIR)/final.def
 
@@ -142,9 +173,9 @@ $(ECO_PICTURE): $(ECO_DB) flow/eco_picture.tcl
 # The ECO's routed netlist against the whole resynthesis of the patched copy
 .PHONY: eco-equiv-synth
 
-eco-equiv-synth: $(ECO_NETLIST)
+eco-equiv-synth: $(ECO_RESYNTH)
 	@test -s $(ECO_DIR)/final.v || { echo "eco-equiv-synth: no $(ECO_DIR)/final.v, which make eco builds"; exit 1; }
-	$(call prove_netlists,$(ECO_BUILD)/equiv_synth,$(ECO_NETLIST),$(ECO_DIR)/final.v,$(EQUIV_LIBERTY))
+	$(call prove_netlists,$(ECO_BUILD)/equiv_synth,$(ECO_RESYNTH),$(ECO_DIR)/final.v,$(EQUIV_LIBERTY))
 
 # Five worst hold paths of each mode at FF on the ECO's block
 .PHONY: eco-hold-paths

@@ -7,8 +7,11 @@ design = "eco/design.json"
 build = "dsfec_eco"
 start = "dsfec"
 
+# The synthesised netlist is release 1.1's with the change of eco/change.tcl
+# applied by the netlist stage (make eco-netlist); the ECO stage applies the
+# same description to the routed database.
 [files]
-synth = "build/$build/synth/dsfec.v"
+synth = "build/$build/netlist/dsfec.v"
 def = "build/$build/eco/final.def"
 gds = "build/$build/eco/final.gds"
 
