@@ -318,10 +318,19 @@ of the other three between reads.
 The counters count in the core and are copied to the ring domain after
 every event that changes them (a codeword status, a sync loss, a counter
 mismatch), so a capture shows them as they were about 50 ns earlier. A core
-reset clears them, saturated ones included, and the cleared values are
-copied at once. A ring reset clears the ring-domain copy and loads the
-segment with the defaults, so ``ring_out`` is 1 until the first shift. A
-capture at the first or second ring edge after the reset ends shows the
+reset clears them, saturated ones included, but not the ring-domain copy,
+which keeps the counts from before the reset while the reset lasts. The
+cleared values are copied once the reset has ended and any copy that was
+under way has been acknowledged. With no copy under way, the request leaves
+the core at the third ``clk_core`` edge after ``rst_core_n`` rises, and the
+copy lands at the third ring edge after the request. Counting ring edges
+from the rise of ``rst_core_n``, a capture at up to the fourth edge can
+still show the old counts, and from the fifth edge on it shows the cleared
+ones. If a copy was under way when the reset began and the reset lasted less
+than about 20 ns, the old counts can show up to the sixth edge.
+
+A ring reset clears the ring-domain copy and loads the segment with the
+defaults, so ``ring_out`` is 1 until the first shift. A capture at the first or second ring edge after the reset ends shows the
 cleared copy (counters 0 and the default thresholds, with
 ``erase_threshold`` 1), and from the third edge on the copy holds the core's
 counters again.

@@ -485,7 +485,8 @@ sends a synchronized in-reset flag to the domains that need it.
      - Delineation returns to HUNT, codewords in flight are dropped and
        ``fs_valid`` stays low. The FIFO write side drops words until the core
        is out of reset, and the core discards what the FIFO held. Counters
-       clear. The active thresholds are kept, and an update that reaches the
+       clear, and the ring-domain copy keeps the old counts until the
+       cleared ones are copied after the reset ends. The active thresholds are kept, and an update that reaches the
        core during the reset is taken as usual.
    * - ``rst_word_n``
      - Writes stop and words are dropped. The core discards the words up to

@@ -55,7 +55,7 @@ dropped too.
      - +13.0 / +6.2 ps
 
 The deck ran on 36 of the die's 150 windows, as the sign-off command
-chooses. A KLayout check of our own over the whole DEF, on the V5 to V8
+chooses. A separate KLayout check over the whole DEF, on the V5 to V8
 spacing and the M6 and M7 width and spacing rules only, found nothing more;
 it is not the deck and is not kept.
 

@@ -137,8 +137,8 @@ caught by the bench's check of every macro's enables against the
 specification's schedule. The new survivor makes the read side's abort flag
 ignore a burst start in the same cycle. A burst can start only with 9 or
 more words in the FIFO and no word reset, and in that cycle no read can
-fail, so we know of no input that shows it; the sign-off's proof of that
-ran out of time, so it stays listed.
+fail, so no known input shows it. The sign-off's proof of that ran out of
+time, so it stays listed.
 
 Release run
 ===========

@@ -106,7 +106,7 @@ routed 10 nets again.
    setup: slow 85.2 ps before the repair, 85.2 ps after
    target hold_slack_ff +13.11ps >=+10.0ps PASS
 
-The five worst hold paths of each mode at FF (``make hold-paths``, our own
+The five worst hold paths of each mode at FF (``make hold-paths``, the project's own
 timing of the final netlist and extraction):
 
 .. list-table::
@@ -333,7 +333,7 @@ Not checked or left open
 * The quick IR case spreads its activity evenly. It matched the full
   report on the macros (which draw fixed power) and came within 0.7 mV on
   the cells.
-* The sign-off's hold is 0.6 ps below our own timing of the same netlist,
+* The sign-off's hold is 0.6 ps below the project's own timing of the same netlist,
   since each extracts on its own.
 * The gap between the sign-off's drop and the IR report's stays open.
 * The route stage's count of gcell edges over capacity has always been that

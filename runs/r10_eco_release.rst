@@ -5,7 +5,7 @@ r10: release 1.2, a functional ECO on release 1.1
 Release 1.2 changes two things in the register ring. ``erase_threshold``
 now resets to 1, so bytes marked 0 are erasures from reset, and
 ``sync_losses`` and ``sfc_mismatches`` stop at 255 instead of wrapping. The
-block has no spare cells, so we made the change as an all-layer ECO on the
+block has no spare cells, so the change was made as an all-layer ECO on the
 routed release 1.1 database (after its hold repair), with every start cell
 locked. The RTL and test changes are patches in ``eco/`` that ``make
 eco-src`` applies to a copy under ``build/``. ``rtl/``, ``tb/``, ``tests/``
@@ -15,10 +15,10 @@ from them.
 Finding the change
 ==================
 
-We synthesised the patched copy with the release's script (``make
-eco-synth``, 41,591 cells) and compared the next state of every register,
-output and macro pin with the release's synthesis (``make eco-compare``,
-random and exhaustive simulation of both netlists). Exactly 19 registers
+The patched copy was synthesised with the release's script (``make
+eco-synth``, 41,591 cells). ``make eco-compare`` then compared the next
+state of every register, output and macro pin with the release's synthesis,
+by random and exhaustive simulation of both netlists. Exactly 19 registers
 differ::
 
     register u_reg_ring.active_thresholds[0]$_DFFE_PP_ differs in 16441 of 32768 random patterns
@@ -166,7 +166,7 @@ simulation of the ECO netlist passes 24 of 24 items, coverage passes.
 Equivalence
 ===========
 
-Our own check proves the ECO netlist equal to the patched RTL (``make
+The project's own equivalence check proves the ECO netlist equal to the patched RTL (``make
 eco-checks``, equivalence checker, about a minute) and equal to the whole
 resynthesis of the patched copy (``make eco-equiv-synth``). The latter was
 seen to fail once on a bad input: against the release's synthesis it
@@ -206,7 +206,7 @@ equal those in the table above::
     PASS  goals        8 of 8 items passed
     SIGNOFF OPEN dsfec_eco (not signed off): 29 passed; open: equiv; not applicable: antenna, levels, faults, record
 
-On the same build our own checks of the ECO passed::
+On the same build the project's own checks of the ECO passed::
 
     unit_back: pass in both simulators
     Verdict: EQUIVALENT (exit 0)        ECO netlist against the patched RTL
