@@ -9,11 +9,10 @@ run that covers it. Runs are named as the testbench's plusargs
 (``+test=NAME``). A second review of the plan added R2-1 to R2-3. A
 reading of the design after its first sign-off added F-1 to F-9, a reading
 of the plan for release 1.1 (the new power grid) added G-1 to G-5, and a
-reading of the plan for release 1.2 (the ECO) added E-1 to E-4. For E-1 to
-E-4 the bench runs are those of the patched bench. The minor points of that
-reading are taken up without a row: the ECO's synthesis is a whole
-resynthesis of the patched copy, the interface and specification describe
-release 1.2, the frozen layers are only M8, M9 and their vias since signals
+reading of the plan for release 1.2 (the ECO) added E-1 to E-4, and run
+r10 added E-5. For E-1 to E-5 the bench runs are those of the patched bench.
+The minor points of that reading are taken up without a row: the interface
+and specification describe release 1.2, the frozen layers are only M8, M9 and their vias since signals
 use the layers below, and the bound on rerouted nets comes from a trial.
 The result column gives the state at the commit that last changed this
 table; every bench run named there passes in the sign-off's runner at that
@@ -319,3 +318,19 @@ commit.
        which is the set handed off.
      - ``rebuilt`` in both sign-off configurations
      - pass
+   * - E-5
+     - With ``files.synth`` a whole resynthesis of the patched copy, the
+       sign-off's ``equiv`` compares the routed ECO netlist, which keeps
+       release 1.1's gates, with a second synthesis that built the
+       Galois-field products of ``u_chien_forney.omega_value`` from other
+       gates. 8 of 4885 registers stay undecided at the check's conflict
+       limit, so the ECO's sign-off is open and its release bars fail.
+     - serious
+     - The ECO's synthesised netlist is release 1.1's with the same change
+       applied. One description of the change (``eco/change.tcl``) is
+       applied by the netlist stage to the synthesised netlist and by the
+       ECO stage to the routed database. The whole resynthesis stays as
+       what finds the change and as the project's own equivalence run
+       against the routed ECO netlist.
+     - the ECO's sign-off ``equiv``, ``make eco-equiv-netlist``, run r11
+     - pass (r11)

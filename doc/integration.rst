@@ -15,8 +15,9 @@ of release 1.1. The integration takes the views of release 1.2, which ``make
 eco-views`` builds from the ECO layout into ``build/dsfec_eco-views`` and
 which are committed in ``views/eco/``. The views in ``views/`` are release
 1.1's, kept so that its own sign-off can compare them, and are not for
-integration. Figures come from run r10 (see ``runs/``), and where release
-1.2 did not change them, from run r09.
+integration. Figures come from run r10, whose figures the clean-checkout
+run of r11 repeated (see ``runs/``), and where release 1.2 did not change
+them, from run r09.
 
 Views
 =====

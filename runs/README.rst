@@ -115,3 +115,15 @@ named in the first column. The RTL freeze is recorded in
      - not routed again globally; 0 router violations
      - 0
      - 6,156 (sign-off's cell area)
+   * - ``r11_eco_netlist.rst``
+     - 92dd05f
+     - release 1.2: the change written once and applied to the synthesised
+       netlist too, which the sign-off's ``equiv`` now holds the ECO to;
+       whole sign-off of both releases from a clean checkout, both PASS;
+       release run of 1.2 PASS
+     - +91.1
+     - 0
+     - +12.5 (both modes)
+     - not routed again globally; 0 router violations
+     - 0
+     - 6,156 (sign-off's cell area)

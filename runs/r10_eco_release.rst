@@ -188,6 +188,10 @@ sign-off's ``rtl`` check (ECO netlist against the patched RTL) passes. The
 item stands in the pending list as a fault of the tool, so the ECO's
 sign-off is open rather than passed, and its release bars cannot pass.
 
+The reference, not the tool, was at fault (review finding E-5): in a
+functional ECO the sign-off's synthesised netlist is the release's with the
+same change applied. Run r11 makes it so, and the pending row is withdrawn.
+
 Clean-checkout run
 ==================
 

@@ -26,6 +26,6 @@ dsfec_eco,max_delays_ns,1.16909
 dsfec_eco,period_ns,1.16909
 dsfec_eco,power_mw,47.9699
 dsfec_eco,setup_slack_ns,0.091127
-dsfec_eco,synth_cells,41583
+dsfec_eco,synth_cells,41458
 dsfec_eco,timed_endpoints,25196
 dsfec_eco,wire_length_um,230178
