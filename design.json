@@ -65,7 +65,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1fs",
-    "seconds": 13,
+    "seconds": 24,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=offsets +seed=2",

@@ -1,5 +1,5 @@
-# Release 1.2 on the routed release 1.1 block: erase_threshold resets to 1,
-# and sync_losses and sfc_mismatches stop at 255
+# Functional ECO on the routed block: the gate change that ECO_CHANGE
+# describes
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/checks.tcl
 source $flow_dir/report.tcl

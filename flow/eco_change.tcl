@@ -1,7 +1,23 @@
-# Applies the description of release 1.2's gate change (eco/change.tcl) to
-# the design in the database: release 1.1's synthesised netlist in the
-# netlist stage, its routed database in the ECO stage. The two differ only
-# in where a logical signal is taken from, which nearest_net decides.
+# Applies a gate change description to the design in the database: the
+# release's synthesised netlist in the netlist stage, its routed database in
+# the ECO stage. The two differ only in where a logical signal is taken
+# from, which nearest_net decides.
+#
+# Lines of a description, in the order they are applied:
+#   signal NAME REGISTER PIN same|inverted
+#       a logical signal: the value at PIN of REGISTER, or its inverse. A
+#       gate takes a net that carries it, found from that pin through
+#       buffers and inverters; in the routed database the copy whose driver
+#       stands closest to the register that the gate drives, in the
+#       synthesised netlist, which has no places, the first copy found.
+#   net NAME
+#       a new net between new gates
+#   split REGISTER NAME
+#       the register's D pin leaves its net for a new net NAME, which a new
+#       gate then drives; old:REGISTER names the net that it left
+#   gate NAME MASTER PIN REF ...
+#       a new gate; REF is signal:NAME, net:NAME, old:REGISTER or
+#       qn:REGISTER (the net on the register's QN pin)
 #
 # After apply_change, ::added holds the new gates in the order of the
 # description, ::new_nets the new nets, and ::touched every net that gained

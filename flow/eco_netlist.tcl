@@ -1,6 +1,6 @@
-# Release 1.2's synthesised netlist: release 1.1's synthesised netlist with
-# the gate change of eco/change.tcl applied, as the ECO stage applies it to
-# the routed database. The sign-off holds the ECO's routed netlist to it.
+# An ECO's synthesised netlist: the release's synthesised netlist with the
+# gate change of ECO_CHANGE applied, as the ECO stage applies it to the
+# routed database. The sign-off holds the ECO's routed netlist to it.
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/eco_change.tcl
 
@@ -40,5 +40,5 @@ foreach inst $added {
 close $out
 
 write_verilog $stage_dir/dsfec.v
-puts "cells: $before in release 1.1's synthesised netlist, [llength $added] added by the change, $after in all"
+puts "cells: $before in the release's synthesised netlist, [llength $added] added by the change, $after in all"
 puts "netlist: $stage_dir/dsfec.v"

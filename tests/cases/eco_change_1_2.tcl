@@ -1,27 +1,7 @@
-# Release 1.2: the gate change, written once
-#
-# Two stages apply this file in its order: the netlist stage to release
-# 1.1's synthesised netlist, which gives the ECO's synthesised netlist, and
-# the ECO stage to release 1.1's routed database (flow/eco_change.tcl reads
-# it for both). The gates were found by resynthesising the patched copy and
-# comparing next states with release 1.1's netlist (make eco-compare: the 19
-# registers whose D changes here, and no other).
-#
-# Lines:
-#   signal NAME REGISTER PIN same|inverted
-#       a logical signal: the value at PIN of REGISTER, or its inverse. A
-#       gate takes a net that carries it, found from that pin through
-#       buffers and inverters; in the routed database the copy whose driver
-#       stands closest to the register that the gate drives, in the
-#       synthesised netlist, which has no places, the first copy found.
-#   net NAME
-#       a new net between new gates
-#   split REGISTER NAME
-#       the register's D pin leaves its net for a new net NAME, which a new
-#       gate then drives; old:REGISTER names the net that it left
-#   gate NAME MASTER PIN REF ...
-#       a new gate; REF is signal:NAME, net:NAME, old:REGISTER or
-#       qn:REGISTER (the net on the register's QN pin)
+# Release 1.2's gate change, in the format of flow/eco_change.tcl, as it
+# was applied to release 1.1 (erase_threshold resets to 1; sync_losses and
+# sfc_mismatches stop at 255). Release 1.3 carries it in the RTL; this copy
+# is the input of the trial mapping onto the spare cells.
 #
 # The synchronizers' last stages have only QN, which carries the in-reset
 # flag of the ring domain and of the core domain, and the inverse of the
