@@ -716,6 +716,74 @@ module back_tb;
     check_count({label, ", core reset at 255"}, word, mismatch, 8'd1);
   endtask
 
+  // Count-through of codewords, uncorrectable and corrected_bytes
+  // Every cycle carries an uncorrectable codeword status with four corrected
+  // bytes, the most that the output stage reports in one cycle.
+  typedef enum int {CODEWORDS, UNCORRECTABLE, CORRECTED_BYTES} wrap_counter_t;
+
+  function automatic int counter_width(wrap_counter_t counter);
+    return (counter == UNCORRECTABLE) ? 16 : 24;
+  endfunction
+
+  function automatic int counter_step(wrap_counter_t counter);
+    return (counter == CORRECTED_BYTES) ? 4 : 1;
+  endfunction
+
+  function automatic longint model_count(wrap_counter_t counter);
+    case (counter)
+      CODEWORDS: return longint'(ref_codewords);
+      UNCORRECTABLE: return longint'(ref_uncorrectable);
+      default: return longint'(ref_corrected);
+    endcase
+  endfunction
+
+  function automatic longint segment_field(logic [95:0] word, wrap_counter_t counter);
+    case (counter)
+      CODEWORDS: return longint'(word[39:16]);
+      UNCORRECTABLE: return longint'(word[55:40]);
+      default: return longint'(word[79:56]);
+    endcase
+  endfunction
+
+  task automatic status_cycles(int cycles);
+    @(negedge clk_core);
+    event_status_valid = 1'b1;
+    event_status = 12'h800;
+    event_fixed_count = 3'd4;
+    repeat (cycles) @(negedge clk_core);
+    event_status_valid = 1'b0;
+    event_fixed_count = 3'd0;
+  endtask
+
+  task automatic check_wrap(string label, wrap_counter_t counter, bit wrapped);
+    logic [95:0] word;
+    longint top;
+    longint value;
+
+    top = longint'(1) << counter_width(counter);
+    #200000;
+    ring_read(word);
+    check_segment(label, word, {ref_counters(), THRESHOLD_DEFAULTS});
+    value = segment_field(word, counter);
+    $display("back_tb: %s: %0d", label, value);
+    if (value != model_count(counter)
+        || (!wrapped && value < top - 2 * counter_step(counter))
+        || (wrapped && value >= 3 * counter_step(counter))) begin
+      fail($sformatf("%s: count %0d, model %0d", label, value, model_count(counter)));
+    end
+  endtask
+
+  // Stop one or two steps below the top, then step three times past it
+  task automatic count_through(string name, wrap_counter_t counter);
+    longint remaining;
+
+    remaining = (longint'(1) << counter_width(counter)) - model_count(counter);
+    status_cycles(int'((remaining - 1) / longint'(counter_step(counter))) - 1);
+    check_wrap({name, " below its top"}, counter, 1'b0);
+    status_cycles(3);
+    check_wrap({name, " after its wrap"}, counter, 1'b1);
+  endtask
+
   logic [95:0] segment_word;
   logic [95:0] pattern;
   logic ring_done = 1'b0;
@@ -741,15 +809,10 @@ module back_tb;
     saturate("sync_losses", 1'b0);
     saturate("sfc_mismatches", 1'b1);
 
-    // The uncorrectable count wraps at 16 bits
-    @(negedge clk_core);
-    event_status_valid = 1'b1;
-    event_status = 12'h800;
-    repeat (65536 + 3) @(negedge clk_core);
-    event_status_valid = 1'b0;
-    #200000;
-    ring_read(segment_word);
-    check_segment("uncorrectable wrap", segment_word, {ref_counters(), THRESHOLD_DEFAULTS});
+    // The wrapping counters pass their tops, the 16-bit one first
+    count_through("uncorrectable", UNCORRECTABLE);
+    count_through("corrected_bytes", CORRECTED_BYTES);
+    count_through("codewords", CODEWORDS);
 
     // A copy falls due in the cycle of a byte-count carry
     event_fixed_count = 3'd1;
@@ -849,7 +912,7 @@ module back_tb;
   end
 
   initial begin
-    #200000000;
+    repeat (250) #100000000;
     $fatal(1, "back_tb: time-out");
   end
 
