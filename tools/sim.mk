@@ -16,6 +16,7 @@ UNIT_FRONT_FILES := rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/in_
 UNIT_BACK_FILES := rtl/sync_cell.sv rtl/dl_ram.sv rtl/delay_line.sv rtl/out_stage.sv rtl/reg_ring.sv \
     tb/fakeram_32x46.sv tests/unit/back_tb.sv
 UNIT_DELAY_CHECKS_FILES := rtl/dl_ram.sv rtl/delay_line.sv tb/fakeram_32x46.sv tests/unit/delay_line_checks_tb.sv
+UNIT_COUNT_COPY_FILES := rtl/sync_cell.sv rtl/reset_sync.sv rtl/reg_ring.sv tests/unit/count_copy_tb.sv
 
 # $(call unit_bench,NAME,TOP,FILES,PARAMETERS)
 # Passes when both simulators exit 0 and print the bench's PASS line.
@@ -35,6 +36,29 @@ define unit_bench
 	@echo "$1: pass in both simulators"
 endef
 
+# $(call unit_bench_fails,NAME,TOP,FILES,PLUSARGS,MESSAGE)
+# A bench's failing case. Passes when both simulators exit non-zero after the
+# bench's FAIL line and an error of the bench matches MESSAGE. The two-state
+# run is let past its first error so that it reaches the FAIL line too.
+define unit_bench_fails
+	@mkdir -p $(SIM_DIR)/$1
+	$(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top $2 -v $(CELL_MODELS) $3 +seed=1 $4 \
+	    > $(SIM_DIR)/$1/four_state.log 2>&1; $(call failed_as,$(SIM_DIR)/$1/four_state.log,$2,$5)
+	$(TWO_STATE) --binary --timing -j $(SIM_THREADS) --unroll-count 8 --timescale 1ns/1ps -Wno-fatal \
+	    -Wno-SPECIFYIGN --top-module $2 -Mdir $(SIM_DIR)/$1/two_state \
+	    -v $(CELL_MODELS) $3 > $(SIM_DIR)/$1/two_state_build.log 2>&1 \
+	    || { tail -n 20 $(SIM_DIR)/$1/two_state_build.log; echo "$1: two-state build failed"; exit 1; }
+	$(SIM_DIR)/$1/two_state/V$2 +seed=1 $4 +verilator+error+limit+100000 > $(SIM_DIR)/$1/two_state.log 2>&1; \
+	    $(call failed_as,$(SIM_DIR)/$1/two_state.log,$2,$5)
+	@echo "$1: fails as expected in both simulators"
+endef
+
+define failed_as
+status=$$?; \
+	    [ $$status -ne 0 ] && grep -q '^$2: FAIL' $1 && grep -E '(ERROR|%Error)' $1 | grep -qE '$3' \
+	    || { tail -n 10 $1; echo "$1: wanted a FAIL with an error matching '$3', got exit $$status"; exit 1; }
+endef
+
 # $(call delay_check,LOG,CHECK,COMMAND)
 # With CHECK empty the run passes when it ends normally and no check of the
 # delay line failed; otherwise CHECK must be the only one that failed.
@@ -51,9 +75,11 @@ $3 > $1 2>&1; status=$$?; \
 	    || { tail -n 10 $1; echo "$1: wanted $(or $2,no failed check), got exit $$status and '$$failed'"; exit 1; }
 endef
 
-.PHONY: unit unit-decoder unit-front unit-front-8 unit-back unit-delay-checks
+.PHONY: unit unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy \
+    unit-count-copy-early unit-delay-checks
 
-unit: unit-decoder unit-front unit-front-8 unit-back unit-delay-checks
+unit: unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy unit-count-copy-early \
+    unit-delay-checks
 
 unit-decoder:
 	$(call unit_bench,unit_decoder,decoder_tb,$(UNIT_DECODER_FILES),)
@@ -66,6 +92,30 @@ unit-front-8:
 
 unit-back:
 	$(call unit_bench,unit_back,back_tb,$(UNIT_BACK_FILES),)
+
+# The wrap checks against counters that stop at their tops
+COUNTERS_STOP_DIR = $(SIM_DIR)/unit_back_counters_stop
+COUNTERS_STOP_FILES = $(subst rtl/reg_ring.sv,$(COUNTERS_STOP_DIR)/reg_ring.sv,$(UNIT_BACK_FILES))
+
+unit-back-counters-stop:
+	@mkdir -p $(COUNTERS_STOP_DIR)
+	patch -s -o $(COUNTERS_STOP_DIR)/reg_ring.sv rtl/reg_ring.sv tests/cases/reg_ring_counters_stop.patch
+	$(call unit_bench_fails,unit_back_counters_stop,back_tb,$(COUNTERS_STOP_FILES),,after its wrap: count)
+	@for counter in codewords uncorrectable corrected_bytes; do \
+	    for log in four_state two_state; do \
+	        grep -q "$$counter after its wrap: count" $(COUNTERS_STOP_DIR)/$$log.log \
+	            || { echo "unit_back_counters_stop: no wrap failure of $$counter in the $$log run"; exit 1; }; \
+	    done; \
+	done
+
+# Counter copy after a core reset, and the same bench expecting each edge
+# one earlier, which it must fail
+unit-count-copy:
+	$(call unit_bench,unit_count_copy,count_copy_tb,$(UNIT_COUNT_COPY_FILES),)
+	@grep '^count_copy_tb: .*old counts up to' $(SIM_DIR)/unit_count_copy/four_state.log
+
+unit-count-copy-early:
+	$(call unit_bench_fails,unit_count_copy_early,count_copy_tb,$(UNIT_COUNT_COPY_FILES),+early,still shows the old counts)
 
 # The delay line's checks: quiet from an unknown and a random start while the
 # reset comes late, and each tripped alone by its own bad input
