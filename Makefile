@@ -20,7 +20,7 @@ FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 RTL := $(shell cat rtl/files.f)
 CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(dir $(FUNC_SDC))*.tcl)
-FLOW_COMMON := flow/config.tcl flow/common.tcl flow/checks.tcl flow/scan.tcl
+FLOW_COMMON := flow/config.tcl flow/common.tcl flow/checks.tcl flow/scan.tcl flow/fixed_cells.tcl flow/spares.tcl
 PYTHON ?= python3
 
 .DELETE_ON_ERROR:
@@ -272,6 +272,7 @@ release:
 	signoff run signoff/dsfec.toml --release --out build/signoff/release
 
 include views.mk
+include spares.mk
 
 # Reference model cross-check and the vectors in tests/cases
 model:

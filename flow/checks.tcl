@@ -4,9 +4,12 @@
 
 # check_setup also lists endpoints that only a set_max_delay bounds, such as
 # the reset synchronizers' inputs, so each listed one is judged by its slack.
+# Spare cells have tied inputs and open outputs, so they are left out by
+# name and checked by check_spares instead.
 proc check_constrained {} {
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
     set loose {}
+    set spares 0
     set heading ""
     foreach line [split $text "\n"] {
         if {[regexp {^Warning: .*(unconstrained endpoints|unclocked|no clock)} $line]} {
@@ -14,6 +17,10 @@ proc check_constrained {} {
             continue
         }
         if {$heading eq "" || ![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
+        }
+        if {[string match spare_* $name]} {
+            incr spares
             continue
         }
         if {[string match *unconstrained* $heading]} {
@@ -31,8 +38,48 @@ proc check_constrained {} {
         puts $text
         error "[llength $loose] unconstrained endpoints or unclocked registers, first [lindex $loose 0]"
     }
-    puts "check: every endpoint is constrained and every register clocked"
+    puts "check: every endpoint is constrained and every register clocked, $spares spare pins left out"
+    puts "check: [check_spares] spare cells on their tie nets and clocks"
 }
+
+# Spare inputs on their cluster's tie nets and spare flops on their
+# domain's clock, in place of the endpoint checks, which leave them out
+proc check_spares {} {
+    if {[info procs clock_source] eq ""} {
+        source $::flow_dir/scan.tcl
+    }
+    set block [ord::get_db_block]
+    set faults {}
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(spare_(core|ring|word)_\d+)_(\w+)$} $name -> prefix domain kind]} {
+            continue
+        }
+        incr count
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} {
+                continue
+            }
+            if {$net eq "NULL"} {
+                lappend faults "$name/$pin is open"
+            } elseif {$pin eq "CLK"} {
+                if {[clock_source $net] ne "clk_$domain"} {
+                    lappend faults "$name/CLK is not on clk_$domain"
+                }
+            } elseif {[$net getName] ni [list ${prefix}_high ${prefix}_low]} {
+                lappend faults "$name/$pin is on [$net getName], not a tie net of its cluster"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "spares: [llength $faults] faults, first [lindex $faults 0]"
+    }
+    return $count
+}
+
 
 # Macros lie inside the core, on the manufacturing grid, fixed and apart.
 proc check_macros {} {

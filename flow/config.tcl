@@ -102,6 +102,48 @@ set scan_enable_buffers {BUFx16f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 set scan_enable_branching 16
 set scan_enable_leaf_pins 20
 
+# Ring pins along the north edge, over the ring's flops, this far apart
+set ring_pins {clk_ring rst_ring_n ring_in ring_shift ring_capture ring_update ring_out}
+set ring_pin_pitch 2.16
+
+# Port buffers, one a port but the clocks, fixed at their pins
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set unbuffered_ports {clk_core clk_word clk_ring}
+set port_buffer_distance 5.0
+
+# Spare cells
+# A cluster of each kind, its tie cells driving its inputs. The flop is
+# the scan stage's master, clocked by the domain round it.
+set spare_kinds {
+    nand2_0 NAND2x1_ASAP7_75t_R
+    nand2_1 NAND2x1_ASAP7_75t_R
+    nor2_0 NOR2x1_ASAP7_75t_R
+    nor2_1 NOR2x1_ASAP7_75t_R
+    inv_0 INVx1_ASAP7_75t_R
+    inv_1 INVx1_ASAP7_75t_R
+    ao21 AO21x1_ASAP7_75t_R
+    oa21 OA21x2_ASAP7_75t_R
+    xor2 XOR2x1_ASAP7_75t_R
+    buf BUFx2_ASAP7_75t_R
+    flop SDFHx1_ASAP7_75t_R
+    tiehi TIEHIx1_ASAP7_75t_R
+    tielo TIELOx1_ASAP7_75t_R
+}
+set spare_high_kinds {nand2_0 nand2_1 oa21}
+set spare_pitch 20.0
+# The register ring and the output stage's status registers get clusters
+# at a closer pitch, over the box round their registers and this margin.
+# Each box leaves out the given share of its registers on each side: the
+# status registers spread along the outputs, so only their middle is taken.
+# Patterns, share, pitch in um:
+set spare_dense_groups {
+    {u_reg_ring.*} 0.05 6.0
+    {u_out_stage.fs_status* u_out_stage.cw_fixed_count*} 0.35 12.0
+}
+set spare_dense_margin 4.0
+set spare_domain_flops 16
+set spare_reach 6.0
+
 # Placement
 set placement_density 0.60
 set setup_margin 10.0

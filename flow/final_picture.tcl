@@ -1,4 +1,5 @@
-# Picture of the routed layout, with the macros and the M7 stripes drawn over it
+# Picture of the routed layout, with the macros, the M7 stripes and the spare
+# cells drawn over it
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
@@ -50,9 +51,15 @@ foreach inst [$block getInsts] {
         lappend macros -draw [pixel_box [$inst getBBox]]
     }
 }
-if {[llength $macros] != 16 || [llength $stripes] == 0} {
-    error "picture: found [expr {[llength $macros] / 2}] macros and [expr {[llength $stripes] / 2}] M7 stripes"
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares -draw [pixel_box [$inst getBBox]]
+    }
+}
+if {[llength $macros] != 16 || [llength $stripes] == 0 || [llength $spares] == 0} {
+    error "picture: found [expr {[llength $macros] / 2}] macros, [expr {[llength $stripes] / 2}] M7 stripes and [expr {[llength $spares] / 2}] spare cells"
 }
 exec convert $::env(PICTURE_FILE) -stroke none -fill {rgba(255,255,255,0.2)} {*}$stripes \
-    -fill none -stroke white -strokewidth 2 {*}$macros $::env(PICTURE_FILE)
-puts "picture: [expr {[llength $macros] / 2}] macros and [expr {[llength $stripes] / 2}] M7 stripes outlined"
+    -fill none -stroke white -strokewidth 2 {*}$macros -stroke none -fill yellow {*}$spares $::env(PICTURE_FILE)
+puts "picture: [expr {[llength $macros] / 2}] macros and [expr {[llength $stripes] / 2}] M7 stripes outlined, [expr {[llength $spares] / 2}] spare cells in yellow"

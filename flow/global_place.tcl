@@ -4,6 +4,8 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scan.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/fixed_cells.tcl
+source $flow_dir/spares.tcl
 
 read_db $::env(FLOORPLAN_DB)
 read_constraints $::env(SDC)
@@ -133,6 +135,23 @@ foreach {clock edge} $clock_entry_points {
               $clock $edge [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $sinks] $middle_x $middle_y]
 }
 
+# Ring pins over the ring's flops, in their order
+set ring_x {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [clock_source [net_of $inst CLK]] eq "clk_ring"} {
+        lappend ring_x [lindex [centre [$inst getBBox]] 0]
+    }
+}
+set ring_centre [expr {[tcl::mathop::+ {*}$ring_x] / double([llength $ring_x]) / $dbu}]
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set first [expr {$ring_centre - $ring_pin_pitch * ([llength $ring_pins] - 1) / 2.0}]
+set first [expr {$ring_pin_pitch * round($first / $ring_pin_pitch)}]
+foreach port $ring_pins {
+    place_pin -pin_name $port -layer $pin_layer_horizontal_edge -location [list $first $die_top] -force_to_die_boundary
+    set first [expr {$first + $ring_pin_pitch}]
+}
+puts [format "pins: ring pins round x %.2f um, the centre of %d ring flops" $ring_centre [llength $ring_x]]
+
 # Pin plan, one line a signal port: edge, order from the west or south end,
 # port, layer and the pin's centre in um
 set plan [open $stage_dir/pin_plan.txt w]
@@ -154,12 +173,53 @@ stitch_scan_chains [dict create clk_core $core_chains clk_word $word_chains clk_
 
 # Port buffers. scan_en and scan_in are held by case analysis in this mode,
 # which buffer_ports passes over, so they get their buffers by hand.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_en_port -net_name scan_en_buffered
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+insert_buffer -net scan_en -buffer_cell $port_buffer_cell -buffer_name scan_en_port -net_name scan_en_buffered
 for {set index 0} {$index < 8} {incr index} {
-    insert_buffer -net "scan_in\[$index\]" -buffer_cell BUFx2_ASAP7_75t_R \
+    insert_buffer -net "scan_in\[$index\]" -buffer_cell $port_buffer_cell \
         -buffer_name scan_in_port_$index -net_name scan_in_buffered_$index
 }
+
+# Each port buffer on the free site nearest its pin, inside the core, fixed
+free_rows
+set core [$block getCoreArea]
+set reach [expr {round($port_buffer_distance * $dbu)}]
+set farthest 0.0
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $port in $unbuffered_ports} {
+        continue
+    }
+    set buffers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+            lappend buffers [$iterm getInst]
+        }
+    }
+    if {[llength $buffers] != 1 || ![string match BUF* [[[lindex $buffers 0] getMaster] getName]]} {
+        error "port $port is not on exactly one buffer: [lmap inst $buffers { $inst getName }]"
+    }
+    set buffer [lindex $buffers 0]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    lassign [centre [$bterm getBBox]] pin_x pin_y
+    set x [expr {min([$core xMax] - $width / 2, max([$core xMin] + $width / 2, $pin_x))}]
+    set y [expr {min([$core yMax] - $height / 2, max([$core yMin] + $height / 2, $pin_y))}]
+    if {[place_fixed_near $buffer $x $y $reach] < 0} {
+        error "no free site within $port_buffer_distance um of port $port"
+    }
+    lassign [centre [$buffer getBBox]] x y
+    set distance [expr {hypot($x - $pin_x, $y - $pin_y) / $dbu}]
+    if {$distance > $port_buffer_distance} {
+        error [format "the buffer of port %s stands %.2f um from its pin" $port $distance]
+    }
+    set farthest [expr {max($farthest, $distance)}]
+
+    # Repairs would otherwise put hold buffers between the pin and its buffer.
+    $buffer setDoNotTouch 1
+    [$bterm getNet] setDoNotTouch 1
+}
+puts [format "pins: every port buffer fixed within %.2f um of its pin" $farthest]
 
 global_placement -timing_driven -density $placement_density
 
@@ -279,6 +339,12 @@ foreach buffer $tree_buffers {
 }
 puts "scan: scan_en tree of [llength $branches] branches and [llength $leaves] leaves over [llength $pins] pins,\
     in place of [llength $repeaters] buffers"
+
+# Spare cells, after the chains and before the clock trees. They are placed
+# over the logic as globally placed, fixed, and detailed placement moves
+# the logic off them.
+free_rows
+create_spares
 
 check_constrained
 check_macros

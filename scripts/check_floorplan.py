@@ -403,7 +403,10 @@ def check_chains(layout, directions, config, report):
             net = net_of.get((driver, source))
         return None
 
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    # Spare flops belong on no chain, so they are left out by name.
+    spare_flops = {name for name, component in components.items()
+                   if component["master"].startswith("SDFH") and name.startswith("spare_")}
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")} - spare_flops
     chains, faults = {}, []
     for index in range(8):
         start = f"scan_in[{index}]"
@@ -436,8 +439,14 @@ def check_chains(layout, directions, config, report):
         if chain and FIRST_STAGE.search(chain[-1]):
             faults.append(f"chain {index} ends on synchronizer first stage {chain[-1]}")
     stitched = set().union(*chains.values()) if chains else set()
-    if stitched != scan_flops or sum(map(len, chains.values())) != len(scan_flops):
-        faults.append(f"{len(scan_flops - stitched)} scan flops on no chain, {sum(map(len, chains.values())) - len(stitched)} on two")
+    chained = sum(map(len, chains.values()))
+    spares_stitched = stitched & spare_flops
+    if spares_stitched:
+        faults.append(f"{len(spares_stitched)} spare flops on a chain, first {sorted(spares_stitched)[0]}")
+        stitched -= spares_stitched
+        chained -= len(spares_stitched)
+    if stitched != scan_flops or chained != len(scan_flops):
+        faults.append(f"{len(scan_flops - stitched)} scan flops on no chain, {chained - len(stitched)} on two")
     for clock in sorted(set(CHAIN_CLOCKS.values())):
         sizes = [len(chains.get(index, [])) for index, owner in CHAIN_CLOCKS.items() if owner == clock]
         if max(sizes) - min(sizes) > 1:
@@ -451,7 +460,8 @@ def check_chains(layout, directions, config, report):
     if settings != CHAIN_CLOCKS:
         faults.append(f"the flow's settings give chains {dict(sorted(settings.items()))}")
     lengths = ", ".join(str(len(chains.get(index, []))) for index in range(8))
-    report("chains", not faults, f"8 chains of {lengths} flops, one clock each, longest {longest} (even share {even})"
+    report("chains", not faults, f"8 chains of {lengths} flops, one clock each, longest {longest} (even share {even}), "
+           f"{len(spare_flops)} spare flops left out"
            if not faults else "; ".join(faults[:4]))
 
 

@@ -146,9 +146,11 @@ def main():
     # A chain that cannot be traced gets polarity -1, which the bench fails
     # after it has shown what the simulation saw.
     rows = []
+    on_chains = 0
     for index in range(CHAINS):
         try:
             traced, inverted = trace(index, masters, pins, loads, aliases, directions)
+            on_chains += traced
             note = "" if traced == lengths[index] else f", the netlist holds {traced}"
             print(f"scan_chains: chain {index} on {clocks[index]} lists {lengths[index]} flops{note}, "
                   f"{'inverting' if inverted else 'not inverting'}")
@@ -157,6 +159,11 @@ def main():
             print(f"scan_chains: {error}")
             rows.append(f"{index} {lengths[index]} -1 {clocks[index]}")
     print(f"scan_chains: longest chain {max(lengths.values())} flops")
+    # Spare flops belong on no chain, so they are left out of the count by name.
+    scan_flops = [name for name, master in masters.items() if SCAN_FLOP.match(master)]
+    spares = sum(1 for name in scan_flops if name.startswith("spare_"))
+    print(f"scan_chains: {on_chains} of {len(scan_flops) - spares} scan flops traced on the chains, "
+          f"{spares} spare flops left out")
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text("\n".join(rows) + "\n")
     return 0
