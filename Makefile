@@ -273,6 +273,7 @@ release:
 
 include views.mk
 include spares.mk
+include ir_case.mk
 
 # Reference model cross-check and the vectors in tests/cases
 model:

@@ -36,10 +36,16 @@ foreach corner $corners {
 read_db $::env(FINAL_DB)
 source [file join [file dirname [info script]] checks.tcl]
 check_supplies
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-foreach corner $corners {
-    read_spef -corner $corner $::env(SPEF)
+# A layout without signal nets, such as the hand case, comes without
+# constraints and parasitics.
+if {[info exists ::env(SDC)]} {
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(SPEF)]} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(SPEF)
+    }
 }
 
 # Grid resistance
@@ -47,10 +53,21 @@ source $platform/setRC.tcl
 # The kit gives M8 and M9 no resistance, which stops the grid analysis.
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
+# Layer resistances of a trial, in place of those above
+if {[info exists ::env(RC_SETTINGS)]} {
+    source $::env(RC_SETTINGS)
+    puts "ir: layer resistances from $::env(RC_SETTINGS)"
+}
 
-# Activity of the sustained workload on the routed netlist
-read_vcd -nets -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
-report_activity_annotation > $stage_dir/annotation.txt
+# Activity of the sustained workload on the routed netlist, or else a fixed
+# power for the cells
+if {[info exists ::env(ACTIVITY)] == [info exists ::env(CELL_POWER_MW)]} {
+    error "give either a workload (ACTIVITY) or a fixed cell power (CELL_POWER_MW)"
+}
+if {[info exists ::env(ACTIVITY)]} {
+    read_vcd -nets -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
+    report_activity_annotation > $stage_dir/annotation.txt
+}
 
 # Power of the cells
 foreach corner $corners {
@@ -72,6 +89,26 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ir: [llength $macros] $sram_master macros at $macro_mw mW"
+
+# Fixed power of the cells, shared evenly, where no workload is given
+if {[info exists ::env(CELL_POWER_MW)]} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE"} {
+            lappend cells $inst
+        }
+    }
+    if {![llength $cells]} {
+        error "no cells to carry the fixed power"
+    }
+    set cell_mw $::env(CELL_POWER_MW)
+    foreach inst $cells {
+        foreach corner $corners {
+            set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cell_mw * 1e-3 / [llength $cells]}] -corner $corner
+        }
+    }
+    puts "ir: [llength $cells] cells at $cell_mw mW in all"
+}
 
 # Outline, macros and supply pins for the pictures
 set dbu [$block getDbUnitsPerMicron]

@@ -63,7 +63,12 @@ def read_log(path):
     macros = re.search(r"^ir: (\d+) (\S+) macros at ([0-9.]+) mW$", text, re.M)
     if not macros:
         raise ReportError(f"{path}: no line on the macros' power")
-    return supplies, cases, library, (int(macros.group(1)), macros.group(2), float(macros.group(3)))
+    # A layout without a workload gives its cells a fixed power, and a trial
+    # may change layer resistances.
+    cells = re.search(r"^ir: (\d+) cells at ([0-9.]+) mW in all$", text, re.M)
+    settings = re.search(r"^ir: layer resistances from (\S+)$", text, re.M)
+    return (supplies, cases, library, (int(macros.group(1)), macros.group(2), float(macros.group(3))),
+            (int(cells.group(1)), float(cells.group(2))) if cells else None, settings.group(1) if settings else None)
 
 
 VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
@@ -297,13 +302,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stage", required=True, type=Path, help="folder of the grid analysis")
     parser.add_argument("--def", dest="design_def", required=True, type=Path, help="routed DEF that was analysed")
-    parser.add_argument("--activity", required=True, help="what the activity came from, for the report")
+    parser.add_argument("--activity", help="what the activity came from, for the report")
     parser.add_argument("--activity-log", type=Path, help="log of the simulation that gave the activity")
     parser.add_argument("--limits", default="signoff/dsfec.limits.toml")
     parser.add_argument("--block-share", required=True, type=float,
                         help="part of the specification's drop, in percent, that the block may take")
     parser.add_argument("--min-annotated", type=float, default=95.0, help="share of pins with activity, percent")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--title", default="dsfec static IR drop")
     args = parser.parse_args()
 
     limits = tomllib.loads(Path(args.limits).read_text())
@@ -314,7 +320,10 @@ def main():
         raise ReportError(f"the block's share of {args.block_share}% is not within the limit of {limit}%")
     top_share = round(limit - args.block_share, 3)
 
-    supplies, cases, library, (macro_count, macro_master, macro_mw) = read_log(args.stage / "stdout.txt")
+    supplies, cases, library, (macro_count, macro_master, macro_mw), fixed_cells, settings = \
+        read_log(args.stage / "stdout.txt")
+    if fixed_cells is None and not args.activity:
+        raise ReportError("the cells' power comes from a workload, but --activity does not say which")
     if set(supplies) != set(CORNER_NAMES):
         raise ReportError(f"corners in the log: {', '.join(supplies) or 'none'}")
 
@@ -393,9 +402,10 @@ def main():
             faults.append("the activity run did not pass its bench")
         summary = re.search(r"^SUMMARY .*$", log, re.M)
 
-    annotated, pins = read_annotation(args.stage / "annotation.txt")
-    if annotated < args.min_annotated:
-        faults.append(f"only {annotated:.1f}% of {pins} pins have activity, at least {args.min_annotated}% wanted")
+    if fixed_cells is None:
+        annotated, pins = read_annotation(args.stage / "annotation.txt")
+        if annotated < args.min_annotated:
+            faults.append(f"only {annotated:.1f}% of {pins} pins have activity, at least {args.min_annotated}% wanted")
     power = {corner: read_power(args.stage / f"power_{corner}.txt") for corner in CORNER_NAMES}
     geometry_file = args.stage / "geometry.json"
     if not geometry_file.is_file():
@@ -421,8 +431,11 @@ def main():
                  read_sources(args.stage / f"{main_case[rail]}.vsrc"), title)
 
     # Report
+    # A fixed cell power can be far below the workload's, so it gets more digits.
+    power_digits = 4 if fixed_cells else 2
+
     def mw(value):
-        return f"{value * 1e3:.2f}"
+        return f"{value * 1e3:.{power_digits}f}"
 
     def percent_of(name):
         return f"{worst[name][1]:.2f}"
@@ -438,13 +451,23 @@ def main():
     pin_widths = sorted({round(box[2] - box[0], 3) for box in pin_boxes})
     pin_lengths = sorted({round(box[3] - box[1], 2) for box in pin_boxes})
     macro_total = macro_count * macro_mw * 1e-3
-    ir_power = {corner: power[corner]["Total"][3] - power[corner]["Macro"][3] + macro_total for corner in CORNER_NAMES}
+    if fixed_cells:
+        cell_power = {corner: fixed_cells[1] * 1e-3 for corner in CORNER_NAMES}
+    else:
+        cell_power = {corner: power[corner]["Total"][3] - power[corner]["Macro"][3] for corner in CORNER_NAMES}
+    ir_power = {corner: cell_power[corner] + macro_total for corner in CORNER_NAMES}
 
     lines = [f".. Written by {GENERATOR} from the grid analysis of the routed block.", ""]
-    lines += ["dsfec static IR drop", "====================", ""]
-    lines += [f"The layout analysed is the routed DEF with SHA-256 ``{sha256(args.design_def)}``. The figures are "
-              f"estimates, because the SRAM's Liberty view is typical only and its power is the specification's "
-              f"figure, not a model of the macro.", ""]
+    lines += [args.title, "=" * len(args.title), ""]
+    if macro_count:
+        lines += [f"The layout analysed is the routed DEF with SHA-256 ``{sha256(args.design_def)}``. The figures are "
+                  f"estimates, because the SRAM's Liberty view is typical only and its power is the specification's "
+                  f"figure, not a model of the macro.", ""]
+    else:
+        lines += [f"The layout analysed is the DEF with SHA-256 ``{sha256(args.design_def)}``. It holds no macros.", ""]
+    if settings:
+        lines += [f"The layer resistances of this run were changed by ``{settings}``, so its figures are those "
+                  f"of a trial.", ""]
 
     lines += ["Feed and budget", "---------------", ""]
     lines += [f"The block's supply pins are the M9 straps of its grid, {len(geometry['pins']['VDD'])} for VDD and "
@@ -517,46 +540,66 @@ def main():
         cells = [index for index in numpy.argsort(-voltages["drop"], kind="stable")
                  if voltages["names"][index] not in geometry["macros"]
                  and not voltages["names"][index].startswith(QUIET_CELLS)]
+        if not cells:
+            continue
         index = cells[0]
         rows.append((rail, f"{voltages['drop'][index] * 1e3:.1f}",
                      f"{100 * voltages['drop'][index] / supplies['slow']:.2f}", where(voltages, index)))
     lines += table(("Rail", "Drop at SS (mV)", "Drop (%)", "Where"), rows) + [""]
 
     lines += ["Workload and power", "------------------", ""]
-    lines += [f"The activity comes from {args.activity}: {annotated:.1f}% of {pins} pins are annotated. The "
-              f"simulation has no cell delays, so glitches are left out.", ""]
-    if summary:
-        lines += ["The bench summed the run up as::", "", "    " + summary.group(0), ""]
-    lines += [f"Each of the {macro_count} ``{macro_master}`` macros is set to {macro_mw:g} mW, the "
-              f"specification's figure for one access per cycle, in place of the power that its Liberty view "
-              f"gives for the workload (shown for reference below).", ""]
+    if fixed_cells:
+        if fixed_cells[0] == 1:
+            lines += [f"No workload is analysed. The one cell draws a fixed {fixed_cells[1]:g} mW, set in place "
+                      f"of what its Liberty view gives.", ""]
+        else:
+            lines += [f"No workload is analysed. The {fixed_cells[0]} cells share a fixed {fixed_cells[1]:g} mW "
+                      f"evenly, each set in place of what its Liberty view gives.", ""]
+    else:
+        lines += [f"The activity comes from {args.activity}: {annotated:.1f}% of {pins} pins are annotated. The "
+                  f"simulation has no cell delays, so glitches are left out.", ""]
+        if summary:
+            lines += ["The bench summed the run up as::", "", "    " + summary.group(0), ""]
+    if macro_count:
+        lines += [f"Each of the {macro_count} ``{macro_master}`` macros is set to {macro_mw:g} mW, the "
+                  f"specification's figure for one access per cycle, in place of the power that its Liberty view "
+                  f"gives for the workload (shown for reference below).", ""]
     rows = []
-    for group in POWER_GROUPS[:3]:
-        rows.append((group, mw(power["slow"][group][3]), mw(power["typical"][group][3])))
-    rows.append((f"Macros, {macro_count} x {macro_mw:g} mW", mw(macro_total), mw(macro_total)))
+    if fixed_cells:
+        rows.append(("Cells at a fixed power", mw(cell_power["slow"]), mw(cell_power["typical"])))
+    else:
+        for group in POWER_GROUPS[:3]:
+            rows.append((group, mw(power["slow"][group][3]), mw(power["typical"][group][3])))
+    if macro_count:
+        rows.append((f"Macros, {macro_count} x {macro_mw:g} mW", mw(macro_total), mw(macro_total)))
     rows.append(("Total used for the drop", mw(ir_power["slow"]), mw(ir_power["typical"])))
-    rows.append(("Macros by their Liberty view", mw(power["slow"]["Macro"][3]), mw(power["typical"]["Macro"][3])))
+    if macro_count:
+        rows.append(("Macros by their Liberty view", mw(power["slow"]["Macro"][3]), mw(power["typical"]["Macro"][3])))
     lines += table(("Power (mW)", "SS", "TT"), rows) + [""]
-    rows = [(kind, mw(power["slow"]["Total"][column] - power["slow"]["Macro"][column]),
-             mw(power["typical"]["Total"][column] - power["typical"]["Macro"][column]))
-            for column, kind in enumerate(("Internal", "Switching", "Leakage"))]
-    lines += ["The cells' power splits as follows:", ""]
-    lines += table(("Cells (mW)", "SS", "TT"), rows) + [""]
+    if not fixed_cells:
+        rows = [(kind, mw(power["slow"]["Total"][column] - power["slow"]["Macro"][column]),
+                 mw(power["typical"]["Total"][column] - power["typical"]["Macro"][column]))
+                for column, kind in enumerate(("Internal", "Switching", "Leakage"))]
+        lines += ["The cells' power splits as follows:", ""]
+        lines += table(("Cells (mW)", "SS", "TT"), rows) + [""]
 
     library_mw = [value[0] for value in library.values()]
     lines += ["Macros at their Liberty power", "-----------------------------", ""]
-    lines += [f"The sign-off's drop check loads each macro with the power that its Liberty view gives for the "
-              f"workload plus the specification's {macro_mw:g} mW. We repeat the ideal feed at TT with that "
-              f"load, so that the two can be compared. The Liberty view gives {spread(library_mw)} mW a "
-              f"macro at TT, so each macro draws {spread([value + macro_mw for value in library_mw])} mW, "
-              f"{library_total:.2f} mW in all against {macro_total * 1e3:.2f} mW above.", ""]
-    rows = []
-    for rail in RAILS:
-        spec_drop, spec_percent = worst[ideal_typical[rail]]
-        drop, percent = worst[library_typical[rail]]
-        rows.append((rail, f"{spec_drop * 1e3:.1f} ({spec_percent:.2f}%)", f"{drop * 1e3:.1f} ({percent:.2f}%)"))
-    lines += table(("Rail", f"Macros at {macro_mw:g} mW, mV", f"Macros at Liberty + {macro_mw:g} mW, mV"), rows)
-    lines += [""]
+    if macro_count:
+        lines += [f"The sign-off's drop check loads each macro with the power that its Liberty view gives for the "
+                  f"workload plus the specification's {macro_mw:g} mW. We repeat the ideal feed at TT with that "
+                  f"load, so that the two can be compared. The Liberty view gives {spread(library_mw)} mW a "
+                  f"macro at TT, so each macro draws {spread([value + macro_mw for value in library_mw])} mW, "
+                  f"{library_total:.2f} mW in all against {macro_total * 1e3:.2f} mW above.", ""]
+        rows = []
+        for rail in RAILS:
+            spec_drop, spec_percent = worst[ideal_typical[rail]]
+            drop, percent = worst[library_typical[rail]]
+            rows.append((rail, f"{spec_drop * 1e3:.1f} ({spec_percent:.2f}%)", f"{drop * 1e3:.1f} ({percent:.2f}%)"))
+        lines += table(("Rail", f"Macros at {macro_mw:g} mW, mV", f"Macros at Liberty + {macro_mw:g} mW, mV"), rows)
+        lines += [""]
+    else:
+        lines += ["The layout has no macros, so the sign-off's macro load changes nothing here.", ""]
 
     lines += ["Pictures", "--------", ""]
     for rail in RAILS:
