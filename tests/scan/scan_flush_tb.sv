@@ -153,10 +153,18 @@ module scan_flush_tb;
   // is recorded as seen[k] and pattern bit k is driven, so that bit appears
   // as seen[k + length].
   // Every chain is filled with zeros first, so that no flop is unknown when
-  // the pattern goes in: an unknown SRAM address beside an enable that the
-  // pattern sets trips the memory model's assertion.
+  // the pattern goes in. The memory model's assertions are off during the
+  // fill: the flops then hold a mix of zeros and unknowns, and an SRAM
+  // enable can meet an address that is still unknown.
   logic seen [CHAINS][MAX_CYCLES];
   bit   shifted [CHAINS];
+  int   filled = 0;
+
+  initial begin
+    $assertoff(0, dut);
+    wait (filled == CHAINS);
+    $asserton(0, dut);
+  end
 
   task automatic shift_edge(int chain);
     case (chain_clock[chain])
@@ -173,6 +181,7 @@ module scan_flush_tb;
       for (int k = 0; k < longest; k++) begin
         shift_edge(chain);
       end
+      filled++;
       for (int k = 0; k < cycles; k++) begin
         shift_edge(chain);
         seen[chain][k] = scan_out[chain];
