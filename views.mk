@@ -5,12 +5,16 @@
 VIEWS_DIR ?= $(BUILD)-views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := SS TT FF
-VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dsfec_$(corner).spef)
+VIEW_SPEF := $(VIEWS_DIR)/dsfec.spef
 VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dsfec_$(corner).lib)
 VIEW_SDC := $(VIEWS_DIR)/dsfec_func.sdc $(VIEWS_DIR)/dsfec_shift.sdc
 VIEW_FILES := $(VIEWS_DIR)/dsfec.gds $(VIEWS_DIR)/dsfec.lef $(VIEWS_DIR)/dsfec.v $(VIEW_SPEF) $(VIEW_LIBERTY) \
     $(VIEW_SDC) $(VIEWS_DIR)/dsfec_pins.csv
-VIEW_CHECKS := $(VIEWS_WORK)/check_lef.log $(VIEWS_WORK)/check_liberty.log $(VIEWS_WORK)/check_pin_plan.log
+VIEW_CHECKS := $(VIEWS_WORK)/check_lef.log $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/check_liberty_$(corner).log) \
+    $(VIEWS_WORK)/check_pin_plan.log
+# Liberty model against flat timing with driving cells, by port group
+PORT_TABLE := $(VIEWS_DIR)/dsfec_port_groups.rst
+PORT_TABLE_DETAILS := $(VIEWS_DIR)/dsfec_port_groups.tsv
 ROUTED_FILES := $(FINAL_DB) $(FINAL_DIR)/final.def $(FINAL_GDS)
 # Latency of every codeword of every bench run, on the RTL
 LATENCY_REPORT := $(VIEWS_DIR)/dsfec_latency.rst
@@ -31,11 +35,15 @@ IR_BLOCK_SHARE_PCT := 2.0
 MACRO_POWER_MW = $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/dsfec.limits.toml", "rb"))["power"]["macro_mw"]["fakeram_32x46"])')
 HANDOFF_REPORTS := $(LATENCY_REPORT) $(IR_REPORT) $(IR_PICTURES)
 # Views that are committed under views/
-COMMITTED_VIEWS := $(VIEWS_DIR)/dsfec.lef $(VIEW_LIBERTY) $(VIEWS_DIR)/dsfec_pins.csv $(HANDOFF_REPORTS)
+# The spare list, with their spread and the trial mapping beside it (spares.mk)
+SPARE_VIEWS := $(VIEWS_DIR)/dsfec_spares.csv
+COMMITTED_VIEWS := $(VIEWS_DIR)/dsfec.lef $(VIEW_LIBERTY) $(VIEWS_DIR)/dsfec_pins.csv $(HANDOFF_REPORTS) $(SPARE_VIEWS)
 # Pin plan of the stage that places the pins last
 PIN_PLAN ?= $(firstword $(wildcard $(PLACE_DIR)/pin_plan.txt $(GLOBAL_DIR)/pin_plan.txt $(FLOORPLAN_DIR)/pin_plan.txt))
 
-views: $(VIEW_FILES) $(VIEW_CHECKS) $(HANDOFF_REPORTS)
+.PHONY: port-table check-liberty-bad
+
+views: $(VIEW_FILES) $(VIEW_CHECKS) $(PORT_TABLE) $(HANDOFF_REPORTS) $(SPARE_VIEWS) spares-distances spares-trial
 	@echo "views: $(VIEWS_DIR)"
 
 check-views: $(VIEW_CHECKS)
@@ -66,11 +74,10 @@ $(VIEWS_DIR)/dsfec.lef: $(VIEWS_WORK)/extract/abstract.lef
 	@grep '^views:' $(VIEWS_WORK)/lef.log
 
 # Constraints of each mode, with the port budgets evaluated on the layout
-$(VIEWS_DIR)/dsfec_%.sdc: $(VIEWS_DIR)/dsfec_SS.spef $(VIEWS_DIR)/dsfec_FF.spef
+$(VIEWS_DIR)/dsfec_%.sdc: $(VIEW_SPEF)
 	@mkdir -p $(VIEWS_WORK)/sdc_$*
 	$(call lay_out,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*,FINAL_DB=$(FINAL_DB) SRAM_LIBERTY=$(call sram_view,liberty) \
-	    SLOW_SPEF=$(VIEWS_DIR)/dsfec_SS.spef FAST_SPEF=$(VIEWS_DIR)/dsfec_FF.spef \
-	    SDC=$(if $(filter func,$*),$(FUNC_SDC),$(SHIFT_SDC)) OUT=$@)
+	    SPEF=$(VIEW_SPEF) SDC=$(if $(filter func,$*),$(FUNC_SDC),$(SHIFT_SDC)) OUT=$@)
 	@grep '^views:' $(VIEWS_WORK)/sdc_$*/stdout.txt
 
 # The timing model reads the functional constraints without their driving
@@ -78,10 +85,10 @@ $(VIEWS_DIR)/dsfec_%.sdc: $(VIEWS_DIR)/dsfec_SS.spef $(VIEWS_DIR)/dsfec_FF.spef
 $(VIEWS_WORK)/model_func.sdc: $(VIEWS_DIR)/dsfec_func.sdc
 	sed '/^set_driving_cell /d' $< > $@
 
-$(VIEWS_DIR)/dsfec_%.lib: $(VIEWS_WORK)/model_func.sdc $(VIEWS_DIR)/dsfec_%.spef
+$(VIEWS_DIR)/dsfec_%.lib: $(VIEWS_WORK)/model_func.sdc $(VIEW_SPEF)
 	@mkdir -p $(VIEWS_WORK)/liberty_$*
 	$(call lay_out,flow/views_liberty.tcl,$(VIEWS_WORK)/liberty_$*,CORNER=$* FINAL_DB=$(FINAL_DB) \
-	    SRAM_LIBERTY=$(call sram_view,liberty) SPEF=$(VIEWS_DIR)/dsfec_$*.spef MODEL_SDC=$< OUT=$@)
+	    SRAM_LIBERTY=$(call sram_view,liberty) SPEF=$(VIEW_SPEF) MODEL_SDC=$< OUT=$@)
 	@grep '^views:' $(VIEWS_WORK)/liberty_$*/stdout.txt
 
 $(VIEWS_DIR)/dsfec_pins.csv: $(VIEWS_DIR)/inputs.sha256 scripts/pin_order.py
@@ -97,26 +104,84 @@ $(VIEWS_WORK)/check_lef.log: $(VIEWS_DIR)/dsfec.lef scripts/check_lef.py scripts
 	$(call view_check,$@,$(PYTHON) scripts/check_lef.py --lef $< --def $(FINAL_DIR)/final.def \
 	    --platform $(FLOW_HOME)/platforms/asap7 --macro-lef $(call sram_view,lef))
 
-# Port timing of the block at SS, first with the driving cells of the
-# constraints, then with ramps of the slews that those gave at the pins
-# $(call port_timing,OUT,LOG,VARIABLES)
+# Port timing of the block at each corner, first with the driving cells of
+# the constraints, then with ramps of the slews that those gave at the pins
+# $(call port_timing,CORNER,OUT,LOG,VARIABLES)
 define port_timing
-	env CORNER=SS NETLIST=$(VIEWS_DIR)/dsfec.v SPEF=$(VIEWS_DIR)/dsfec_SS.spef SDC=$(FUNC_SDC) \
-	    SRAM_LIBERTY=$(call sram_view,liberty) OUT=$1 $3 sta -no_splash -exit scripts/port_timing.tcl \
-	    > $2 2>&1 || { grep -v '^Warning' $2 | tail -n 20; exit 1; }
+	env CORNER=$1 NETLIST=$(VIEWS_DIR)/dsfec.v SPEF=$(VIEW_SPEF) SDC=$(FUNC_SDC) \
+	    SRAM_LIBERTY=$(call sram_view,liberty) OUT=$2 $4 sta -no_splash -threads 1 -exit scripts/port_timing.tcl \
+	    > $3 2>&1 || { grep -v '^Warning' $3 | tail -n 20; exit 1; }
 endef
 
-PORT_TIMING_INPUTS := $(VIEWS_DIR)/dsfec.v $(VIEWS_DIR)/dsfec_SS.spef scripts/port_timing.tcl $(CONSTRAINTS)
+PORT_TIMING_INPUTS := $(VIEWS_DIR)/dsfec.v $(VIEW_SPEF) scripts/port_timing.tcl $(CONSTRAINTS)
+PORT_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/port_timing_$(corner).tsv $(VIEWS_WORK)/port_timing_$(corner)_driven.tsv)
 
-$(VIEWS_WORK)/port_timing_SS_driven.tsv: $(PORT_TIMING_INPUTS)
-	$(call port_timing,$@,$(VIEWS_WORK)/port_timing_driven.log)
+# Kept after the checks, since the table and the run records read them
+.SECONDARY: $(PORT_TIMING)
 
-$(VIEWS_WORK)/port_timing_SS.tsv: $(VIEWS_WORK)/port_timing_SS_driven.tsv $(PORT_TIMING_INPUTS)
-	$(call port_timing,$@,$(VIEWS_WORK)/port_timing.log,SLEWS=$<)
+$(VIEWS_WORK)/port_timing_%_driven.tsv: $(PORT_TIMING_INPUTS)
+	$(call port_timing,$*,$@,$(VIEWS_WORK)/port_timing_$*_driven.log)
 
-$(VIEWS_WORK)/check_liberty.log: $(VIEWS_DIR)/dsfec_SS.lib $(VIEWS_WORK)/port_timing_SS.tsv scripts/check_liberty.py
-	$(call view_check,$@,$(PYTHON) scripts/check_liberty.py --liberty $< --timing $(VIEWS_WORK)/port_timing_SS.tsv \
-	    --driven $(VIEWS_WORK)/port_timing_SS_driven.tsv --corner SS)
+$(VIEWS_WORK)/port_timing_%.tsv: $(VIEWS_WORK)/port_timing_%_driven.tsv $(PORT_TIMING_INPUTS)
+	$(call port_timing,$*,$@,$(VIEWS_WORK)/port_timing_$*.log,SLEWS=$<)
+
+$(VIEWS_WORK)/check_liberty_%.log: $(VIEWS_DIR)/dsfec_%.lib $(VIEWS_WORK)/port_timing_%.tsv $(VIEWS_WORK)/port_timing_%_driven.tsv \
+    scripts/check_liberty.py
+	$(call view_check,$@,$(PYTHON) scripts/check_liberty.py --liberty $< --timing $(VIEWS_WORK)/port_timing_$*.tsv \
+	    --driven $(VIEWS_WORK)/port_timing_$*_driven.tsv --corner $*)
+
+# The model's check on a bad input: release 1.1's ring ports with
+# ring_shift's setup 11 ps high, the error that timing a gate's inputs
+# together once gave. Every corner must fail on ring_shift's setup alone.
+LIBERTY_BAD_CASE := tests/cases/liberty_setup_high
+LIBERTY_BAD_WORK := $(VIEWS_WORK)/liberty_bad
+
+check-liberty-bad:
+	@mkdir -p $(LIBERTY_BAD_WORK)
+	@for corner in $(VIEW_CORNERS); do \
+	    log=$(LIBERTY_BAD_WORK)/$$corner.log; \
+	    if $(PYTHON) scripts/check_liberty.py --liberty $(LIBERTY_BAD_CASE)/dsfec_$$corner.lib \
+	        --timing $(LIBERTY_BAD_CASE)/port_timing_$$corner.tsv --corner $$corner > $$log 2>&1; then \
+	        cat $$log; echo "liberty bad case $$corner: the check passed"; exit 1; \
+	    fi; \
+	    faults=$$(grep -c ": model .* ps, block .* ps" $$log); \
+	    shifted=$$(grep -c "^liberty $$corner: ring_shift setup \(rise\|fall\): model" $$log); \
+	    if [ "$$faults" -ne 2 ] || [ "$$shifted" -ne 2 ]; then \
+	        cat $$log; echo "liberty bad case $$corner: failed, but not on ring_shift's setup alone"; exit 1; \
+	    fi; \
+	    grep -E "ring_shift setup|FAIL" $$log; \
+	done
+
+# Port slacks as a top level reads them with the hand-off constraints, flat
+# and through the model
+TOP_TIMING_WORK := $(VIEWS_WORK)/top_timing
+# $(call top_timing,CORNER,SIDE,OUT,VARIABLES)
+define top_timing
+	@mkdir -p $(TOP_TIMING_WORK)
+	env CORNER=$1 SIDE=$2 STAGE_DIR=$(TOP_TIMING_WORK)/$2_$1 NETLIST=$(VIEWS_DIR)/dsfec.v SDC=$(VIEWS_DIR)/dsfec_func.sdc \
+	    SRAM_LIBERTY=$(call sram_view,liberty) OUT=$3 $4 sta -no_splash -threads 1 -exit scripts/top_timing.tcl \
+	    > $(TOP_TIMING_WORK)/$2_$1.log 2>&1 || { grep -v '^Warning' $(TOP_TIMING_WORK)/$2_$1.log | tail -n 20; exit 1; }
+endef
+
+TOP_TIMING_INPUTS := $(VIEWS_DIR)/dsfec.v $(VIEWS_DIR)/dsfec_func.sdc scripts/top_timing.tcl
+
+$(TOP_TIMING_WORK)/flat_%.tsv: $(TOP_TIMING_INPUTS) $(VIEW_SPEF)
+	$(call top_timing,$*,flat,$@,SPEF=$(VIEW_SPEF))
+
+$(TOP_TIMING_WORK)/model_%.tsv: $(TOP_TIMING_INPUTS) $(VIEWS_DIR)/dsfec_%.lib
+	$(call top_timing,$*,model,$@,MODEL=$(VIEWS_DIR)/dsfec_$*.lib)
+
+TOP_TIMING := $(foreach corner,$(VIEW_CORNERS),$(TOP_TIMING_WORK)/flat_$(corner).tsv $(TOP_TIMING_WORK)/model_$(corner).tsv)
+
+# Model against flat timing with driving cells, worst of each port group at
+# each corner
+port-table: $(PORT_TABLE)
+
+$(PORT_TABLE) $(PORT_TABLE_DETAILS) &: $(VIEW_LIBERTY) $(filter %_driven.tsv,$(PORT_TIMING)) $(TOP_TIMING) \
+    scripts/port_groups.py scripts/check_liberty.py
+	$(PYTHON) scripts/port_groups.py $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEWS_DIR)/dsfec_$(corner).lib \
+	    $(VIEWS_WORK)/port_timing_$(corner)_driven.tsv $(TOP_TIMING_WORK)/flat_$(corner).tsv $(TOP_TIMING_WORK)/model_$(corner).tsv) \
+	    --out $(PORT_TABLE) --details $(PORT_TABLE_DETAILS)
 
 $(VIEWS_WORK)/check_pin_plan.log: $(VIEWS_DIR)/dsfec_pins.csv scripts/check_pin_plan.py $(if $(PIN_PLAN),$(PIN_PLAN),FORCE)
 	@test -n "$(PIN_PLAN)" || { rm -f $@; echo "pin plan: FAIL, no pin_plan.txt in $(PLACE_DIR), $(GLOBAL_DIR) or $(FLOORPLAN_DIR)"; exit 1; }

@@ -9,14 +9,11 @@ read_db $::env(FINAL_DB)
 set block [ord::get_db_block]
 
 # Parasitics
-# The kit has one set of extraction rules, so SS, TT and FF share one
-# extraction. Each corner still gets a file of its own name, as sign-off
-# names them by corner.
+# The kit has one set of extraction rules, so one extraction serves SS, TT
+# and FF alike.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {SS TT FF} {
-    write_spef $views_dir/dsfec_$corner.spef
-    puts "views: $views_dir/dsfec_$corner.spef"
-}
+write_spef $views_dir/dsfec.spef
+puts "views: $views_dir/dsfec.spef"
 
 # Netlist
 # Cells with no signal pins (taps and fillers) have no timing view, so the

@@ -2,8 +2,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_db $::env(FINAL_DB)
-read_spef -corner slow $::env(SLOW_SPEF)
-read_spef -corner fast $::env(FAST_SPEF)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+}
 set ::clock_tree_built 1
 
 set source_sdc $::env(SDC)

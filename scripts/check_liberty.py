@@ -20,7 +20,10 @@ from pathlib import Path
 # OpenSTA folds that wire into the driving cell's delay. On a layout whose
 # clk_core tree root and ring input buffers sat 40 to 80 um from their pins,
 # that moved the block's figures by 3 to 7 ps against the model. The figures
-# with driving cells are therefore only printed.
+# with driving cells are therefore only printed. A top level that drives the
+# pins sees far less than that move, because its driver's own delay then
+# carries the wire in flat timing, and the model's pin sees the sharper slew
+# of a lumped load (scripts/top_timing.tcl).
 TOLERANCE_PS = 2.0
 TOLERANCE_SHARE = 0.01
 
@@ -158,12 +161,16 @@ def arc(pin, clock, timing_type, early):
     return found[0] if len(found) == 1 else None
 
 
-def port_timing(path):
-    rows, clocks, skipped, derate, stimulus = [], {}, {}, None, None
+def port_timing(path, corner):
+    rows, clocks, skipped, derate, stimulus, timed_corner = [], {}, {}, None, None, None
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split("\t")
         try:
-            if words[0] == "derate" and len(words) == 3:
+            if line.startswith("#"):
+                pass
+            elif words[0] == "corner" and len(words) == 2:
+                timed_corner = words[1]
+            elif words[0] == "derate" and len(words) == 3:
                 derate = {"early": float(words[1]), "late": float(words[2])}
             elif words[0] == "stimulus" and len(words) == 2:
                 stimulus = words[1]
@@ -181,19 +188,28 @@ def port_timing(path):
             raise Failure(f"{path}:{number}: cannot read '{line}' ({error})")
     if derate is None or stimulus is None or not clocks or not rows:
         raise Failure(f"{path} lacks the derates, the stimulus, the clocks or the port rows")
+    if timed_corner != corner:
+        raise Failure(f"{path} was timed at {timed_corner or 'no named corner'}, not at {corner}")
     return rows, clocks, skipped, derate, stimulus
 
 
-def compare(model, timing, corner):
+def model_of(text, corner):
+    """The model's library, which must be the one written at this corner."""
+    library = parse(text)
+    if library.args[0] != f"dsfec_{corner}":
+        raise Failure(f"the model is library {library.args[0]}, not dsfec_{corner}")
+    return library
+
+
+def figures(model, timing):
+    """Each figure of the block's port timing with the model's figure for it, and what the model lacks."""
     pins, templates = model_pins(model)
-    rows, clocks, skipped, derate, stimulus = timing
-    if stimulus != "ramp":
-        raise Failure(f"the block was timed with {stimulus.replace('_', ' ')}s on its pins, not with ramps")
-    faults, worst, compared = [], {}, set()
+    rows, clocks, skipped, derate, _ = timing
+    found, missing = [], []
     for kind, port, edge, clock, flat, other in rows:
         pin = pins.get(port)
         if pin is None:
-            faults.append(f"{port}: not in the model")
+            missing.append(f"{port}: not in the model")
             continue
         if kind in ("setup", "hold"):
             group = arc(pin, clock, f"{kind}_rising", False)
@@ -209,9 +225,18 @@ def compare(model, timing, corner):
             scale = derate[kind]
         tables = group.find(table_name) if group else []
         if len(tables) != 1:
-            faults.append(f"{port}: no {kind} arc for a {edge} edge from {clock}")
+            missing.append(f"{port}: no {kind} arc for a {edge} edge from {clock}")
             continue
-        modelled = scale * Table(tables[0], templates).value(point)
+        found.append((kind, port, edge, flat, scale * Table(tables[0], templates).value(point)))
+    return found, missing, pins, skipped
+
+
+def compare(model, timing, corner):
+    if timing[4] != "ramp":
+        raise Failure(f"the block was timed with {timing[4].replace('_', ' ')}s on its pins, not with ramps")
+    found, faults, pins, skipped = figures(model, timing)
+    worst, compared = {}, set()
+    for kind, port, edge, flat, modelled in found:
         difference = modelled - flat
         allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(flat))
         compared.add(port)
@@ -238,7 +263,7 @@ def compare(model, timing, corner):
             faults.append(f"no {kind} figures compared")
     for port, reasons in sorted(skipped.items()):
         print(f"liberty {corner}: {port} not compared, {'; '.join(reasons)}")
-    print(f"liberty {corner}: {len(rows)} figures of {len(compared)} ports compared")
+    print(f"liberty {corner}: {len(found)} figures of {len(compared)} ports compared")
     return faults
 
 
@@ -266,10 +291,10 @@ def main():
     parser.add_argument("--corner", required=True)
     args = parser.parse_args()
     try:
-        timing = port_timing(args.timing)
-        faults = compare(parse(Path(args.liberty).read_text()), timing, args.corner)
+        timing = port_timing(args.timing, args.corner)
+        faults = compare(model_of(Path(args.liberty).read_text(), args.corner), timing, args.corner)
         if args.driven:
-            driven = port_timing(args.driven)
+            driven = port_timing(args.driven, args.corner)
             if driven[4] != "driving_cell":
                 raise Failure(f"{args.driven} was not timed with driving cells")
             pin_wires(timing, driven, args.corner)

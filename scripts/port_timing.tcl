@@ -85,6 +85,8 @@ proc ps {seconds} {
 }
 
 set out [open $::env(OUT) w]
+puts $out "# written by scripts/port_timing.tcl"
+puts $out "corner\t$corner"
 puts $out "derate\t[dict get $derates early]\t[dict get $derates late]"
 puts $out "stimulus\t[expr {[dict size $ramps] ? "ramp" : "driving_cell"}]"
 
