@@ -4,6 +4,26 @@
 # each has a stamp with the SHA-256 of its inputs, rewritten only when that
 # sum changes.
 
+BUILD ?= build/dsfec
+
+# Two makes on one build folder would write the same stamp files, so the
+# first takes a lock on the folder and a second waits for it. The goals then
+# run in a make of their own under the lock.
+ifeq ($(MAKELEVEL),0)
+
+MAKE_GOALS := $(or $(MAKECMDGOALS),all)
+.PHONY: $(MAKE_GOALS)
+
+$(firstword $(MAKE_GOALS)):
+	@mkdir -p $(dir $(BUILD))
+	@flock -n $(BUILD).lock true || echo "make: $(BUILD) is in use, waiting for the make that holds $(BUILD).lock"
+	@flock $(BUILD).lock $(MAKE) --no-print-directory $(MAKECMDGOALS)
+
+$(wordlist 2,$(words $(MAKE_GOALS)),$(MAKE_GOALS)):
+	@:
+
+else
+
 # The ECO names its own design file, with the patched copy of the sources
 DESIGN_JSON ?= design.json
 
@@ -15,7 +35,6 @@ include tools/reports.mk
 .DEFAULT_GOAL := all
 
 PSYNC_LANES ?= 32
-BUILD ?= build/dsfec
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 RTL := $(shell cat rtl/files.f)
@@ -26,7 +45,7 @@ PYTHON ?= python3
 .DELETE_ON_ERROR:
 
 
-.PHONY: ci-function model targets equiv-final signoff release latency-report ir-report all memories synth floorplan global place cts route hold-repair hold-paths gds final early equiv check-floorplan picture ir-quick grid-trial ci bench clean views check-views update-views FORCE
+.PHONY: ci-function placed-checks model targets equiv-final signoff release latency-report ir-report all memories synth floorplan global place cts route hold-repair hold-paths gds final early equiv check-floorplan picture ir-quick grid-trial ci bench clean views check-views update-views FORCE
 
 all: place
 
@@ -264,6 +283,8 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	$(MAKE) equiv-final
 	$(MAKE) scan-flush reset-x targets CHECK_NETLIST=$(FINAL_DIR)/final.v CHECK_DEF=$(FINAL_DIR)/final.def
+	$(MAKE) spares-check port-buffers-check spares-check-cases port-buffers-check-cases
+	$(MAKE) unit ir-hand ir-hand-doubled
 	$(MAKE) views
 	signoff run signoff/dsfec.toml $(SIGNOFF_FLAGS) --out build/signoff/dsfec
 
@@ -283,7 +304,13 @@ model:
 ci-function:
 	signoff run signoff/dsfec.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-ci: ci-function place equiv early check-floorplan
+ci: ci-function place equiv early check-floorplan placed-checks
+
+# Spares and port buffers of the placed block, the failing cases of their
+# checks, and the IR report's hand case
+placed-checks: $(PLACED_DB)
+	$(MAKE) spares-check port-buffers-check SPARES_DEF=$(PLACE_DIR)/placed.def PORT_BUFFER_DEF=$(PLACE_DIR)/placed.def
+	$(MAKE) spares-check-cases port-buffers-check-cases ir-hand ir-hand-doubled check-liberty-bad
 
 clean:
 	rm -rf $(BUILD) $(VIEWS_DIR) build/memories
@@ -292,3 +319,5 @@ clean:
 include eco/eco.mk
 
 FORCE:
+
+endif

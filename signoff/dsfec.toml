@@ -120,3 +120,7 @@ built = "build/$build-views/dsfec_ir_VDD.png"
 [[rebuilt]]
 committed = "views/dsfec_ir_VSS.png"
 built = "build/$build-views/dsfec_ir_VSS.png"
+
+[[rebuilt]]
+committed = "views/dsfec_spares.csv"
+built = "build/$build-views/dsfec_spares.csv"
