@@ -6,7 +6,7 @@ CHECK_NETLIST ?= $(BUILD)/place/placed.v
 SCAN_CHAIN_LIST ?= $(BUILD)/global/scan_chains.txt
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODEL_FILES := $(notdir $(wildcard $(KIT_CELLS)/asap7sc7p5t_*.v)) empty.v
-# Benches, which the ECO takes from its patched copy
+# Benches, which an ECO takes from its changed copy
 SCAN_TB ?= tests/scan/scan_flush_tb.sv
 RESET_TB ?= tests/reset/reset_x_tb.sv
 DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')

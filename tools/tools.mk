@@ -47,8 +47,8 @@ endef
 # are taken off both sides and scan_en is held low.
 EQUIV_BUDGET_S := 1800
 
-# The RTL side is EQUIV_RTL, the released RTL unless the ECO names its
-# patched copy.
+# The RTL side is EQUIV_RTL, the released RTL unless an ECO names its
+# changed copy.
 EQUIV_RTL ?= $(RTL)
 
 # $(call prove_equal,WORK_DIR,NETLIST,STAGES_DIR,LIBERTY_FILES)
@@ -84,7 +84,7 @@ endef
 
 # Equivalence of two netlists, each with its scan outputs taken off and
 # scan_en held low: for the ECO, its routed netlist against the whole
-# resynthesis of the patched copy.
+# resynthesis of the changed sources.
 # $(call prove_netlists,WORK_DIR,GOLDEN,CANDIDATE,LIBERTY_FILES)
 define prove_netlists
 	@rm -rf $1 && mkdir -p $1/in
