@@ -10,10 +10,18 @@ run that covers it. Runs are named as the testbench's plusargs
 reading of the design after its first sign-off added F-1 to F-9, a reading
 of the plan for release 1.1 (the new power grid) added G-1 to G-5, and a
 reading of the plan for release 1.2 (the ECO) added E-1 to E-4, and run
-r10 added E-5. For E-1 to E-5 the bench runs are those of the patched bench.
+r10 added E-5. For E-1 to E-5 the bench runs are those of the patched bench,
+and the files and make targets they name are those of commit 92dd05f.
 The minor points of that reading are taken up without a row: the interface
 and specification describe release 1.2, the frozen layers are only M8, M9 and their vias since signals
 use the layers below, and the bound on rerouted nets comes from a trial.
+A reading of the plan for release 1.3 (the next base, with spare cells)
+added H-1 and H-2. Its minor points are taken up without a row: the ring
+pins move before the port buffers are placed, so the 5 um check reads the
+final pin places; releases 1.0 to 1.2 build from their commits, and the
+README says that their ``lock`` check fails against today's bench; the
+spare set is measured by a trial mapping of release 1.2's change, not by
+distance alone.
 The result column gives the state at the commit that last changed this
 table; every bench run named there passes in the sign-off's runner at that
 commit.
@@ -251,8 +259,11 @@ commit.
      - moderate
      - Both figures are given with their corner, macro power and source of
        resistance, and the top's share is budgeted against the report at SS.
-     - README, integration notes (Power)
-     - open: the gap is listed until a run explains it
+     - README, integration notes (Power); for release 1.3 the IR report
+       matches a case computed by hand (one strap, one current, one feed)
+       within 1% and misses it with M9's resistance doubled, so it stays
+       the budget figure and the gap is listed, not explained
+     - ``make ir-hand``, ``make ir-hand-doubled``; closed as listed (r12)
    * - G-4
      - Hold was repaired at global route with a 15 ps aim, and extraction
        then took 1 to 13 ps with no repair after it, which left +2.4 ps in
@@ -334,3 +345,29 @@ commit.
        against the routed ECO netlist.
      - the ECO's sign-off ``equiv``, ``make eco-equiv-netlist``, run r11
      - pass (r11)
+   * - H-1
+     - A spare scan flop with its clock pin on a tie-low net stops the scan
+       stage's clock tracing, and created later it is an unclocked register
+       to the constrained-endpoint check of every stage and a scan flop on
+       no chain to the floorplan check, so ``make place`` and CI stop.
+     - serious
+     - Spares are created at global placement after the chains are
+       stitched and before the clock trees. Each spare flop takes its
+       domain's clock and is a tree sink, with D, scan input and scan
+       enable tied, on no chain. The flow's checks and the chain checks
+       leave ``spare_*`` out by name and check the tie nets and clocks
+       instead.
+     - every layout stage's checks, ``make spares-check`` and its failing
+       cases, ``make check-floorplan``, run r12
+     - pass (r12)
+   * - H-2
+     - The kept M8 mesh has 0.36 um straps 0.45 and 0.99 um apart and the
+       macros' M8 straps 0.92 um apart, under the 1 um that the kit deck's
+       M8.S.8 asks beside an M8 edge of 1 um or more, so the plan's row to
+       meet it could not hold while the mesh stays.
+     - moderate
+     - The row is dropped and the mesh stays. The integration notes and
+       README give the straps' own gaps against the rule with the deck's
+       marker counts by rule from run r12. A new M8 pattern is a later job.
+     - integration notes (Power), README, run r12
+     - listed (r12)

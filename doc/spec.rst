@@ -754,14 +754,57 @@ inside a die of 145.31 by 92.34 um. The run records give the figures and
 the commit that froze them.
 
 Pins are spread evenly along their edge in the order of the interface
-document, except ``clk_core``. Its tree has about 3,500 sinks spread over the
+document, except ``clk_core`` and the ring pins. Its tree has about 3,500 sinks spread over the
 whole core, so it enters the south edge at the x of their centre, which the
 global placement stage measures after a first placement, and the other south
 pins keep their order on either side. This shortened the tree's insertion
 delay at SS from 205 to 180 ps and its skew from 26 to 21 ps. ``clk_word``
 stays at the north end of the west edge: its sinks are the FIFO's write side
 next to it, and moving the pin to their centre shortened insertion by 20 ps
-but did not improve its skew of 3.5 ps. The run records give the figures.
+but did not improve its skew of 3.5 ps. The seven ring pins stand 2.16 um
+apart on the north edge, in their order and centred over the ring's 200
+flops, whose centre the same first placement measures (x = 30.4 um in
+release 1.3). The run records give the figures.
+
+Every port but the three clocks has one ``BUFx2_ASAP7_75t_R`` of its own:
+an input drives it and nothing else, an output is driven by it alone. Each
+is placed on the free site nearest its pin inside the core and fixed there
+before the timing-driven placement, within 5 um of the pin (2.4 um at most
+in release 1.3), and marked ``dont_touch`` with its port net, so that no
+repair puts a cell between the pin and its buffer. The timing model then
+holds the whole wire from the buffer into the block, and the top sees one
+short stub and one known pin load at every port.
+
+Spare cells
+-----------
+
+Spare cells let a later change be made in metal alone. They come in
+clusters of 13: two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, an
+``AO21x1``, an ``OA21x2``, an ``XOR2x1``, a ``BUFx2``, an ``SDFHx1`` (the
+scan stage's flop), a ``TIEHIx1`` and a ``TIELOx1``, all RVT. The gates'
+inputs are on the cluster's tie nets (``NAND2`` and ``OA21`` on the high one,
+the rest on the low one) and their outputs are open. The flop's D, scan
+input and scan enable are tied low and its output is open. It is clocked by
+the clock of the flops around it (most of the 16 nearest), so a change that
+needs a register takes one without touching the clock tree. It is a sink of
+that clock's tree and on no scan chain.
+
+The clusters sit on a 20 um grid over the standard-cell area. The register
+ring and the output stage's status registers, where late changes most often
+fall, get closer sets: a 6 um grid over the box round the ring's registers
+(less the farthest 5% on each side) and a 12 um grid over the middle 30% of
+the status registers. The 6 um pitch follows from release 1.2's change,
+whose 16 ``AO21`` gates must each find a spare within 20 um of the counter
+registers that they drive. The spares are named ``spare_DOMAIN_NN_KIND``
+(``spare_ring_03_ao21``, say) and are created at global placement, after the
+chains are stitched and before the clock trees, on the free site nearest
+each grid point, fixed. The gates and tie cells are ``dont_touch``. The
+flops are not, since a ``dont_touch`` flop stops the clock tree builder.
+
+The flow's own checks leave ``spare_*`` out of the constrained-endpoint and
+chain checks by name, and check instead that every spare input sits on a tie
+net of its cluster and every spare flop's clock reaches its domain's clock
+port through buffers only.
 
 The macros of a column are 11.28 um apart, 80 nm more than their height.
 Their M4 obstruction covers the whole macro, and two stacked macros need the
@@ -833,12 +876,14 @@ level together, since their drops add. The block takes 2.0% of it, with
 the sustained workload at SS (0.63 V), 2 mW for each macro, and the feed
 above at its worst phase. The top level keeps 1.0% up to the block's pins.
 
-Release 1.2
-===========
+Releases
+========
 
-This specification describes release 1.2. Release 1.1 is the frozen design,
-and release 1.2 was made from its routed block as an ECO. The two differ
-only in the register ring. Release 1.1 reset ``erase_threshold`` to 0, so
-erasures were off until the ring was written, and let ``sync_losses`` and
-``sfc_mismatches`` wrap. No port, flop, clock, crossing or segment bit was
-added.
+This specification describes release 1.3, a new layout from RTL that later
+changes start from as ECOs. Its function is release 1.2's. Release 1.1
+reset ``erase_threshold`` to 0, so erasures were off until the ring was
+written, and let ``sync_losses`` and ``sfc_mismatches`` wrap. Release 1.2
+changed those three rules by an ECO on the routed release 1.1 block, and
+release 1.3 carries them in the RTL. Release 1.3 adds the spare cells and
+the port buffers at their pins and moves the ring pins; no port, flop,
+clock, crossing or segment bit differs from release 1.2.

@@ -3,8 +3,9 @@ Own checks on bad inputs
 ==========================
 
 Every check that the project writes was run once on a bad input and seen to
-fail, with the input kept in ``build/`` only. The table gives the input and
-what the check printed.
+fail. Up to release 1.2 the inputs were kept in ``build/`` only; from
+release 1.3 they are in ``tests/cases/`` and a make target shows each
+failure. The table gives the input and what the check printed.
 
 .. list-table::
    :header-rows: 1
@@ -51,3 +52,35 @@ what the check printed.
    * - route-stage stop and GDS merge
      - a router violation left in; a missing cell layout
      - the stage stops; the merge stops
+   * - spare cell check (``make spares-check-cases``)
+     - 9 DEFs in ``tests/cases/spares/``, each with one fault (an input
+       tied from logic, an open input, a loaded output, a tie net in use, a
+       flop behind a clock gate or on the wrong clock, a missing kind, a
+       wrong master, a spare not fixed); release 1.1's routed DEF
+     - each fails with its expected fault; "no spare cells"
+   * - port buffer check (``make port-buffers-check-cases``)
+     - 5 DEFs in ``tests/cases/spares/`` (no buffer, two loads, a
+       non-buffer, a buffer 5 um away or more, a buffer not fixed);
+       release 1.1's routed DEF
+     - each fails with its expected fault; 0 of 124 ports pass, up to
+       66.78 um at ``ring_shift``
+   * - timing model check (``make check-liberty-bad``)
+     - ``tests/cases/liberty_setup_high/``: ``ring_shift`` setup 11 ps high
+       at SS, TT and FF; a model or port timing of another corner
+     - exit 1 at each corner, "ring_shift setup rise: model 507.59 ps,
+       block 496.55 ps, +11.04 ps (allowed 4.97)" at SS; "cannot check"
+   * - counter copy bench (``make unit-count-copy-early``)
+     - each stated edge one earlier (``+early``)
+     - fails in both simulators with 38 errors, "still shows the old
+       counts, allowed up to edge 3"
+   * - counter wraps (``make unit-back-counters-stop``)
+     - ``tests/cases/reg_ring_counters_stop.patch``
+     - fails in both simulators, "codewords after its wrap: count 16777215,
+       model 1"
+   * - IR report against the hand case (``make ir-hand-doubled``)
+     - M9's resistance doubled
+     - the two far-feed figures miss by 4.24 mV, exit 1
+   * - build lock
+     - two ``make model`` started 0.3 s apart
+     - the second waits: "build/dsfec is in use, waiting for the make that
+       holds build/dsfec.lock"
