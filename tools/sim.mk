@@ -99,7 +99,7 @@ COUNTERS_STOP_FILES = $(subst rtl/reg_ring.sv,$(COUNTERS_STOP_DIR)/reg_ring.sv,$
 
 unit-back-counters-stop:
 	@mkdir -p $(COUNTERS_STOP_DIR)
-	patch -s -o $(COUNTERS_STOP_DIR)/reg_ring.sv rtl/reg_ring.sv tests/cases/reg_ring_counters_stop.patch
+	patch -s -o $$(realpath $(COUNTERS_STOP_DIR))/reg_ring.sv rtl/reg_ring.sv tests/cases/reg_ring_counters_stop.patch
 	$(call unit_bench_fails,unit_back_counters_stop,back_tb,$(COUNTERS_STOP_FILES),,after its wrap: count)
 	@for counter in codewords uncorrectable corrected_bytes; do \
 	    for log in four_state two_state; do \
