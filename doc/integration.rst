@@ -8,16 +8,14 @@ framing sublayer on the east edge, joins the register ring on the north edge
 and has its clock, reset and scan pins on the south edge. These notes are for
 the engineer who places it in the SoC.
 
-These notes cover release 1.2, an ECO on the routed release 1.1 block that
-changes two register defaults and rules of the register ring and adds 25
-gates. Pins, pin order, outline, grid, M7 stripes and clock trees are those
-of release 1.1. The integration takes the views of release 1.2, which ``make
-eco-views`` builds from the ECO layout into ``build/dsfec_eco-views`` and
-which are committed in ``views/eco/``. The views in ``views/`` are release
-1.1's, kept so that its own sign-off can compare them, and are not for
-integration. Figures come from run r10, whose figures the clean-checkout
-run of r11 repeated (see ``runs/``), and where release 1.2 did not change
-them, from run r09.
+These notes cover release 1.3, a layout from RTL with release 1.2's
+function, spare cells for later metal-only changes and one buffer at every
+port pin. The ring pins moved along the north edge from release 1.2; the
+outline, the other pins, the grid, the M7 stripes and the clock structure
+are those of release 1.1. The integration takes the views that ``make
+views`` builds into ``build/dsfec-views``, of which the abstract, the timing
+models, the pin order, the spare list and the reports are committed in
+``views/``. Figures come from run r12 (see ``runs/``).
 
 Views
 =====
@@ -29,43 +27,47 @@ Views
      - File
      - Notes
    * - Layout
-     - ``build/dsfec_eco-views/dsfec.gds``
+     - ``build/dsfec-views/dsfec.gds``
      - merged final GDS. The kit ships no layout of ``fakeram_32x46``, so
        its eight instances are empty cells; LVS takes them by their LEF pins.
    * - Abstract
-     - ``views/eco/dsfec.lef`` (committed)
+     - ``views/dsfec.lef`` (committed)
      - size, 127 signal pins, ``VDD`` and ``VSS`` on M9 as POWER and GROUND,
        obstructions by layer that leave the reserved M7 stripes open
    * - Timing models
-     - ``views/eco/dsfec_SS.lib``, ``_TT.lib``, ``_FF.lib`` (committed)
+     - ``views/dsfec_SS.lib``, ``_TT.lib``, ``_FF.lib`` (committed)
      - functional mode only, each written with only its corner loaded and
-       without driving cells
+       without driving cells, and each checked against the block's own
+       flat port timing at its corner
    * - Netlist
-     - ``build/dsfec_eco-views/dsfec.v``
+     - ``build/dsfec-views/dsfec.v``
      - final Verilog without taps and fillers
    * - Parasitics
-     - ``build/dsfec_eco-views/dsfec_SS.spef``, ``_TT``, ``_FF``
-     - the flow's own extraction. The kit has one set of RC rules, so the
-       three files hold the same extraction.
+     - ``build/dsfec-views/dsfec.spef``
+     - the flow's own extraction, one file for every corner, since the kit
+       has one set of RC rules
    * - Constraints
-     - ``build/dsfec_eco-views/dsfec_func.sdc``, ``dsfec_shift.sdc``
+     - ``build/dsfec-views/dsfec_func.sdc``, ``dsfec_shift.sdc``
      - each reads on its own: clocks, uncertainty, derates, port budgets as
        numbers, case analysis and the crossing exceptions with their reasons
    * - Pin order
-     - ``views/eco/dsfec_pins.csv`` (committed)
+     - ``views/dsfec_pins.csv`` (committed)
      - edge, order from the west or south end, port, direction, layer,
        centre and size of every signal pin
    * - Latency report
-     - ``views/eco/dsfec_latency.rst`` (committed)
+     - ``views/dsfec_latency.rst`` (committed)
      - every codeword of every bench run with its latency
    * - IR report
-     - ``views/eco/dsfec_ir.rst``, ``dsfec_ir_VDD.png``, ``dsfec_ir_VSS.png``
+     - ``views/dsfec_ir.rst``, ``dsfec_ir_VDD.png``, ``dsfec_ir_VSS.png``
        (committed)
      - static drop of each rail at the sustained workload, under the top's
        feed at its worst phase and against the feed spacing
+   * - Spare cells
+     - ``views/dsfec_spares.csv`` (committed)
+     - name, master and lower-left corner of every spare cell
 
-``make eco-views`` builds them from the ECO database, and ``make
-eco-update-views`` copies the committed ones into ``views/eco/``. Each of those
+``make views`` builds them from the routed block, and ``make
+update-views`` copies the committed ones into ``views/``. Each of those
 names its generator in its first lines, and none holds a commit or a build
 path, so the sign-off can compare the committed files with the ones just
 built.
@@ -77,7 +79,7 @@ The three clocks are asynchronous to each other. The top must balance its
 own tree to the block's insertion delay. The table gives the mean clock
 arrival at the block's registers from its clock pin, and in parentheses the
 largest offset of any register from that mean, both from the sign-off of
-r09 (``port_skew`` items of the ``shift`` mode, which cover every register,
+r12 (``port_skew`` items of the ``shift`` mode, which cover every register,
 with the 5% on-chip variation and the ``BUFx2`` driver at the pin). The
 timing models give the same insertion as minimum and maximum clock tree
 paths by input transition, without the variation.
@@ -92,28 +94,31 @@ paths by input transition, without the variation.
      - FF
    * - ``clk_core``
      - 1.16909 ns
-     - 183.3 ps (6.4)
-     - 135.8 ps (6.2)
-     - 109.5 ps (6.5)
+     - 183.6 ps (5.7)
+     - 133.3 ps (4.9)
+     - 105.7 ps (6.0)
    * - ``clk_word``
      - 1.28600 ns
-     - 125.6 ps (3.6)
-     - 94.4 ps (2.9)
-     - 77.0 ps (2.6)
+     - 125.2 ps (2.2)
+     - 94.1 ps (2.1)
+     - 76.8 ps (2.1)
    * - ``clk_ring``
      - 10 ns
-     - 102.4 ps (1.6)
-     - 78.6 ps (1.5)
-     - 65.2 ps (1.5)
+     - 70.3 ps (1.5)
+     - 51.6 ps (1.6)
+     - 41.1 ps (1.6)
 
 The flow's own report of the same layout gives a skew (latest less
-earliest register) of 11.9 ps on ``clk_core`` at SS and 11.2 ps at FF, and
-about 5 ps or less on the other two clocks.
+earliest register) of 10.6 ps on ``clk_core`` at SS and 9.4 ps at FF, and
+about 4 ps or less on the other two clocks. ``clk_ring`` arrives about 30 ps
+earlier than in release 1.2, because its pin now stands over the ring's
+flops.
 
-``clk_core`` enters the south edge at x = 75.85 um, above the centre of its
+``clk_core`` enters the south edge at x = 77.00 um, above the centre of its
 sinks, so its tree is short and even. The eight SRAMs hang on the register
-tree and are clocked within 14 ps of the registers' mean. In ``shift`` all
-three clocks run at 100 MHz from the tester.
+tree and are clocked within 13 ps of the registers' mean. In ``shift`` all
+three clocks run at 100 MHz from the tester. The spare flops are sinks of
+their domain's tree, so a change that takes one needs no clock-tree edit.
 
 Resets and power-up
 ===================
@@ -156,7 +161,9 @@ Pins
    * - north
      - 7
      - M5
-     - ``clk_ring``, ``rst_ring_n`` and the ring ports
+     - ``clk_ring``, ``rst_ring_n`` and the ring ports, 2.16 um apart from
+       x = 23.772 to 36.732 um, over the ring's flops (release 1.2: 19.788
+       to 125.532 um)
    * - south
      - 19
      - M5
@@ -165,9 +172,17 @@ Pins
 
 The pin order file is generated from the routed DEF by
 ``scripts/pin_order.py`` and checked against the pins that the flow placed.
+The order along each edge is that of release 1.2, but ``clk_core``, which
+moved from x = 75.85 to 77.00 um and now comes after ``scan_in[7]``.
 Port budgets are those of the interface document: 580 ps from the DSP,
 470 ps to the framing sublayer, 5 ns on the ring and on the scan ports, each
 port driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF.
+
+Every port but the three clocks has one ``BUFx2_ASAP7_75t_R`` of its own
+inside the block, fixed at most 2.36 um from the pin (``make
+port-buffers-check`` writes each distance), and no other cell sits on the
+port net. The top therefore sees one buffer's input pin or output pin at
+every port, and the Liberty model holds every wire beyond it.
 
 Routing over the block
 ======================
@@ -200,7 +215,7 @@ two V9 cuts where a Pad strap lands on them.
 The specification allows 3% of static IR drop on each rail for the block
 and the top together, since their drops add. The block takes 2.0% of it
 under the feed above at its worst phase, and the top keeps 1.0% from its
-bumps to the block's pins. The IR report (``views/eco/dsfec_ir.rst``) gives the
+bumps to the block's pins. The IR report (``views/dsfec_ir.rst``) gives the
 block's drop at SS (0.63 V) with the activity of the sustained workload on
 the routed netlist, each SRAM at 2 mW, and the layer resistances of the
 flow's own settings (the kit's values for M1 to M7 and vias, 8.4 and
@@ -213,28 +228,63 @@ flow's own settings (the kit's values for M1 to M7 and vias, 8.4 and
      - ``VDD``
      - ``VSS``
    * - Pins held at the supply over their length
-     - 4.6 mV, 0.73%
+     - 6.0 mV, 0.95%
      - 7.0 mV, 1.11%
    * - Pad straps every 20 um, worst phase (the budget)
      - 6.6 mV, 1.04%
      - 8.0 mV, 1.27%
    * - Pin ends alone
-     - 4.24%
-     - 4.48%
+     - 4.28%
+     - 4.49%
 
 Against the 3%, the budget row leaves 1.96% on ``VDD`` and 1.73% on ``VSS``
 for the top, which is given 1.0%. The worst points are the SRAMs of slot 0
 (``VDD``) and slot 3 (``VSS``) and the SRAM clock buffers in the bank's
 channel.
 
+The IR report was run on a case whose drop is worked out by hand: one
+0.4 um M9 strap a rail, one inverter at a fixed 0.015 mW, a single-cut
+stack and one feed at the strap's far end (``make ir-hand``). Its six
+figures match the hand figures within 1% and half its last digit, and with
+M9's resistance doubled the far-feed figures miss by 4.2 mV, as they
+should. The report therefore stays the budget figure.
+
 The sign-off's own drop check reads lower figures, 5.5 mV (0.78%) on
-``VDD`` and 6.6 mV (0.94%) on ``VSS``. It feeds every M9 pin over its whole length at TT (0.70 V), takes the
-layer resistances from the kit, and loads each macro with its Liberty
-power plus the 2 mW (4.43 mW a macro, 35.4 mW in all). The IR report repeats
-that load at TT with its own resistances and reads 9.2 mV (1.31%) on ``VDD``
-and 12.0 mV (1.72%) on ``VSS``. The two analyses differ by more than macro
-power and corner explain, and the cause has not been found, so the top
-should budget against the IR report at SS.
+``VDD`` and 6.3 mV (0.90%) on ``VSS``. It feeds every M9 pin over its whole
+length at TT (0.70 V), takes the layer resistances from the kit, and loads
+each macro with its Liberty power plus the 2 mW (4.43 mW a macro, 35.4 mW
+in all). The IR report repeats that load at TT with its own resistances and
+reads 9.2 mV (1.31%) on ``VDD`` and 12.0 mV (1.72%) on ``VSS``. That
+difference is listed and not explained further. The analysis behind the
+report spreads a macro's current over all its pin shapes, joins pin metal
+that no via reaches (14% of each macro's ``VDD`` pin area and 20% of its
+``VSS`` area), and counts a 4 by 4 cut array as about 13 cuts; each can
+move its figure, and none was measured.
+
+The M8 mesh breaks the kit deck's M8.S.8, which asks 1 um beside an M8
+edge of 1 um or more, by its own geometry. Its 0.36 um straps stand 0.45 um
+(a ``VDD`` strap to the ``VSS`` strap three rows above) and 0.99 um (that
+``VSS`` strap to the next pair's ``VDD``) apart, and the macros' M8 straps
+0.92 um. They also pass 50 nm from the other net's rail stacks, as the
+technology LEF allows. The sign-off does not judge the rule. In run r12 its
+deck, on 36 of the die's 150 windows, marked these M8 rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Markers
+   * - M8.S.8
+     - 259
+   * - M8.S.6
+     - 799
+   * - M8.W.2
+     - 2,536
+   * - V7.M8.AUX.2
+     - 3,762
+
+Meeting M8.S.8 needs a new M8 pattern with its own IR and track budget,
+which is left to a later release.
 
 Scan
 ====
@@ -260,7 +310,9 @@ Eight mux-D chains, each in one clock domain, stitched in placement order:
 A load takes 675 shifts, 6.75 us at 100 MHz. Chains 0 to 3 and 6 invert
 their data between ``scan_in`` and ``scan_out`` (the scan flops have only
 an inverted output), and chains 4, 5 and 7 do not. ``make scan-flush``
-writes the flops of each chain in order to ``build/checks/scan/expected.txt``. ``scan_en`` drives the scan flops
+writes the flops of each chain in order to ``build/checks/scan/expected.txt``.
+The 54 spare flops are on no chain; their scan inputs and scan enables are
+tied low. ``scan_en`` drives the scan flops
 and the four clock gates' test inputs through its own tree, and in ``shift``
 it is timed against all three clocks with the 5 ns budget, so the top can
 switch it from the tester at 100 MHz. In ``func`` it must be held at 0.
@@ -271,9 +323,9 @@ Register ring
 The block is one 96-bit segment of the SoC's register ring, with
 ``ring_in`` from the previous segment and ``ring_out`` to the next. The
 interface document gives the segment's fields, defaults and what a capture,
-shift and update do. From release 1.2, ``erase_threshold`` resets to 1, so
-bytes marked 0 are erasures until software writes the field, and
-``sync_losses`` and ``sfc_mismatches`` stop at 255. The ring ports have 5 ns budgets at 100 MHz. A master can
+shift and update do. ``erase_threshold`` resets to 1, so bytes marked 0
+are erasures until software writes the field, and ``sync_losses`` and
+``sfc_mismatches`` stop at 255 (release 1.2's rules, now in the RTL). The ring ports have 5 ns budgets at 100 MHz. A master can
 shift from the ring edge after a capture.
 
 Latency
@@ -284,6 +336,21 @@ word leaves the input FIFO, 119.25 ns, the same for every codeword. The
 latency report lists every codeword of every bench run. Ranging can take the
 downstream delay as fixed. A codeword whose burst runs dry (the DSP drops
 ``dsp_valid`` in mid-codeword) is dropped and produces no output.
+
+Spare cells
+===========
+
+The block holds 54 clusters of spare cells for metal-only changes, 702
+cells in all: 43 clusters clocked by ``clk_core``, 7 over the register
+ring clocked by ``clk_ring`` and 4 by ``clk_word``. The specification
+(Spare cells) gives a cluster's contents and the grid. ``views/dsfec_spares.csv``
+lists every spare with its master and place. No standard cell stands
+farther than 19.8 to 20.5 um from a spare of any one master, measured
+between cell centres (``make spares-distances``). A trial
+mapping of release 1.2's change (its 25 gates written as 36 spare cells)
+found a free spare within 20 um of the registers for every cell, the
+farthest 16.9 um away. The spares are fixed and ``dont_touch`` (the flops
+only fixed), so a later ECO finds them where the list says.
 
 SRAM views
 ==========
@@ -296,18 +363,76 @@ power, the IR drop) is an estimate.
 What the top must allow for
 ===========================
 
-* Hold inside the block at FF is +12.5 ps in both modes at sign-off (a
-  read address of the delay line into a scan input), after a hold repair on
-  the routed block's extraction with a 12 ps aim. Flat timing at the top
-  can read 4 to 6 ps less. The top should time the block flat, with its
-  netlist and parasitics, before tape-out.
-* The ring input buffers stand up to 85 um (x plus y) from their north
-  pins, next to the ring flops in the north-west. Through the Liberty model
-  the top reads up to 7.5 ps of setup pessimism and 6.4 ps of hold optimism
-  at ``ring_shift`` against flat timing with a ``BUFx2`` driver (the Liberty
-  check's figures with driving cells, at SS).
+* Hold inside the block at FF is +11.8 ps in ``func`` (``dsp_data[8]``
+  into the input FIFO, a port with a zero minimum delay) and +13.3 ps in
+  ``shift`` at sign-off, after a hold repair on the routed block's
+  extraction with a 12 ps aim. Flat timing at the top can read 4 to 6 ps
+  less. The top should time the block flat, with its netlist and
+  parasitics, before tape-out.
 * The hand-off SDC's port budgets are exact at the corner that binds each
   check (SS for setup, FF for hold) and can be off by tens of ps at the
   other corners.
-* The parasitics of the three corners are one extraction.
+* Through the Liberty model a top reads every port within 1.5 ps of flat
+  timing (table below).
 * The GDS holds the SRAMs as empty cells.
+
+The table gives, for each port group, the worst difference between the
+flat block's slack and the slack through the timing model, both timed as a
+top would time the block, with the hand-off constraints and their
+``BUFx2`` drivers (``make port-table``, run r12). A positive figure means
+the model is pessimistic. Resets, scan inputs and clocks have no timed check
+in the hand-off constraints, and the scan outputs only a longest-path bound.
+
+.. list-table:: Model against flat timing, ps
+   :header-rows: 1
+
+   * - Port group
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - DSP inputs
+     - +0.1
+     - -0.1
+     - +0.1
+     - +0.1
+     - +0.1
+     - +0.1
+   * - Framing outputs
+     - +1.3
+     - -0.7
+     - +1.4
+     - -0.7
+     - +1.3
+     - -0.8
+   * - Ring inputs
+     - +0.1
+     - +0.2
+     - -0.1
+     - +0.2
+     - -0.2
+     - +0.2
+   * - Ring output
+     - +0.4
+     - -0.2
+     - +0.4
+     - -0.2
+     - +0.3
+     - -0.2
+   * - Scan outputs
+     - +1.4
+     - no check
+     - +1.5
+     - no check
+     - +1.3
+     - no check
+
+No group differs by more than 2 ps. In
+release 1.1 the ring inputs read 1.8 ps of setup pessimism and 1.5 ps of
+hold optimism by the same measure at SS (up to 2.3 and 2.0 ps at TT and
+FF), because their buffers stood up to 85 um from the pins. The 7.5 and
+6.4 ps that its notes gave were the model check's figures with driving
+cells, which measure how far the block's own figures move from ramps to
+drivers, not the model against flat timing.

@@ -339,10 +339,9 @@ A ring reset alone also sets the core's thresholds to the defaults within
 40 ns after ``rst_ring_n`` falls, and they stay there until the next update
 reaches the core.
 
-This is release 1.2, made as an ECO on the frozen release 1.1 block. Release
-1.1 reset ``erase_threshold`` to 0 and let ``sync_losses`` and
-``sfc_mismatches`` wrap, and is otherwise the same at the ports and
-registers.
+This describes release 1.3, which is the same at the ports and registers
+as release 1.2. Release 1.1 reset ``erase_threshold`` to 0 and let
+``sync_losses`` and ``sfc_mismatches`` wrap, and is otherwise the same.
 
 Where requests meet
 ===================

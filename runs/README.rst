@@ -127,3 +127,15 @@ named in the first column. The RTL freeze is recorded in
      - not routed again globally; 0 router violations
      - 0
      - 6,156 (sign-off's cell area)
+   * - ``r12_spares_base.rst``
+     - 4241579
+     - release 1.3: layout from RTL with release 1.2's function, 54 spare
+       clusters (702 cells), ring pins over the ring's flops and a buffer
+       fixed at every port pin; whole sign-off from a clean checkout PASS;
+       release run PASS
+     - +128.0
+     - 0
+     - +11.8 (func), +13.3 (shift)
+     - 0 edges (first global route)
+     - 0
+     - 6,250 (sign-off's cell area)

@@ -80,6 +80,11 @@ failure. The table gives the input and what the check printed.
    * - IR report against the hand case (``make ir-hand-doubled``)
      - M9's resistance doubled
      - the two far-feed figures miss by 4.24 mV, exit 1
+   * - ``scripts/check_floorplan.py``, spare flops
+     - a copy of the release 1.3 placed DEF with a spare flop stitched into
+       a chain, kept outside the repository because it needs a whole
+       placed DEF and floorplan record
+     - the chains check fails, naming the spare flop on the chain
    * - build lock
      - two ``make model`` started 0.3 s apart
      - the second waits: "build/dsfec is in use, waiting for the make that
