@@ -272,11 +272,12 @@ the working build's byte for byte (SHA-256 ``56312e1a...``). It ended:
    PASS  ir           2 of 2 items passed, 762 s
    SIGNOFF PASS dsfec: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The project's own scripts passed in the same run:
+The project's own scripts passed in the same run. The equivalence check
+proved the routed netlist equal to the RTL (``make equiv-final``, exit 0),
+and the others printed:
 
 .. code-block:: text
 
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
    SCAN PASS: 8 chains flushed
    reset-x-netlist: RESET PASS: 2527 core and 294 ring samples after reset, no control output unknown
    targets: PASS, 0 of 6 failed
