@@ -40,7 +40,7 @@ endef
 scan-flush: $(FLAVOUR_MODELS)
 	@test -n "$(wildcard $(KIT_CELLS)/asap7sc7p5t_*.v)" || { echo "scan-flush: no cell models in $(KIT_CELLS)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/scan
-	$(PYTHON) scripts/scan_chains.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAIN_LIST) \
+	$(PYTHON) scripts/scan_chains.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAIN_LIST) $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN)) \
 	    --platform $(FLOW_HOME)/platforms/asap7 --out $(CHECK_DIR)/scan/expected.txt
 	$(call check_sim,scan,scan_flush_tb,$(addprefix -v ,$(NETLIST_MODELS)) tb/fakeram_32x46.sv $(CHECK_NETLIST) \
 	    $(SCAN_TB) +expected=$(CHECK_DIR)/scan/expected.txt,-nospecify,SCAN PASS)

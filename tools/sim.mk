@@ -4,19 +4,25 @@
 SIM_TOOL ?= poppy
 TWO_STATE ?= verilator
 SIM_THREADS ?= 4
-SIM_DIR := build/sim
+SIM_DIR ?= build/sim
 
 # The kit's sequential models, read where they lie, give the clock-gate cell
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-UNIT_DECODER_FILES := rtl/gf_pkg.sv rtl/clock_gate.sv rtl/kes_pe.sv rtl/kes.sv rtl/syndrome.sv \
-    rtl/chien_forney.sv tests/unit/decoder_tb.sv
-UNIT_FRONT_FILES := rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/in_fifo.sv \
-    rtl/psync_lane.sv rtl/frame_sync.sv rtl/descrambler.sv tests/unit/front_tb.sv
-UNIT_BACK_FILES := rtl/sync_cell.sv rtl/dl_ram.sv rtl/delay_line.sv rtl/out_stage.sv rtl/reg_ring.sv \
-    tb/fakeram_32x46.sv tests/unit/back_tb.sv
-UNIT_DELAY_CHECKS_FILES := rtl/dl_ram.sv rtl/delay_line.sv tb/fakeram_32x46.sv tests/unit/delay_line_checks_tb.sv
-UNIT_COUNT_COPY_FILES := rtl/sync_cell.sv rtl/reset_sync.sv rtl/reg_ring.sv tests/unit/count_copy_tb.sv
+# Folder that holds rtl/, tb/ and tests/ for the unit benches. An ECO points
+# it at its patched copy.
+UNIT_SRC ?= .
+
+UNIT_DECODER_FILES := $(addprefix $(UNIT_SRC)/,rtl/gf_pkg.sv rtl/clock_gate.sv rtl/kes_pe.sv rtl/kes.sv \
+    rtl/syndrome.sv rtl/chien_forney.sv tests/unit/decoder_tb.sv)
+UNIT_FRONT_FILES := $(addprefix $(UNIT_SRC)/,rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/in_fifo.sv \
+    rtl/psync_lane.sv rtl/frame_sync.sv rtl/descrambler.sv tests/unit/front_tb.sv)
+UNIT_BACK_FILES := $(addprefix $(UNIT_SRC)/,rtl/sync_cell.sv rtl/dl_ram.sv rtl/delay_line.sv rtl/out_stage.sv \
+    rtl/reg_ring.sv tb/fakeram_32x46.sv tests/unit/back_tb.sv)
+UNIT_DELAY_CHECKS_FILES := $(addprefix $(UNIT_SRC)/,rtl/dl_ram.sv rtl/delay_line.sv tb/fakeram_32x46.sv \
+    tests/unit/delay_line_checks_tb.sv)
+UNIT_COUNT_COPY_FILES := $(addprefix $(UNIT_SRC)/,rtl/sync_cell.sv rtl/reset_sync.sv rtl/reg_ring.sv \
+    tests/unit/count_copy_tb.sv)
 
 # $(call unit_bench,NAME,TOP,FILES,PARAMETERS)
 # Passes when both simulators exit 0 and print the bench's PASS line.
@@ -76,7 +82,7 @@ $3 > $1 2>&1; status=$$?; \
 endef
 
 .PHONY: unit unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy \
-    unit-count-copy-early unit-delay-checks
+    unit-count-copy-early unit-delay-checks unit-front-runs-old
 
 unit: unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy unit-count-copy-early \
     unit-delay-checks
@@ -95,11 +101,12 @@ unit-back:
 
 # The wrap checks against counters that stop at their tops
 COUNTERS_STOP_DIR = $(SIM_DIR)/unit_back_counters_stop
-COUNTERS_STOP_FILES = $(subst rtl/reg_ring.sv,$(COUNTERS_STOP_DIR)/reg_ring.sv,$(UNIT_BACK_FILES))
+COUNTERS_STOP_FILES = $(subst $(UNIT_SRC)/rtl/reg_ring.sv,$(COUNTERS_STOP_DIR)/reg_ring.sv,$(UNIT_BACK_FILES))
 
 unit-back-counters-stop:
 	@mkdir -p $(COUNTERS_STOP_DIR)
-	patch -s -o $$(realpath $(COUNTERS_STOP_DIR))/reg_ring.sv rtl/reg_ring.sv tests/cases/reg_ring_counters_stop.patch
+	patch -s -o $$(realpath $(COUNTERS_STOP_DIR))/reg_ring.sv $(UNIT_SRC)/rtl/reg_ring.sv \
+	    $(UNIT_SRC)/tests/cases/reg_ring_counters_stop.patch
 	$(call unit_bench_fails,unit_back_counters_stop,back_tb,$(COUNTERS_STOP_FILES),,after its wrap: count)
 	@for counter in codewords uncorrectable corrected_bytes; do \
 	    for log in four_state two_state; do \
@@ -116,6 +123,24 @@ unit-count-copy:
 
 unit-count-copy-early:
 	$(call unit_bench_fails,unit_count_copy_early,count_copy_tb,$(UNIT_COUNT_COPY_FILES),+early,still shows the old counts)
+
+# A patched front bench against release 1.3's delineation, which counts
+# every differing frame. Each case that tells a run from single frames must
+# fail on its own line in both simulators.
+FRONT_RELEASE_FILES = $(subst $(UNIT_SRC)/rtl/frame_sync.sv,rtl/frame_sync.sv,$(UNIT_FRONT_FILES))
+SFC_RUN_CASES := run_of_three two_runs across_broken across_hunt
+
+unit-front-runs-old:
+	@test "$$(realpath $(UNIT_SRC))" != "$$(realpath .)" \
+	    || { echo "unit-front-runs-old: give the patched copy as UNIT_SRC"; exit 1; }
+	$(call unit_bench_fails,unit_front_runs_old,front_tb,$(FRONT_RELEASE_FILES),,sfc case)
+	@for case in $(SFC_RUN_CASES); do \
+	    for log in four_state two_state; do \
+	        grep -q "ERROR.*sfc case $$case: pulses" $(SIM_DIR)/unit_front_runs_old/$$log.log \
+	            || { echo "unit_front_runs_old: no failure of case $$case in the $$log run"; exit 1; }; \
+	    done; \
+	done
+	@grep -h "ERROR.*sfc case" $(SIM_DIR)/unit_front_runs_old/four_state.log
 
 # The delay line's checks: quiet from an unknown and a random start while the
 # reset comes late, and each tripped alone by its own bad input
