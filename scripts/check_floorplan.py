@@ -8,6 +8,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from spares import DOMAINS, SPARE, Failure, read_taken, taken_faults
+
 SRAM = "fakeram_32x46"
 SIDES = {
     "west": re.compile(r"(clk_word|rst_word_n|dsp_\w+)$"),
@@ -24,10 +26,6 @@ CHAIN_SPREAD = 1.05
 FIRST_STAGE = re.compile(r"\.stage1(\\?\[\d+\\?\])?\$")
 # Repair may rebuffer a chain link with buffers or inverter pairs.
 REPEATER = re.compile(r"(BUF|HB|INV)\w*_ASAP7_75t_\w+$")
-
-
-class Failure(Exception):
-    pass
 
 
 def settings(path):
@@ -343,6 +341,17 @@ def check_layers(layout, config, report):
            f"{len(straps)} M9 straps, {len(pads)} grid vias on M7, {len(over)} of them inside a stripe")
 
 
+def chain_list(path):
+    """Flops of each chain in scan order, from a list of chain, clock and flop a line."""
+    chains = defaultdict(list)
+    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        words = line.split()
+        if len(words) != 3 or not words[0].isdigit():
+            raise Failure(f"{path}:{number}: cannot read '{line}'")
+        chains[int(words[0])].append(words[2])
+    return chains
+
+
 def chain_settings(config):
     """Clock of each chain as the flow's settings give it."""
     found = {}
@@ -357,8 +366,9 @@ def chain_settings(config):
     return found
 
 
-def check_chains(layout, directions, config, report):
+def check_chains(layout, directions, config, report, taken=None, listed=None):
     components, nets = layout["components"], layout["nets"]
+    taken = taken or {}
     net_of = {}
     for net, members in nets.items():
         for member in members:
@@ -403,11 +413,14 @@ def check_chains(layout, directions, config, report):
             net = net_of.get((driver, source))
         return None
 
-    # Spare flops belong on no chain, so they are left out by name.
-    spare_flops = {name for name, component in components.items()
-                   if component["master"].startswith("SDFH") and name.startswith("spare_")}
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")} - spare_flops
-    chains, faults = {}, []
+    # Spare flops belong on no chain, so they are left out by name, except
+    # those that an ECO took, which are registers like any other.
+    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    faults = taken_faults(components, taken)
+    taken_flops = {name for name in taken if name in flops and SPARE.fullmatch(name)}
+    spare_flops = {name for name in flops if name.startswith("spare_")} - taken_flops
+    scan_flops = flops - spare_flops
+    chains = {}
     for index in range(8):
         start = f"scan_in[{index}]"
         net = next((name for name, members in nets.items() if ("PIN", start) in members), None)
@@ -442,9 +455,24 @@ def check_chains(layout, directions, config, report):
     chained = sum(map(len, chains.values()))
     spares_stitched = stitched & spare_flops
     if spares_stitched:
-        faults.append(f"{len(spares_stitched)} spare flops on a chain, first {sorted(spares_stitched)[0]}")
+        faults.append(f"{len(spares_stitched)} spare flops on a chain, first {sorted(spares_stitched)[0]}, "
+                      "connected but not listed as taken")
         stitched -= spares_stitched
         chained -= len(spares_stitched)
+    for flop in sorted(taken_flops):
+        if flop not in stitched:
+            faults.append(f"{flop}, listed as taken for {taken[flop]}, is on no chain")
+        wanted = DOMAINS[SPARE.fullmatch(flop).group(1)]
+        if clock_of(flop) != wanted:
+            faults.append(f"{flop}, listed as taken for {taken[flop]}, is clocked by {clock_of(flop)}, wanted {wanted}")
+    if listed is not None:
+        for index in range(8):
+            layout_chain, listed_chain = chains.get(index, []), listed.get(index, [])
+            differ = next((position for position, (a, b) in enumerate(zip(layout_chain, listed_chain)) if a != b),
+                          None if len(layout_chain) == len(listed_chain) else min(len(layout_chain), len(listed_chain)))
+            if differ is not None:
+                faults.append(f"chain {index} of the chain list holds {len(listed_chain)} flops against "
+                              f"{len(layout_chain)} in the layout, first different at flop {differ}")
     if stitched != scan_flops or chained != len(scan_flops):
         faults.append(f"{len(scan_flops - stitched)} scan flops on no chain, {chained - len(stitched)} on two")
     for clock in sorted(set(CHAIN_CLOCKS.values())):
@@ -462,6 +490,8 @@ def check_chains(layout, directions, config, report):
     lengths = ", ".join(str(len(chains.get(index, []))) for index in range(8))
     report("chains", not faults, f"8 chains of {lengths} flops, one clock each, longest {longest} (even share {even}), "
            f"{len(spare_flops)} spare flops left out"
+           + (f", {len(taken_flops)} taken on a chain" if taken else "")
+           + (", as the chain list gives them" if listed is not None else "")
            if not faults else "; ".join(faults[:4]))
 
 
@@ -471,6 +501,8 @@ def main():
     parser.add_argument("--record", required=True, help="floorplan record of the flow")
     parser.add_argument("--config", required=True, help="flow settings")
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
+    parser.add_argument("--chains", help="chain list to compare with the chains traced in the DEF")
+    parser.add_argument("--taken", help="spares taken by an ECO: spare and description name a line")
     arguments = parser.parse_args()
 
     results = []
@@ -488,12 +520,14 @@ def main():
         layout = read_def(arguments.layout)
         config = settings(arguments.config)
         plan = record(arguments.record)
+        taken = read_taken(arguments.taken) if arguments.taken else None
+        listed = chain_list(arguments.chains) if arguments.chains else None
         check_outline(layout, plan, config, report)
         check_placed_area(layout, sizes, report)
         check_macros(layout, sizes, config, report)
         check_pins(layout, config, report)
         check_layers(layout, config, report)
-        check_chains(layout, directions, config, report)
+        check_chains(layout, directions, config, report, taken, listed)
     except (Failure, OSError, ValueError, KeyError, ZeroDivisionError) as error:
         print(f"check_floorplan: FAIL cannot check: {error}")
         return 1

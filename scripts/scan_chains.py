@@ -7,6 +7,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from spares import SPARE, Failure, read_taken, taken_faults
+
 CHAINS = 8
 CLOCKS = ("clk_core", "clk_word", "clk_ring")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
@@ -16,10 +18,6 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign"}
 SCAN_FLOP = re.compile(r"SDFH\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"(BUF|HB|CKBUF)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"(INV|CKINV)\w*_ASAP7_75t_\w+$")
-
-
-class Failure(Exception):
-    pass
 
 
 def pin_directions(paths):
@@ -81,10 +79,10 @@ def list_chains(path):
 def trace(index, masters, pins, loads, aliases, directions):
     """Follows chain index from its scan_in port to its scan_out port.
 
-    Returns the number of scan flops on the way and whether the path inverts,
-    counting the flops (SDFH drives only QN) and any inverters between them.
+    Returns the scan flops on the way and whether the path inverts, counting
+    the flops (SDFH drives only QN) and any inverters between them.
     """
-    net, inverted, length = f"scan_in[{index}]", 0, 0
+    net, inverted, flops = f"scan_in[{index}]", 0, []
     goal = f"scan_out[{index}]"
     while True:
         found, reached, waiting, seen = [], False, [(net, inverted)], set()
@@ -109,13 +107,13 @@ def trace(index, masters, pins, loads, aliases, directions):
                     continue
                 waiting.append((pins[instance][outputs[0]], parity ^ bool(INVERTER.match(master))))
         if not found and reached:
-            return length, inverted
+            return flops, inverted
         if len(found) != 1:
-            where = "scan_in" if length == 0 else f"flop {length}"
+            where = "scan_in" if not flops else f"flop {len(flops)}"
             raise Failure(f"chain {index}: {len(found)} scan inputs follow {where}, port reached: {reached}")
         flop, inverted = found[0]
-        length += 1
-        if length > len(masters):
+        flops.append(flop)
+        if len(flops) > len(masters):
             raise Failure(f"chain {index} loops")
         net = pins[flop].get("QN")
         if net is None:
@@ -126,9 +124,10 @@ def trace(index, masters, pins, loads, aliases, directions):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="placed or routed netlist")
-    parser.add_argument("--chains", required=True, help="chain list written at stitching")
+    parser.add_argument("--chains", required=True, help="chain list written at stitching, or by an ECO")
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
     parser.add_argument("--out", required=True, help="table for the bench: chain, length, inverting, clock")
+    parser.add_argument("--taken", help="spares taken by an ECO: spare and description name a line")
     arguments = parser.parse_args()
 
     try:
@@ -139,6 +138,7 @@ def main():
         directions = pin_directions(lefs)
         lengths, clocks = list_chains(arguments.chains)
         masters, pins, loads, aliases = read_netlist(arguments.netlist)
+        taken = read_taken(arguments.taken) if arguments.taken else {}
     except (Failure, OSError, UnicodeDecodeError) as error:
         print(f"scan_chains: cannot read the inputs: {error}")
         return 1
@@ -146,12 +146,14 @@ def main():
     # A chain that cannot be traced gets polarity -1, which the bench fails
     # after it has shown what the simulation saw.
     rows = []
+    traced_flops = set()
     on_chains = 0
     for index in range(CHAINS):
         try:
-            traced, inverted = trace(index, masters, pins, loads, aliases, directions)
-            on_chains += traced
-            note = "" if traced == lengths[index] else f", the netlist holds {traced}"
+            flops, inverted = trace(index, masters, pins, loads, aliases, directions)
+            traced_flops.update(flops)
+            on_chains += len(flops)
+            note = "" if len(flops) == lengths[index] else f", the netlist holds {len(flops)}"
             print(f"scan_chains: chain {index} on {clocks[index]} lists {lengths[index]} flops{note}, "
                   f"{'inverting' if inverted else 'not inverting'}")
             rows.append(f"{index} {lengths[index]} {int(inverted)} {clocks[index]}")
@@ -159,14 +161,24 @@ def main():
             print(f"scan_chains: {error}")
             rows.append(f"{index} {lengths[index]} -1 {clocks[index]}")
     print(f"scan_chains: longest chain {max(lengths.values())} flops")
-    # Spare flops belong on no chain, so they are left out of the count by name.
-    scan_flops = [name for name, master in masters.items() if SCAN_FLOP.match(master)]
-    spares = sum(1 for name in scan_flops if name.startswith("spare_"))
-    print(f"scan_chains: {on_chains} of {len(scan_flops) - spares} scan flops traced on the chains, "
-          f"{spares} spare flops left out")
+
+    # Spare flops belong on no chain, so they are left out of the count by
+    # name, except those that an ECO took, which must be on one.
+    scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
+    taken_flops = {name for name in taken if name in scan_flops and SPARE.fullmatch(name)}
+    spares = {name for name in scan_flops if name.startswith("spare_")} - taken_flops
+    faults = taken_faults(masters, taken)
+    stitched = sorted(traced_flops & spares)
+    if stitched:
+        faults.append(f"{len(stitched)} spare flops on a chain, first {stitched[0]}, connected but not listed as taken")
+    faults += [f"{flop}, listed as taken for {taken[flop]}, is on no chain" for flop in sorted(taken_flops - traced_flops)]
+    print(f"scan_chains: {on_chains} of {len(scan_flops) - len(spares)} scan flops traced on the chains, "
+          f"{len(spares)} spare flops left out" + (f", {len(taken_flops)} taken" if arguments.taken else ""))
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text("\n".join(rows) + "\n")
-    return 0
+    for fault in faults:
+        print(f"scan_chains: FAIL {fault}")
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of dsfec: their list, their check, their spread and a trial mapping of a change onto them."""
+"""Spare cells of dsfec: their list, their check, their spread and the mapping of a change onto them."""
 
 import argparse
 import csv
@@ -296,25 +296,63 @@ def driver(layout, masters, net):
     return found
 
 
+# list of spares taken
+
+def read_taken(path):
+    """Spares that an ECO took, each with the name in the change description that it serves."""
+    taken = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        words = text.split()
+        if len(words) != 2:
+            raise Failure(f"{path}:{number}: cannot read '{text}', wanted a spare and a description name")
+        if words[0] in taken:
+            raise Failure(f"{path}:{number}: {words[0]} is listed twice")
+        taken[words[0]] = words[1]
+    return taken
+
+
+def taken_faults(instances, taken):
+    """Names on the list of spares taken that are no spare cell among the instances."""
+    faults = []
+    for name in sorted(taken or {}):
+        match = SPARE.fullmatch(name)
+        if not match or match.group(1) not in DOMAINS or match.group(3) not in KINDS:
+            faults.append(f"{name}, listed as taken, is not a spare cell")
+        elif name not in instances:
+            faults.append(f"{name}, listed as taken, is not in the layout")
+        elif TIE.fullmatch(KINDS[match.group(3)]):
+            faults.append(f"{name}, listed as taken, is a tie cell, which stays with its cluster")
+    return faults
+
+
 # list
 
-def write_list(layout, out):
+def write_list(layout, out, taken=None):
     names = spare_cells(layout)
     if not names:
         raise Failure("the layout has no spare cells")
+    faults = taken_faults(layout.components, taken)
+    if faults:
+        raise Failure("; ".join(faults))
     out = Path(out)
     out.parent.mkdir(parents=True, exist_ok=True)
     with out.open("w", newline="") as handle:
         handle.write("# spare cells of dsfec, written by scripts/spares.py list; "
-                     "x_um and y_um are the lower-left corner of each cell\n")
+                     "x_um and y_um are the lower-left corner of each cell"
+                     + ("; taken names the element of the ECO's change that a taken spare serves" if taken is not None else "")
+                     + "\n")
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["name", "master", "x_um", "y_um"])
+        writer.writerow(["name", "master", "x_um", "y_um"] + (["taken"] if taken is not None else []))
         for name in names:
             component = layout.components[name]
             if component.x is None:
                 raise Failure(f"{name} is not placed")
-            writer.writerow([name, component.master, f"{component.x / layout.dbu:.3f}", f"{component.y / layout.dbu:.3f}"])
-    print(f"spares: {len(names)} spare cells listed in {out}")
+            writer.writerow([name, component.master, f"{component.x / layout.dbu:.3f}", f"{component.y / layout.dbu:.3f}"]
+                            + ([taken.get(name, "")] if taken is not None else []))
+    print(f"spares: {len(names)} spare cells listed in {out}" + (f", {len(taken)} taken" if taken is not None else ""))
 
 
 # check
@@ -342,8 +380,12 @@ def clock_port(layout, masters, net):
     return None, "the clock net loops" if net is not None else "an open buffer input on the way"
 
 
-def check(layout, masters):
-    faults = []
+def check(layout, masters, taken=None):
+    """Spare cells against their rules. A spare on the list of spares taken is
+    an ordinary cell of the ECO, so only its clock and open inputs are held to
+    its cluster's rules, and it must drive something."""
+    taken = taken or {}
+    faults = taken_faults(layout.components, taken)
     clusters = defaultdict(dict)
     names = spare_cells(layout)
     if not names:
@@ -381,15 +423,22 @@ def check(layout, masters):
                     if port != DOMAINS[domain]:
                         faults.append(f"{name}/{pin} on net {net} is not on {DOMAINS[domain]}: "
                                       + (reason or f"it reaches port {port}"))
-                else:
+                elif name not in taken:
                     sources = driver(layout, masters, net)
                     if len(sources) != 1 or sources[0][0] not in ties:
                         shown = ", ".join(f"{instance}/{source}" for instance, source in sources) or "nothing"
-                        faults.append(f"{name}/{pin} is on net {net}, driven by {shown}, not a tie cell of {prefix}")
-            for pin, net, others in loads(layout, master, name, prefix if name in ties else None):
+                        faults.append(f"{name}/{pin} is on net {net}, driven by {shown}, not a tie cell of {prefix}, "
+                                      "so the spare is connected but not listed as taken")
+            driven = loads(layout, master, name, prefix if name in ties else None)
+            if name in taken:
+                if not driven and name not in ties:
+                    faults.append(f"{name} is listed as taken for {taken[name]} but drives nothing")
+                continue
+            for pin, net, others in driven:
                 instance, load = others[0]
                 faults.append(f"{name}/{pin} drives {instance}/{load} on net {net} ({len(others)} loads), "
-                              "so the spare is in use")
+                              + ("so the tie net is in use outside its cluster" if name in ties
+                                 else "so the spare is connected but not listed as taken"))
     return faults, clusters
 
 
@@ -508,8 +557,8 @@ def tcl_words(line):
 
 
 def read_change(path):
-    """Gates of a change description, with the new nets and the registers whose D pins it splits off."""
-    gates, splits, nets = [], {}, set()
+    """Gates and new registers of a change description, with its new nets and the registers whose D pins it splits off."""
+    gates, splits, nets, registers = [], {}, set(), []
     for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
         if line.lstrip().startswith("#"):
             continue
@@ -522,16 +571,33 @@ def read_change(path):
             nets.add(words[1])
         elif words[0] == "gate" and len(words) >= 5 and len(words) % 2 == 1:
             pins = dict(zip(words[3::2], words[4::2]))
-            gates.append({"name": words[1], "master": words[2], "pins": pins})
+            gates.append({"name": words[1], "master": words[2], "pins": pins, "line": number})
+        elif words[0] == "register" and len(words) == 5 and words[3] == "D":
+            if words[2] not in DOMAINS:
+                raise Failure(f"{path}:{number}: register {words[1]} in domain {words[2]}, "
+                              f"wanted one of {', '.join(DOMAINS)}")
+            if not words[4].startswith("net:"):
+                raise Failure(f"{path}:{number}: the D pin of register {words[1]} is on {words[4]}, "
+                              "wanted a net of the change")
+            registers.append({"name": words[1], "domain": words[2], "net": words[4][4:], "line": number})
         elif words[0] != "signal":
             raise Failure(f"{path}:{number}: cannot read '{line.strip()}'")
     if not gates:
         raise Failure(f"{path}: no gates")
-    return gates, splits, nets
+    names = [register["name"] for register in registers]
+    if len(set(names)) != len(names):
+        raise Failure(f"{path}: a register is described twice")
+    for register in registers:
+        if register["net"] not in nets:
+            raise Failure(f"{path}:{register['line']}: register {register['name']} has its D pin on "
+                          f"{register['net']}, which no net line gives")
+    return gates, splits, nets, registers
 
 
-def driven_registers(gates, splits, nets):
-    """Registers that each gate drives, through the change's own gates."""
+def driven_registers(gates, splits, nets, new_registers=()):
+    """Registers that each gate drives, through the change's own gates, and the
+    existing registers that each new register drives through the gates that
+    read its QN."""
     readers = defaultdict(list)
     outputs = {}
     for gate in gates:
@@ -542,6 +608,9 @@ def driven_registers(gates, splits, nets):
         if not output.startswith("net:"):
             raise Failure(f"gate {gate['name']} has no output Y on a net of the change")
         outputs[gate["name"]] = output[4:]
+    loaded = defaultdict(list)
+    for register in new_registers:
+        loaded[register["net"]].append(register["name"])
 
     def registers(name, depth=0):
         if depth > len(gates):
@@ -551,12 +620,21 @@ def driven_registers(gates, splits, nets):
             return {splits[net]}
         if net not in nets:
             raise Failure(f"gate {name} drives {net}, neither a split register's net nor a new net")
-        found = set()
+        found = set(loaded.get(net, []))
         for reader in readers.get(net, []):
             found |= registers(reader, depth + 1)
         return found
 
-    return {gate["name"]: sorted(registers(gate["name"])) for gate in gates}
+    drives = {gate["name"]: sorted(registers(gate["name"])) for gate in gates}
+    new = {register["name"] for register in new_registers}
+    register_drives = {}
+    for register in new_registers:
+        found = set()
+        for gate in gates:
+            if f"qn:{register['name']}" in gate["pins"].values():
+                found |= set(drives[gate["name"]])
+        register_drives[register["name"]] = sorted(found - new)
+    return drives, register_drives
 
 
 def match(groups, candidates):
@@ -592,8 +670,10 @@ def match(groups, candidates):
 
 
 def trial(layout, masters, change, reach):
-    gates, splits, nets = read_change(change)
-    drives = driven_registers(gates, splits, nets)
+    """Spares for the change's new registers first, then for its gates, which
+    are measured to the spare flops that their new registers took."""
+    gates, splits, nets, new_registers = read_change(change)
+    drives, register_drives = driven_registers(gates, splits, nets, new_registers)
     spares = spare_cells(layout)
     if not spares:
         raise Failure("the layout has no spare cells")
@@ -607,57 +687,98 @@ def trial(layout, masters, change, reach):
             by_master[master].append(name)
     family_master = family_masters()
     places = {name: layout.centre(name, masters) for name in spares}
+    candidates, cells = {}, []
 
-    cells, candidates, plans = [], {}, []
+    def plan_cells(plan, parts, points, pool):
+        for index, part in enumerate(parts):
+            cell = (plan["element"]["name"], index, part)
+            master = family_master[part]
+            ranked = sorted((max(math.hypot(x - px, y - py) for px, py in points), name)
+                            for name in pool(master) for x, y in [places[name]])
+            candidates[cell] = [(name, distance) for distance, name in ranked if distance <= reach]
+            plan["cells"].append((cell, master, ranked[0] if ranked else None))
+            cells.append(cell)
+
+    def existing(registers, element):
+        for register in registers:
+            if register not in layout.components:
+                raise Failure(f"register {register} of {element} is not in the layout")
+        return [layout.centre(register, masters) for register in registers]
+
+    def serve(plans):
+        assigned = match([[cell for cell, _, _ in plan["cells"]] for plan in plans if plan["cells"]], candidates)
+        for plan in plans:
+            if plan["reason"]:
+                continue
+            reasons = defaultdict(int)
+            for cell, master, nearest in plan["cells"]:
+                if cell in assigned:
+                    continue
+                short = master.split("_")[0]
+                if nearest is None:
+                    reasons[f"the layout has no free {short} spare"] += 1
+                elif not candidates[cell]:
+                    reasons[f"no {short} spare within {reach:g} um of every register that it drives "
+                            f"(the nearest, {nearest[1]}, stands {nearest[0]:.1f} um from the farthest)"] += 1
+                else:
+                    reasons[f"the {short} spares within reach ({len(candidates[cell])}) serve other cells of the change"] += 1
+            plan["reason"] = "; ".join(reason + (f" ({count} cells)" if count > 1 else "")
+                                       for reason, count in reasons.items()) or None
+        return assigned
+
+    # New registers on free spare flops of their own domain
+    register_plans = []
+    for register in new_registers:
+        if register["name"] in layout.components:
+            raise Failure(f"new register {register['name']} is a cell of the layout already")
+        registers = register_drives[register["name"]]
+        element = {"name": register["name"], "master": KINDS["flop"], "line": register["line"]}
+        plan = {"element": element, "kind": "register", "registers": registers, "cells": [], "reason": None}
+        points = existing(registers, f"register {register['name']}")
+        if not points:
+            plan["reason"] = "its QN drives no register of the layout through the change's gates"
+        else:
+            domain = register["domain"]
+            plan_cells(plan, ("flop",), points,
+                       lambda master: [name for name in by_master.get(master, []) if name.startswith(f"spare_{domain}_")])
+        register_plans.append(plan)
+    assigned = serve(register_plans)
+    flop_of = {plan["element"]["name"]: assigned[plan["cells"][0][0]] for plan in register_plans
+               if not plan["reason"]}
+
+    # Gates, measured to the spare flop of each new register that they drive
+    gate_plans = []
     for gate in gates:
         function = FUNCTION.match(gate["master"])
         parts = DECOMPOSITIONS.get(function.group(1) if function else "")
         registers = drives[gate["name"]]
-        for register in registers:
-            if register not in layout.components:
-                raise Failure(f"register {register} of gate {gate['name']} is not in the layout")
-        points = [layout.centre(register, masters) for register in registers]
-        plan = {"gate": gate, "registers": registers, "cells": [], "reason": None}
+        plan = {"element": gate, "kind": "gate", "registers": registers, "cells": [], "reason": None}
+        unplaced = [register for register in registers if register in register_drives and register not in flop_of]
+        points = existing([register for register in registers if register not in register_drives],
+                          f"gate {gate['name']}")
+        points += [places[flop_of[register]] for register in registers if register in flop_of]
         if parts is None:
             plan["reason"] = f"no decomposition of {gate['master']} into the spare masters"
+        elif unplaced:
+            plan["reason"] = f"its new register {unplaced[0]} has no spare flop"
         elif not points:
             plan["reason"] = "it drives no register"
         else:
-            for index, part in enumerate(parts):
-                cell = (gate["name"], index, part)
-                master = family_master[part]
-                ranked = sorted((max(math.hypot(x - px, y - py) for px, py in points), name)
-                                for name in by_master.get(master, []) for x, y in [places[name]])
-                candidates[cell] = [(name, distance) for distance, name in ranked if distance <= reach]
-                plan["cells"].append((cell, master, ranked[0] if ranked else None))
-                cells.append(cell)
-        plans.append(plan)
+            plan_cells(plan, parts, points, lambda master: by_master.get(master, []))
+        gate_plans.append(plan)
+    assigned.update(serve(gate_plans))
 
-    assigned = match([[cell for cell, _, _ in plan["cells"]] for plan in plans if plan["cells"]], candidates)
-    for plan in plans:
-        if plan["reason"]:
-            continue
-        reasons = defaultdict(int)
-        for cell, master, nearest in plan["cells"]:
-            if cell in assigned:
-                continue
-            short = master.split("_")[0]
-            if nearest is None:
-                reasons[f"the layout has no {short} spare"] += 1
-            elif not candidates[cell]:
-                reasons[f"no {short} spare within {reach:g} um of every register that it drives "
-                        f"(the nearest, {nearest[1]}, stands {nearest[0]:.1f} um from the farthest)"] += 1
-            else:
-                reasons[f"the {short} spares within reach ({len(candidates[cell])}) serve other cells of the change"] += 1
-        plan["reason"] = "; ".join(reason + (f" ({count} cells)" if count > 1 else "")
-                                   for reason, count in reasons.items()) or None
     distance_of = {cell: dict(candidates[cell])[spare] for cell, spare in assigned.items()}
-    return plans, assigned, distance_of, cells
+    return register_plans + gate_plans, assigned, distance_of, cells
 
 
-def write_trial(layout, masters, change, reach, out):
-    plans, assigned, distance_of, cells = trial(layout, masters, change, reach)
-    mapped = [plan for plan in plans if not plan["reason"]]
+def write_trial(result, reach, out):
+    plans, assigned, distance_of, cells = result
+    gate_plans = [plan for plan in plans if plan["kind"] == "gate"]
+    register_plans = [plan for plan in plans if plan["kind"] == "register"]
+    gate_cells = [cell for plan in gate_plans for cell, _, _ in plan["cells"]]
+    mapped = [plan for plan in gate_plans if not plan["reason"]]
+    registers_mapped = [plan for plan in register_plans if not plan["reason"]]
     needed = defaultdict(int)
     found = defaultdict(int)
     for cell in cells:
@@ -666,13 +787,17 @@ def write_trial(layout, masters, change, reach, out):
         found[master] += cell in assigned
 
     functions = {}
-    for plan in plans:
-        function = FUNCTION.match(plan["gate"]["master"])
+    for plan in gate_plans:
+        function = FUNCTION.match(plan["element"]["master"])
         parts = DECOMPOSITIONS.get(function.group(1) if function else "", ())
         if len(parts) > 1:
             functions[function.group(1)] = " + ".join(part.upper() for part in parts)
     written = ", ".join(f"{function} as {parts}" for function, parts in functions.items())
 
+    summary = f"{len(mapped)} of {len(gate_plans)} gates"
+    if register_plans:
+        summary += f", {len(registers_mapped)} of {len(register_plans)} registers"
+    summary += f" and {len(assigned)} of {len(cells)} cells found a spare"
     lines = [
         ".. written by scripts/spares.py trial",
         "",
@@ -680,13 +805,22 @@ def write_trial(layout, masters, change, reach, out):
         "Trial mapping onto the spares",
         "=============================",
         "",
-        f"Each of the change's {len(plans)} gates is written in the spare masters, {len(cells)} cells in all"
+        f"Each of the change's {len(gate_plans)} gates is written in the spare masters, {len(gate_cells)} cells in all"
         + (f" ({written})" if written else "") + ".",
         f"Each cell is given a free spare of its master within {reach:g} um of every register that its gate",
         "drives, measured between cell centres. A spare serves one cell at most, and whole gates are served",
         "first. Nothing is applied to the layout.",
+    ]
+    if register_plans:
+        lines += [
+            "",
+            "The change's new registers are placed first. Each takes a free spare flop of its own clock domain,",
+            "the one nearest to the registers that its QN drives through the change's gates, and the gates that",
+            "drive a new register are then measured to that flop.",
+        ]
+    lines += [
         "",
-        f"{len(mapped)} of {len(plans)} gates and {len(assigned)} of {len(cells)} cells found a spare"
+        summary
         + (f", the farthest {max(distance_of.values()):.1f} um from its farthest register." if distance_of else "."),
         "",
         ".. list-table::",
@@ -698,55 +832,98 @@ def write_trial(layout, masters, change, reach, out):
     ]
     for master in needed:
         lines += [f"   * - ``{master}``", f"     - {needed[master]}", f"     - {found[master]}"]
-    lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - Gate", "     - Master", "     - Registers",
-              "     - Spares (distance to the farthest register)"]
+    lines += ["", ".. list-table::", "   :header-rows: 1", "",
+              "   * - Gate or register" if register_plans else "   * - Gate",
+              "     - Master", "     - Registers", "     - Spares (distance to the farthest register)"]
     for plan in plans:
-        gate = plan["gate"]
+        element = plan["element"]
         if plan["reason"]:
             result = f"none: {plan['reason']}"
         else:
             result = ", ".join(f"``{assigned[cell]}`` ({distance_of[cell]:.1f} um)" for cell, _, _ in plan["cells"])
-        lines += [f"   * - ``{gate['name']}``", f"     - ``{gate['master']}``", f"     - {len(plan['registers'])}",
-                  f"     - {result}"]
+        lines += [f"   * - ``{element['name']}``", f"     - ``{element['master']}``",
+                  f"     - {len(plan['registers'])}", f"     - {result}"]
     text = "\n".join(lines) + "\n"
     Path(out).parent.mkdir(parents=True, exist_ok=True)
     Path(out).write_text(text)
-    print(f"spares: {len(mapped)} of {len(plans)} gates and {len(assigned)} of {len(cells)} cells found a spare "
-          f"within {reach:g} um, report in {out}")
+    print(f"spares: {summary} within {reach:g} um, report in {out}")
     for plan in plans:
         if plan["reason"]:
-            print(f"spares: {plan['gate']['name']} not mapped: {plan['reason']}")
+            print(f"spares: {plan['element']['name']} not mapped: {plan['reason']}")
+
+
+# map
+
+def write_map(result, change, map_out):
+    """The spare of each gate and new register, for the ECO stage. Every one must
+    be served, by a spare of its own master, or nothing is written."""
+    plans, assigned, distance_of, _ = result
+    faults = []
+    for plan in plans:
+        element = plan["element"]
+        if plan["reason"]:
+            faults.append(f"{element['name']} found no spare: {plan['reason']}")
+        elif len(plan["cells"]) != 1 or plan["cells"][0][1] != element["master"]:
+            faults.append(f"{element['name']} is {element['master']}, which is no spare master, "
+                          "and the ECO takes a spare of the gate's own master")
+    out = Path(map_out)
+    if faults:
+        for fault in faults:
+            print(f"spares: FAIL {fault}")
+        # A map left from an earlier run must not reach the ECO stage.
+        out.unlink(missing_ok=True)
+        print(f"spares: FAIL {len(faults)} of {len(plans)} gates and registers not mapped, no map written")
+        return 1
+
+    lines = [f"# spares for {change}, written by scripts/spares.py map: name, spare, master, distance_um"]
+    for plan in sorted(plans, key=lambda plan: plan["element"]["line"]):
+        cell = plan["cells"][0][0]
+        spare = assigned[cell]
+        lines.append(f"{plan['element']['name']} {spare} {plan['element']['master']} {distance_of[cell]:.2f}")
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text("\n".join(lines) + "\n")
+    farthest = max(distance_of.values())
+    print(f"spares: PASS, {len(plans)} gates and registers mapped onto spares of their masters, "
+          f"the farthest {farthest:.1f} um from its farthest register, map in {out}")
+    return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    listing = commands.add_parser("list", help="CSV of the spare cells: name, master, x_um, y_um")
+    listing = commands.add_parser("list", help="CSV of the spare cells: name, master, x_um, y_um and, with --taken, taken")
     listing.add_argument("--def", dest="layout", required=True)
     listing.add_argument("--out", required=True)
     checking = commands.add_parser("check", help="tie nets, clocks, open outputs, fixed places and complete clusters")
     spread = commands.add_parser("distances", help="largest distance from a standard cell to the nearest spare of each master")
     spread.add_argument("--out")
-    mapping = commands.add_parser("trial", help="trial mapping of a gate change onto free spares")
-    mapping.add_argument("--change", required=True, help="gate change description")
-    mapping.add_argument("--reach", type=float, default=REACH_UM, help="largest distance to a driven register, in um")
-    mapping.add_argument("--out", required=True, help="report (.rst)")
-    for command in (checking, spread, mapping):
+    trying = commands.add_parser("trial", help="trial mapping of a gate change onto free spares")
+    trying.add_argument("--out", required=True, help="report (.rst)")
+    mapping = commands.add_parser("map", help="spare of each gate and new register of a change, for the ECO stage")
+    mapping.add_argument("--out", help="report (.rst), as trial writes it")
+    mapping.add_argument("--map", dest="map_out", required=True, help="name, spare, master and distance_um a line")
+    for command in (trying, mapping):
+        command.add_argument("--change", required=True, help="gate change description")
+        command.add_argument("--reach", type=float, default=REACH_UM, help="largest distance to a driven register, in um")
+    for command in (checking, spread, trying, mapping):
         command.add_argument("--def", dest="layout", required=True)
         command.add_argument("--platform", required=True, help="ASAP7 platform folder")
+    for command in (listing, checking):
+        command.add_argument("--taken", help="spares taken by an ECO: spare and description name a line")
     arguments = parser.parse_args()
 
     try:
         layout = read_def(arguments.layout)
+        taken = read_taken(arguments.taken) if getattr(arguments, "taken", None) else None
         if arguments.command == "list":
-            write_list(layout, arguments.out)
+            write_list(layout, arguments.out, taken)
             return 0
         masters = read_lef(arguments.platform)
         missing = sorted({component.master for component in layout.components.values()} - set(masters))
         if missing:
             raise Failure(f"no LEF for {', '.join(missing[:3])}")
         if arguments.command == "check":
-            faults, clusters = check(layout, masters)
+            faults, clusters = check(layout, masters, taken)
             for fault in faults:
                 print(f"spares: FAIL {fault}")
             domains = defaultdict(int)
@@ -754,20 +931,27 @@ def main():
                 domains[domain] += 1
             shown = ", ".join(f"{domain} {count}" for domain, count in sorted(domains.items())) or "none"
             cells = sum(len(members) for members in clusters.values())
-            print(f"spares: {'FAIL' if faults else 'PASS'}, {cells} spare cells in {len(clusters)} clusters ({shown}), "
-                  f"{len(faults)} faults")
+            listed = f", {len(taken)} taken" if taken is not None else ""
+            print(f"spares: {'FAIL' if faults else 'PASS'}, {cells} spare cells in {len(clusters)} clusters ({shown})"
+                  f"{listed}, {len(faults)} faults")
             return 1 if faults else 0
         if arguments.command == "distances":
             faults = write_distances(layout, masters, arguments.out)
             for fault in faults:
                 print(f"spares: FAIL {fault}")
             return 1 if faults else 0
-        write_trial(layout, masters, arguments.change, arguments.reach, arguments.out)
+        result = trial(layout, masters, arguments.change, arguments.reach)
+        if arguments.command == "trial" or arguments.out:
+            write_trial(result, arguments.reach, arguments.out)
+        if arguments.command == "map":
+            return write_map(result, arguments.change, arguments.map_out)
         return 0
     except (Failure, OSError, ValueError, KeyError) as error:
         task = {"list": "list the spares", "check": "check the spares", "distances": "measure the spread",
-                "trial": "map the change"}[arguments.command]
+                "trial": "map the change", "map": "map the change"}[arguments.command]
         print(f"spares: FAIL cannot {task}: {error}")
+        if arguments.command == "map":
+            Path(arguments.map_out).unlink(missing_ok=True)
         return 1
 
 
