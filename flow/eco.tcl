@@ -1,16 +1,9 @@
-# Functional ECO on the routed block: the gate change that ECO_CHANGE
-# describes
+# Metal-only ECO on the routed block: the change of ECO_CHANGE made on the
+# spare cells that SPARE_MAP assigns, with every cell left in place
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/checks.tcl
-source $flow_dir/report.tcl
-source $flow_dir/modes.tcl
-source $::env(LAYOUT_HOOKS)
-source $::env(ECO_HOOKS)
 
 read_db $::env(START_DB)
-set ::clock_tree_built 1
-read_modes
-set_wire_values
 puts "threads: [thread_count]"
 
 set block [ord::get_db_block]
@@ -18,322 +11,185 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $stage_dir/reports
 file mkdir $reports
 
-foreach scene [get_scenes] {
-    read_spef -corner [get_name $scene] $::env(START_SPEF)
-}
-report_stage $reports/start
-set start_setup {}
-foreach scene {slow shift_slow} {
-    dict set start_setup $scene [lindex [scene_slack $scene max] 0]
-}
-
-# Start cells
-set masters {}
-set locations {}
+set start_cells {}
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set locations [$inst getName] [$inst getLocation]
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-lassign [split $signal_layers -] bottom_layer top_layer
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -start_incremental
-
-# The change, from its description, which the netlist stage applies to the
-# synthesised netlist too. Each new gate takes the copy of a signal whose
-# driver stands closest to the register that it drives.
+# Reconnect the spares
 source $flow_dir/eco_change.tcl
+load_spare_map $::env(SPARE_MAP)
 apply_change $::env(ECO_CHANGE)
-puts "cells: [llength $added] added by the change"
+puts "cells: [llength $added] spares taken by the change"
 
-# Placement of the new cells
-# Each goes to the middle of the cells that it connects to, taken in the
-# order of creation, and only the new cells move in legalisation.
-set located {}
-foreach inst $added {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
+# Scan chain
+# A new register joins the core chain that keeps the chains within one flop
+# of each other, between the two flops whose link it lengthens least. Its
+# successor's scan input leaves the old link net, which is then routed again
+# from its driver to the new flop.
+proc read_chains {file} {
+    set chains {}
+    set in [open $file]
+    foreach line [split [read $in] \n] {
+        if {[string trim $line] eq ""} {
             continue
         }
-        foreach other [$net getITerms] {
-            set owner [$other getInst]
-            if {$owner ni $added || $owner in $located} {
-                lassign [$owner getLocation] x y
-                lappend xs $x
-                lappend ys $y
+        # Names stay as written, with the DEF's escapes
+        if {![regexp {^(\d+) (\S+) (\S+)$} $line -> index clock name]} {
+            error "scan chain: cannot read '$line' in $file"
+        }
+        dict lappend chains $index [list $clock $name]
+    }
+    close $in
+    return $chains
+}
+
+proc inst_of {name} {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL"} {
+        error "scan chain: no cell $name in the layout"
+    }
+    return $inst
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    lassign [centre $a] ax ay
+    lassign [centre $b] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set chains [read_chains $::env(START_CHAINS)]
+set lengths {}
+dict for {index flops} $chains {
+    if {[lindex $flops 0 0] eq "clk_core"} {
+        dict set lengths $index [llength $flops]
+    }
+}
+set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
+
+dict for {name inst} $new_registers {
+    set best ""
+    dict for {index flops} $chains {
+        if {![dict exists $lengths $index] || [dict get $lengths $index] != $shortest} {
+            continue
+        }
+        for {set i 1} {$i < [llength $flops]} {incr i} {
+            set before [inst_of [lindex $flops [expr {$i - 1}] 1]]
+            set after [inst_of [lindex $flops $i 1]]
+            set link [[$after findITerm SI] getNet]
+            if {[llength [$link getITerms]] != 2} {
+                continue
+            }
+            set detour [expr {[distance $before $inst] + [distance $inst $after] - [distance $before $after]}]
+            if {$best eq "" || $detour < $best_detour} {
+                set best [list $index $i]
+                set best_detour $detour
             }
         }
     }
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend located $inst
+    if {$best eq ""} {
+        error "scan chain: no link of a core chain of $shortest flops for $name"
+    }
+    lassign $best index position
+    set flops [dict get $chains $index]
+    set after [inst_of [lindex $flops $position 1]]
+    set link [[$after findITerm SI] getNet]
+    set enable [[$after findITerm SE] getNet]
+    reconnect [$inst findITerm SI] $link
+    reconnect [$inst findITerm SE] $enable
+    reconnect [$after findITerm SI] [[$inst findITerm QN] getNet]
+    dict set chains $index [linsert $flops $position [list clk_core [$inst getName]]]
+    puts [format "scan: %s on chain %d between %s and %s, %.1f um longer" [$inst getName] $index \
+              [lindex $flops [expr {$position - 1}] 1] [lindex $flops $position 1] [expr {double($best_detour) / $dbu}]]
 }
 
-# Fillers taken out of the rows, all of them or those around each of CELLS,
-# as a record to put them back from
-proc take_out_fillers {cells} {
-    global dbu
-    set block [ord::get_db_block]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set boxes {}
-    foreach inst [expr {$cells eq "all" ? {} : $cells}] {
-        lassign [$inst getLocation] x y
-        set reach [expr {max(1.0 * $dbu, 3 * [[$inst getMaster] getWidth])}]
-        lappend boxes [list [expr {$x - $reach}] [expr {$y - $row_height}] [expr {$x + $reach}] [expr {$y + 2 * $row_height}]]
+set out [open $stage_dir/scan_chains.txt w]
+foreach index [lsort -integer [dict keys $chains]] {
+    foreach entry [dict get $chains $index] {
+        puts $out "$index [lindex $entry 0] [lindex $entry 1]"
     }
-    set freed {}
-    foreach other [$block getInsts] {
-        if {![string match FILLER* [[$other getMaster] getName]]} {
-            continue
-        }
-        set box [$other getBBox]
-        set near [expr {$cells eq "all"}]
-        foreach area $boxes {
-            lassign $area x0 y0 x1 y1
-            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                set near 1
-                break
+}
+close $out
+
+foreach net $tie_nets {
+    $net setDoNotTouch 1
+}
+
+# Taken spares
+set out [open $stage_dir/spares_taken.txt w]
+puts $out "# spares taken by the change and the names of the change that they carry"
+foreach entry $taken {
+    lassign $entry spare name
+    puts $out "$spare $name"
+}
+close $out
+
+# Every cell stands where it stood, with its master
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        error "eco: cell $name is new"
+    }
+    if {[dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        error "eco: cell $name changed master or place"
+    }
+}
+if {[llength [$block getInsts]] != [dict size $start_cells]} {
+    error "eco: [expr {[dict size $start_cells] - [llength [$block getInsts]]}] cells removed"
+}
+
+# Nets to route
+# A net that lost a pin loses its wire, which still reaches that pin. A net
+# that only gained pins keeps its wire and is given branches. A net routed
+# again must lie below M6 already, since the layers above stay as they are.
+proc highest_layer {wire} {
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    set highest 0
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
             }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
         }
-        if {$near} {
-            dict set freed [$other getName] [list [[$other getMaster] getName] [$other getLocation] [$other getOrient]]
-            odb::dbInst_destroy $other
-        }
+        set highest [expr {max($highest, [$layer getRoutingLevel])}]
     }
-    return $freed
+    return $highest
 }
 
-# Legalisation of new cells with every other cell locked. The fillers in
-# FREED go back wherever no new cell landed and no resized cell grew, and
-# those that stay out are returned.
-proc legalise {new_cells freed {resized {}}} {
-    set block [ord::get_db_block]
-    set held {}
-    foreach inst [$block getInsts] {
-        if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-
-    set removed {}
-    dict for {name record} $freed {
-        lassign $record master location orient
-        lassign $location x y
-        set cell [[ord::get_db] findMaster $master]
-        set x1 [expr {$x + [$cell getWidth]}]
-        set y1 [expr {$y + [$cell getHeight]}]
-        set covered 0
-        foreach inst [concat $new_cells $resized] {
-            set box [$inst getBBox]
-            if {[$box xMax] > $x && [$box xMin] < $x1 && [$box yMax] > $y && [$box yMin] < $y1} {
-                set covered 1
-                break
-            }
-        }
-        if {$covered} {
-            lappend removed $name
-            continue
-        }
-        set filler [odb::dbInst_create $block $cell $name]
-        $filler setOrient $orient
-        $filler setLocation $x $y
-        $filler setPlacementStatus PLACED
-    }
-    return $removed
-}
-
-# Every start cell must stand where it stood
-proc check_start_places {} {
-    global locations
-    set moved {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
-            lappend moved $name
-        }
-    }
-    if {[llength $moved]} {
-        error "start cells moved: $moved"
-    }
-}
-
-# Detailed routing of NETS from scratch, since the detailed router keeps
-# every wire that it finds
-proc route_again {nets} {
-    global reports bottom_layer top_layer stage_dir
-    foreach net $nets {
+set out [open $stage_dir/route_nets.txt w]
+set counts {new 0 whole 0 branch 0}
+foreach net $touched {
+    if {$net in $new_nets} {
+        set kind new
+    } elseif {$net in $lost} {
+        set kind whole
         set wire [$net getWire]
         if {$wire ne "NULL"} {
+            if {[highest_layer $wire] > 5} {
+                error "eco: net [$net getName] lost a pin, and its wire reaches above M5"
+            }
             odb::dbWire_destroy $wire
         }
+    } else {
+        set kind branch
     }
-    global_route -end_incremental
-    puts "route: [llength $nets] nets to route again"
-
-    detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-    set violations [detailed_route_num_drvs]
-    set faults [count_wiring_faults]
-    puts "route: $violations violations after detailed routing, $faults opens or dead ends"
-    if {$violations || $faults} {
-        write_db $stage_dir/unclean.odb
-        error "routing left $violations violations and $faults opens or dead ends, database in $stage_dir/unclean.odb"
-    }
-    check_constrained
-    check_macros
-    check_supplies
-}
-
-# Databases, netlist and extraction under NAME, and the timing on it. The
-# databases are written before the extraction, which drops the router's
-# patches.
-proc extract {name} {
-    global stage_dir platform reports
-    write_stage $name
-    write_verilog $stage_dir/$name.v
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $stage_dir/$name.spef
-    foreach scene [get_scenes] {
-        read_spef -corner [get_name $scene] $stage_dir/$name.spef
-    }
-    report_stage $reports/$name
-}
-
-# Misses against the release's aims: hold at every corner and mode, and
-# setup at SS no worse than at the start or than the margin
-proc timing_misses {step} {
-    global hold_aim setup_margin start_setup
-    set worst_hold ""
-    foreach scene [get_scenes] {
-        set slack [lindex [scene_slack [get_name $scene] min] 0]
-        if {$worst_hold eq "" || $slack < $worst_hold} {
-            set worst_hold $slack
-        }
-    }
-    puts [format "hold: worst %.1f ps after the %s, aim %.1f ps" $worst_hold $step $hold_aim]
-    set misses {}
-    if {$worst_hold < $hold_aim} {
-        lappend misses hold
-    }
-    foreach scene {slow shift_slow} {
-        set before [dict get $start_setup $scene]
-        set after [lindex [scene_slack $scene max] 0]
-        puts [format "setup: %s %.1f ps at the start, %.1f ps after the %s" $scene $before $after $step]
-        if {$after < min($before, $setup_margin) && "setup" ni $misses} {
-            lappend misses setup
-        }
-    }
-    return $misses
-}
-
-# Placement and routing of the change
-# The rows are filled, so the fillers around each new cell's spot are taken
-# out first.
-set removed [legalise $added [take_out_fillers $added]]
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-check_start_places
-puts "cells: [llength $removed] fillers removed under the new cells"
-set out [open $reports/removed.txt w]
-foreach name [lsort $removed] {
-    puts $out $name
+    dict incr counts $kind
+    puts $out "[$net getName] $kind"
 }
 close $out
-set out [open $reports/added.txt w]
-foreach inst $added {
-    lassign [$inst getLocation] x y
-    puts $out [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
-                   [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-close $out
-set out [open $reports/nets.txt w]
-foreach net [lsort [lmap net $touched { $net getName }]] {
-    puts $out $net
-}
-close $out
-route_again $touched
-extract eco
-set final eco
+puts "route: [llength $touched] nets to route, [dict get $counts new] new, [dict get $counts whole] whole,\
+      [dict get $counts branch] with branches"
 
-# Repair round
-# The aim is the release's hold aim unless ECO_HOLD_AIM raises it, which
-# serves to try this round on a change that needs none.
-set hold_aim [expr {[info exists ::env(ECO_HOLD_AIM)] ? $::env(ECO_HOLD_AIM) : $routed_hold_margin}]
-set misses [timing_misses change]
-if {[llength $misses]} {
-    set eco_masters {}
-    foreach inst [$block getInsts] {
-        dict set eco_masters [$inst getName] [[$inst getMaster] getName]
-    }
-    # The resizer moves a cell that it resizes, so every cell is locked
-    # during the repair, which then only adds buffers.
-    set freed [take_out_fillers all]
-    global_route -start_incremental
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    if {"setup" in $misses} {
-        repair_setup_in_place $setup_margin
-    }
-    if {"hold" in $misses} {
-        repair_hold_in_place $hold_aim $setup_margin
-    }
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-
-    set repair_added {}
-    set repair_resized {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $eco_masters $name]} {
-            lappend repair_added $inst
-        } elseif {[dict get $eco_masters $name] ne [[$inst getMaster] getName]} {
-            lappend repair_resized $inst
-        }
-    }
-    set removed_by_repair [legalise $repair_added $freed $repair_resized]
-    filler_placement $filler_cells
-    global_connect
-    check_placement -verbose
-    check_start_places
-    puts "cells: [llength $repair_added] added and [llength $repair_resized] resized by the repair,\
-          [llength $removed_by_repair] fillers removed under them"
-
-    set repair_touched {}
-    foreach inst [concat $repair_added $repair_resized] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && $net ni $repair_touched} {
-                lappend repair_touched $net
-            }
-        }
-    }
-    route_again $repair_touched
-    extract repair
-    set final repair
-    set misses [timing_misses repair]
-    if {[llength $misses]} {
-        error "the repair left $misses under the release's aims"
-    }
-}
-
-write_stage final
-file copy -force $stage_dir/$final.v $stage_dir/final.v
-file copy -force $stage_dir/$final.spef $stage_dir/final.spef
-puts "netlist: $stage_dir/final.v"
+write_def $stage_dir/patched.def
+puts "layout: $stage_dir/patched.def"
