@@ -13,19 +13,19 @@ signal sfc_not_done {u_frame_sync.sfc_done$_DFF_P_} QN same
 signal sfc_not_ok {u_frame_sync.sfc_ok$_DFFE_PP_} QN same
 
 net eco_sfc_run_d
-net eco_sfc_checked
+net eco_sfc_done_ok
 net eco_sfc_run_held
-net eco_sfc_run_enable
+net eco_sfc_in_sync
 net eco_sfc_mismatch_n
 register u_frame_sync.sfc_run core D net:eco_sfc_run_d
 split {u_frame_sync.sfc_mismatch$_DFF_P_} eco_sfc_mismatch_d
 
 # sfc_run: cleared in reset and outside PRESYNC and SYNC, takes the old
 # mismatch pulse at each checked structure, held otherwise
-gate eco_sfc_checked NOR2x1_ASAP7_75t_R A signal:sfc_not_done B signal:sfc_not_ok Y net:eco_sfc_checked
-gate eco_sfc_run_hold NOR2x1_ASAP7_75t_R A qn:u_frame_sync.sfc_run B net:eco_sfc_checked Y net:eco_sfc_run_held
-gate eco_sfc_run_enable NOR2x1_ASAP7_75t_R A signal:core_in_reset B signal:not_synced Y net:eco_sfc_run_enable
-gate eco_sfc_run_next OA21x2_ASAP7_75t_R A1 {old:u_frame_sync.sfc_mismatch$_DFF_P_} A2 net:eco_sfc_run_held B net:eco_sfc_run_enable Y net:eco_sfc_run_d
+gate eco_sfc_checked NOR2x1_ASAP7_75t_R A signal:sfc_not_done B signal:sfc_not_ok Y net:eco_sfc_done_ok
+gate eco_sfc_run_hold NOR2x1_ASAP7_75t_R A qn:u_frame_sync.sfc_run B net:eco_sfc_done_ok Y net:eco_sfc_run_held
+gate eco_sfc_run_enable NOR2x1_ASAP7_75t_R A signal:core_in_reset B signal:not_synced Y net:eco_sfc_in_sync
+gate eco_sfc_run_next OA21x2_ASAP7_75t_R A1 {old:u_frame_sync.sfc_mismatch$_DFF_P_} A2 net:eco_sfc_run_held B net:eco_sfc_in_sync Y net:eco_sfc_run_d
 
 # sfc_mismatch: the old pulse unless a run is under way
 gate eco_sfc_mismatch_nand NAND2x1_ASAP7_75t_R A {old:u_frame_sync.sfc_mismatch$_DFF_P_} B qn:u_frame_sync.sfc_run Y net:eco_sfc_mismatch_n

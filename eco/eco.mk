@@ -239,9 +239,13 @@ eco-splice-cases:
 eco-cases: eco-splice-cases mask-list-same mask-list-case
 
 # The ECO's routed netlist against its synthesised netlist, the netlist
-# stage's output, which make eco-equiv-netlist proves equal to the changed RTL
+# stage's output, which make eco-equiv-netlist proves equal to the changed
+# RTL. ECO_ROUTED_UNDER_TEST names another routed netlist for the failing
+# case: release 1.3's must fail.
 .PHONY: eco-equiv-routed
 
+ECO_ROUTED_UNDER_TEST ?= $(ECO_DIR)/final.v
+
 eco-equiv-routed: $(ECO_NETLIST)
-	@test -s $(ECO_DIR)/final.v || { echo "eco-equiv-routed: no $(ECO_DIR)/final.v, which make eco builds"; exit 1; }
-	$(call prove_netlists,$(ECO_BUILD)/equiv_routed,$(ECO_NETLIST),$(ECO_DIR)/final.v,$(EQUIV_LIBERTY))
+	@test -s $(ECO_ROUTED_UNDER_TEST) || { echo "eco-equiv-routed: no $(ECO_ROUTED_UNDER_TEST), which make eco builds"; exit 1; }
+	$(call prove_netlists,$(ECO_BUILD)/equiv_routed,$(ECO_NETLIST),$(ECO_ROUTED_UNDER_TEST),$(EQUIV_LIBERTY))

@@ -161,6 +161,10 @@ proc new_net {name} {
     if {[$block findNet $name] ne "NULL"} {
         error "eco change: net $name exists already"
     }
+    # A netlist reader refuses a net and a cell of one name
+    if {[$block findInst $name] ne "NULL"} {
+        error "eco change: net $name has the name of a cell"
+    }
     set net [odb::dbNet_create $block $name]
     lappend new_nets $net
     touch $net
@@ -181,6 +185,9 @@ proc add_gate {name master pins} {
     } else {
         if {[$block findInst $name] ne "NULL"} {
             error "eco change: cell $name exists already"
+        }
+        if {[$block findNet $name] ne "NULL"} {
+            error "eco change: cell $name has the name of a net"
         }
         set inst [odb::dbInst_create $block $cell $name]
         lappend added $inst

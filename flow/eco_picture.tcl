@@ -63,8 +63,12 @@ set y0 [expr {double($bottom) / $dbu - $margin}]
 set x1 [expr {double($right) / $dbu + $margin}]
 set y1 [expr {double($top) / $dbu + $margin}]
 set microns_per_pixel [expr {max($x1 - $x0, $y1 - $y0) / 800}]
-save_image -area [list $x0 $y0 $x1 $y1] -resolution $microns_per_pixel -display_option {Blockages/Routing false} \
-    $::env(PICTURE_FILE)
+# The layers above M5, which the ECO leaves as they are, are hidden
+set hidden [list -display_option {Blockages/Routing false} -display_option {Blockages/Placement false}]
+foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
+    lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -area [list $x0 $y0 $x1 $y1] -resolution $microns_per_pixel {*}$hidden $::env(PICTURE_FILE)
 
 # Taken spares outlined, by ImageMagick
 set draw {}
