@@ -165,8 +165,7 @@ eco-final: $(ECO_DB) $(ECO_SRC)/patched.txt
 	$(ECO_MAKE) final
 
 eco-checks: eco-final $(ECO_NETLIST)
-	$(ECO_MAKE) equiv-final
-	$(MAKE) --no-print-directory eco-equiv-netlist
+	$(MAKE) --no-print-directory eco-equiv-netlist eco-equiv-routed
 	$(ECO_MAKE) scan-flush reset-x targets CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DEF=$(ECO_DIR)/final.def
 	$(ECO_MAKE) spares-check SPARES_DEF=$(ECO_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_DIR)/final.def --record $(FLOORPLAN_DIR)/floorplan.txt \
@@ -249,3 +248,12 @@ ECO_ROUTED_UNDER_TEST ?= $(ECO_DIR)/final.v
 eco-equiv-routed: $(ECO_NETLIST)
 	@test -s $(ECO_ROUTED_UNDER_TEST) || { echo "eco-equiv-routed: no $(ECO_ROUTED_UNDER_TEST), which make eco builds"; exit 1; }
 	$(call prove_netlists,$(ECO_BUILD)/equiv_routed,$(ECO_NETLIST),$(ECO_ROUTED_UNDER_TEST),$(EQUIV_LIBERTY))
+
+# The ECO's routed netlist straight against the changed RTL. It ends
+# undecided (exit 2) on release 1.4, since the checker pairs no register of
+# the RTL with the spare flop that holds sfc_run, so it is not part of
+# eco-checks; eco-equiv-netlist and eco-equiv-routed prove the two steps.
+.PHONY: eco-equiv-direct
+
+eco-equiv-direct: eco-final
+	$(ECO_MAKE) equiv-final
