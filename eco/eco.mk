@@ -175,6 +175,13 @@ eco-checks: eco-final $(ECO_NETLIST)
 eco-views: eco-final
 	$(ECO_MAKE) views
 
+# Copies the ECO's views just built over those committed in views/eco
+.PHONY: eco-update-views
+
+eco-update-views: eco-final
+	@mkdir -p views/eco
+	$(ECO_MAKE) update-views COMMITTED_VIEWS_DIR=views/eco
+
 # The taken spares and the new wiring, for the run record
 ECO_PICTURE := $(ECO_DIR)/eco_spares.png
 
