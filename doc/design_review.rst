@@ -22,6 +22,13 @@ final pin places; releases 1.0 to 1.2 build from their commits, and the
 README says that their ``lock`` check fails against today's bench; the
 spare set is measured by a trial mapping of release 1.2's change, not by
 distance alone.
+A reading of the plan for release 1.4 (the metal-only ECO) added S-1 to
+S-4. For them the bench runs are those of the patched bench. Its minor
+points are taken up without a row: the taken spares lose ``dont_touch``
+and any repair would use free spare buffers (none was needed); the
+description format and the mapper learned a new register and gates that
+drive it, and release 1.2's trial mapping still maps 25 of 25 gates; the
+patched specification says when runs longer than one frame can occur.
 The result column gives the state at the commit that last changed this
 table; every bench run named there passes in the sign-off's runner at that
 commit.
@@ -371,3 +378,62 @@ commit.
        marker counts by rule from run r12. A new M8 pattern is a later job.
      - integration notes (Power), README, run r12
      - listed (r12)
+   * - S-1
+     - The ECO's routing step runs the constrained-endpoint check, whose
+       spare check wants every input of a ``spare_*`` cell on its
+       cluster's tie net, so the taken spares stop the stage, fail the
+       spare check and show as a spare flop on a chain; the endpoint check
+       leaves every ``spare_*`` pin out, so the new register is the one
+       register it never sees.
+     - serious
+     - The ECO stage writes the list of spares taken, and the spare,
+       endpoint, floorplan and chain checks read it: a taken spare is
+       judged as an ordinary cell, the rest keep the tie and open-output
+       rules, a connected spare off the list fails. With no list the base's
+       checks are unchanged.
+     - ``make spares-check-cases`` (15 failing cases, among them a
+       connected spare off the list), ``make spares-chain-cases``, the
+       ECO's ``eco-checks``, run r13
+     - pass (r13)
+   * - S-2
+     - The ECO's scan flush takes the chain list of release 1.3's stitching
+       and expects 667 flops where the chain with the new flop holds 668;
+       on the chain of 668 the chains would stand two apart.
+     - serious
+     - The ECO writes its own chain list with the flop in place, on core
+       chain 2 (667 flops before), and its make passes that list to the
+       flush and the chain checks.
+     - ``make eco-checks`` (scan flush of eight chains, chain check against
+       the list), run r13
+     - pass (r13)
+   * - S-3
+     - Rerouting every touched net whole climbs to M7, where the clock
+       trunks and long nets run, and the router moves neighbours, so the
+       ``scan_en`` leaf that gains the flop's enable, or a net with M6
+       wiring, changes the frozen layers.
+     - serious
+     - Only the new connections are routed, on M2 to M5, in a session of
+       their own where every other net is held as special wiring; nets
+       that gain pins keep their wires and gain branches, and the wiring
+       is spliced into the patched layout. A net that loses a pin is
+       routed whole and must lie below M6 already. The bound on nets
+       rerouted is the first trial's 17.
+     - ``[frozen]`` (M6 to M9, V5 to V8, base layers), goal
+       ``nets_rerouted``, the splice check and its 9 failing cases, the
+       mask list and its M7 case, run r13
+     - pass (r13)
+   * - S-4
+     - The five cases need about twelve frames after the first lock, about
+       1.3 M core cycles, where the top-level bench already holds its
+       twelve runs and most of its 40 s; 255 runs would need about 510
+       frames.
+     - moderate
+     - The five cases go in the front end's unit bench, which builds whole
+       frames; four of them fail on release 1.3's RTL, and the isolated
+       frame counts one under both rules. The top-level bench adds no run:
+       two consecutive frames of the workload run now differ and form a run of
+       two, which release 1.4 counts once and release 1.3 twice.
+       Saturation stays in the back end's unit bench.
+     - ``make eco-unit`` (``unit-front``, ``unit-front-runs-old``), the
+       patched ``workload`` run, run r13
+     - pass (r13)

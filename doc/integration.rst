@@ -8,14 +8,77 @@ framing sublayer on the east edge, joins the register ring on the north edge
 and has its clock, reset and scan pins on the south edge. These notes are for
 the engineer who places it in the SoC.
 
-These notes cover release 1.3, a layout from RTL with release 1.2's
-function, spare cells for later metal-only changes and one buffer at every
-port pin. The ring pins moved along the north edge from release 1.2; the
-outline, the other pins, the grid, the M7 stripes and the clock structure
-are those of release 1.1. The integration takes the views that ``make
-views`` builds into ``build/dsfec-views``, of which the abstract, the timing
-models, the pin order, the spare list and the reports are committed in
-``views/``. Figures come from run r12 (see ``runs/``).
+These notes cover release 1.4, a metal-only ECO on the routed release 1.3
+block, and release 1.3 where the two agree. Release 1.4 changes one rule of
+``sfc_mismatches`` and nothing that the top sees: the outline, the pins and
+their order, the grid, the M7 stripes, the clock trees and every layer from
+M6 up are those of release 1.3. The integration takes the views that ``make
+eco-views`` builds into ``build/dsfec_eco-views``, of which the abstract,
+the timing models, the pin order, the spare list and the reports are
+committed in ``views/eco/``. Release 1.3's set stays in ``views/``.
+Figures come from run r13 (see ``runs/``).
+
+Release 1.4
+===========
+
+``sfc_mismatches`` counts departures of the line's superframe counter from
+the local one, each run of differing checked frames once, where release 1.3
+counted every differing frame. The patched specification (Superframe
+counter departures) defines a checked frame and a run with examples. A
+frame whose structure fails its check neither starts nor ends a run, and a
+return to HUNT or a core reset ends it. The counter still stops at 255.
+Software that took the count as a number of frames now reads a number of
+departures. With the uncorrectable rule on, a departure that breaks the
+descrambling ends SYNC within ``uncorr_limit`` codewords, so a run longer
+than one frame needs a counter that differs while the payload decodes, or
+``uncorr_limit`` at 0.
+
+The change is made on seven spare cells, with every cell of release 1.3
+and its fill in place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Taken
+     - Left
+   * - ``SDFHx1_ASAP7_75t_R`` (flop)
+     - 1 (``spare_core_25_flop``, the register ``sfc_run``)
+     - 53
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 3
+     - 105
+   * - ``OA21x2_ASAP7_75t_R``
+     - 1
+     - 53
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 1
+     - 107
+   * - ``INVx1_ASAP7_75t_R``
+     - 1
+     - 107
+   * - ``AO21x1_ASAP7_75t_R``, ``XOR2x1_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
+     - 0
+     - 54 each
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 0
+     - 54 each
+
+``views/eco/dsfec_spares.csv`` lists every spare with the name of the
+change that a taken one carries. The taken spares lost ``dont_touch``; the
+others keep it and stay tied.
+
+The new flop joins scan chain 2 between ``u_frame_sync.group`` and
+``u_frame_sync.locked_lane[3]``, so the core chains hold 667, 667, 668, 667
+and 668 flops and a load still takes 675 shifts. Chain 2 now has an even
+number of flops, each with an inverted output, so it no longer inverts its
+data between ``scan_in[2]`` and ``scan_out[2]``. A pattern set must be
+regenerated from release 1.4's netlist.
+
+The mask list compares every GDS layer of release 1.4 with release 1.3's
+GDS. It names M2, M3, M4, M5 and V1 to V4 as changed, eight masks; the
+front-end layers, M1, V0 and every layer from V5 and M6 up are identical
+(``make mask-list``, 41 layers compared).
 
 Views
 =====
@@ -67,7 +130,10 @@ Views
      - name, master and lower-left corner of every spare cell
 
 ``make views`` builds them from the routed block, and ``make
-update-views`` copies the committed ones into ``views/``. Each of those
+update-views`` copies the committed ones into ``views/``. Release 1.4's
+views have the same names in ``build/dsfec_eco-views`` and ``views/eco/``,
+built by ``make eco-views`` from the ECO's layout and the patched copy of
+the sources. Each of those
 names its generator in its first lines, and none holds a commit or a build
 path, so the sign-off can compare the committed files with the ones just
 built.
@@ -299,7 +365,7 @@ Eight mux-D chains, each in one clock domain, stitched in placement order:
      - Flops
    * - ``scan_in[4:0]`` to ``scan_out[4:0]``
      - ``clk_core``
-     - 667, 667, 667, 667, 668
+     - 667, 667, 668, 667, 668 (release 1.3: 667, 667, 667, 667, 668)
    * - ``scan_in[6:5]`` to ``scan_out[6:5]``
      - ``clk_word``
      - 674, 675
@@ -307,12 +373,14 @@ Eight mux-D chains, each in one clock domain, stitched in placement order:
      - ``clk_ring``
      - 200
 
-A load takes 675 shifts, 6.75 us at 100 MHz. Chains 0 to 3 and 6 invert
+A load takes 675 shifts, 6.75 us at 100 MHz. Chains 0, 1, 3 and 6 invert
 their data between ``scan_in`` and ``scan_out`` (the scan flops have only
-an inverted output), and chains 4, 5 and 7 do not. ``make scan-flush``
+an inverted output), and chains 2, 4, 5 and 7 do not (in release 1.3 chain
+2 inverted too). ``make scan-flush``
 writes the flops of each chain in order to ``build/checks/scan/expected.txt``.
-The 54 spare flops are on no chain; their scan inputs and scan enables are
-tied low. ``scan_en`` drives the scan flops
+The 53 free spare flops are on no chain; their scan inputs and scan enables
+are tied low. ``make eco-checks`` flushes release 1.4's chains from the
+ECO's own chain list. ``scan_en`` drives the scan flops
 and the four clock gates' test inputs through its own tree, and in ``shift``
 it is timed against all three clocks with the 5 ns budget, so the top can
 switch it from the tester at 100 MHz. In ``func`` it must be held at 0.

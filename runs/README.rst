@@ -139,3 +139,15 @@ named in the first column. The RTL freeze is recorded in
      - 0 edges (first global route)
      - 0
      - 6,250 (sign-off's cell area)
+   * - ``r13_metal_eco.rst``
+     - 78c5453
+     - release 1.4: metal-only ECO on release 1.3's routed block, seven
+       spares taken, 17 nets routed on M2 to M5 with every other net held,
+       eight masks changed; whole sign-off of both releases from a clean
+       checkout, both PASS; release run of 1.4 PASS
+     - +128.0
+     - 0
+     - +11.8 (func)
+     - not routed again globally; 0 router violations
+     - 0
+     - 6,250 (sign-off's cell area)
