@@ -277,29 +277,20 @@ EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 equiv-final: $(FINAL_DB)
 	$(call prove_equal,$(EQUIV_FINAL_DIR),$(FINAL_DIR)/final.v,$(EQUIV_STAGES),$(EQUIV_LIBERTY))
 
-# The whole sign-off of release 1.3 and of release 1.4, its metal-only ECO,
-# each with the project's own checks on its layout. The ECO's checks and
-# views run beside release 1.3's sign-off. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# The whole sign-off of the routed block, with the project's own checks on
+# it. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: final
 	$(MAKE) equiv-final
 	$(MAKE) scan-flush reset-x targets CHECK_NETLIST=$(FINAL_DIR)/final.v CHECK_DEF=$(FINAL_DIR)/final.def
 	$(MAKE) spares-check port-buffers-check spares-check-cases port-buffers-check-cases spares-chain-cases
-	$(MAKE) unit ir-hand ir-hand-doubled
+	$(MAKE) unit ir-hand ir-hand-doubled eco-cases
 	$(MAKE) views
-	$(MAKE) eco-final eco-netlist
-	@echo "ECO checks and views in the background, log in build/signoff/eco_prepare.log"
-	@mkdir -p build/signoff
-	@$(MAKE) eco-checks eco-views eco-unit eco-cases > build/signoff/eco_prepare.log 2>&1 & prepare=$$!; \
-	    signoff run signoff/dsfec.toml $(SIGNOFF_FLAGS) --out build/signoff/dsfec; status=$$?; \
-	    wait $$prepare; prepare_status=$$?; tail -n 40 build/signoff/eco_prepare.log; \
-	    test $$status -eq 0 && test $$prepare_status -eq 0
-	signoff run signoff/dsfec_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/dsfec_eco
+	signoff run signoff/dsfec.toml $(SIGNOFF_FLAGS) --out build/signoff/dsfec
 
-# The release bars of release 1.4, on the build that make signoff judged
+# The release bars, on the build that make signoff judged
 release:
-	signoff run signoff/dsfec_eco.toml --release --out build/signoff/release
+	signoff run signoff/dsfec.toml --release --out build/signoff/release
 
 include views.mk
 include spares.mk
@@ -314,12 +305,7 @@ model:
 ci-function:
 	signoff run signoff/dsfec.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-# The ECO's bench and mutants on the patched copy, its unit benches, and its
-# netlist stage proved equal to the patched RTL
-ci-eco-function: eco-src
-	signoff run signoff/dsfec_eco.toml --only lock,design,bench,mutants --out build/signoff/ci-eco
-
-ci: ci-function ci-eco-function eco-unit eco-equiv-netlist place equiv early check-floorplan placed-checks
+ci: ci-function place equiv early check-floorplan placed-checks
 
 # Spares and port buffers of the placed block, the failing cases of their
 # checks, and the IR report's hand case

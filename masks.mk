@@ -1,4 +1,4 @@
-# Mask list of the metal-only ECO against release 1.3
+# Mask list of a metal-only ECO against the release it changes
 # Every rule reads GDS files as they stand and starts no layout stage.
 
 BUILD ?= build/dsfec
@@ -24,7 +24,7 @@ mask-list:
 	@mkdir -p $(dir $(MASK_LIST))
 	$(MASK_LIST_RUN) --before $(MASK_BEFORE) --after $(MASK_AFTER) --allow $(MASK_ALLOWED) --out $(MASK_LIST)
 
-# Cases of the mask list on release 1.3's GDS. Against itself it must list
+# Cases of the mask list on the release's GDS. Against itself it must list
 # no layer. Against a copy with one M7 wire moved it must list M7 alone and
 # fail the allowed layers.
 MASK_CASE_DIR ?= build/checks/mask_list
@@ -39,10 +39,10 @@ mask-list-same:
 	    cat $(MASK_CASE_DIR)/same.log; \
 	    if [ $$status -ne 0 ]; then echo "mask-list-same: FAIL, the mask list stopped with status $$status"; exit 1; fi; \
 	    grep -qE '^mask list: 0 of [1-9][0-9]* layers changed: none$$' $(MASK_CASE_DIR)/same.log \
-	        || { echo "mask-list-same: FAIL, release 1.3 against itself lists a change"; exit 1; }; \
+	        || { echo "mask-list-same: FAIL, the release against itself lists a change"; exit 1; }; \
 	    if grep -q '^mask list: labels alone changed' $(MASK_CASE_DIR)/same.log; then \
-	        echo "mask-list-same: FAIL, release 1.3 against itself lists a label change"; exit 1; fi
-	@echo "mask-list-same: release 1.3 against itself changes no layer"
+	        echo "mask-list-same: FAIL, the release against itself lists a label change"; exit 1; fi
+	@echo "mask-list-same: the release against itself changes no layer"
 
 mask-list-case:
 	@test -s $(MASK_BEFORE) || { echo "mask-list-case: no $(MASK_BEFORE), which make gds builds"; exit 1; }

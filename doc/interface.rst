@@ -303,7 +303,7 @@ codeword start. The read-only fields are ignored by an update.
      - ``sfc_mismatches``
      - read
      - 0
-     - frames whose superframe counter passed its check but differed from the local count
+     - runs of checked frames whose superframe counter differed from the local count
 
 With the default ``erase_threshold`` of 1, a byte marked 0 is an erasure
 candidate from power-up or a ring reset on, so codewords are decoded with
@@ -314,6 +314,11 @@ leaves them at 255. ``codewords``, ``uncorrectable`` and ``corrected_bytes``
 wrap. The two that stop count rare events that software reads seldom, where
 a wrap would show 256 events as none, while software takes the differences
 of the other three between reads.
+
+The specification's section on superframe counter departures defines a
+checked frame and a run, with examples. A frame whose structure fails its
+check neither starts nor ends a run, and a return to HUNT or a core reset
+ends it.
 
 The counters count in the core and are copied to the ring domain after
 every event that changes them (a codeword status, a sync loss, a counter
@@ -339,9 +344,12 @@ A ring reset alone also sets the core's thresholds to the defaults within
 40 ns after ``rst_ring_n`` falls, and they stay there until the next update
 reaches the core.
 
-This describes release 1.3, which is the same at the ports and registers
-as release 1.2. Release 1.1 reset ``erase_threshold`` to 0 and let
-``sync_losses`` and ``sfc_mismatches`` wrap, and is otherwise the same.
+This describes release 1.4. Release 1.3 counted every checked frame whose
+counter differed in ``sfc_mismatches``, so three such frames in a row count
+one in release 1.4 and counted three in release 1.3. The two are otherwise
+the same at the ports and registers, and release 1.3 is the same as release
+1.2. Release 1.1 reset ``erase_threshold`` to 0 and let ``sync_losses`` and
+``sfc_mismatches`` wrap, and is otherwise the same.
 
 Where requests meet
 ===================

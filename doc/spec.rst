@@ -228,9 +228,8 @@ SYNC
 
 In PRESYNC and SYNC the descrambler is preset at each frame from the local
 superframe counter, which increments at every PSBd. The counter read from the
-line is used only in HUNT. A frame whose structure passes its check but holds
-another value counts in ``sfc_mismatches``. A single bit error in the PSBd
-therefore costs no codeword.
+line is used only in HUNT, so a single bit error in the PSBd costs no
+codeword.
 
 A codeword whose burst has removed all its words is always finished and
 output, so a return to HUNT never cuts a codeword at the output. A codeword
@@ -239,6 +238,56 @@ HUNT. The statuses of codewords that started before the last lock are not
 counted by the sync rules. Every return from SYNC to HUNT counts in
 ``sync_losses``, whatever its cause (misses, uncorrectable codewords, a burst
 that ran dry or a word reset).
+
+Superframe counter departures
+-----------------------------
+
+``sfc_mismatches`` counts departures of the line's superframe counter from
+the local one. A checked frame is a frame in PRESYNC or SYNC whose counter
+structure passes its check and at which delineation does not leave. A
+checked frame counts when its counter differs from the local count and the
+checked frame before it matched, or when it is the first checked frame since
+delineation last entered PRESYNC. A run of differing checked frames
+therefore counts once. A frame whose structure fails its check neither
+starts nor ends a run, and a return to HUNT or a core reset forgets the last
+checked frame. The register ``sfc_run`` in ``frame_sync`` holds whether the
+last checked frame differed, and it is cleared in reset and outside PRESYNC
+and SYNC.
+
+Release 1.3 counted every differing checked frame, so a departure that
+lasted counted once a frame (every 125 us), while software wants the number
+of departures. In the examples below the frames after a lock are written M
+(counter matches the local count), D (differs) and B (structure fails its
+check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frames after a lock
+     - Count
+     - Release 1.3
+   * - D M
+     - 1
+     - 1
+   * - D D D M
+     - 1
+     - 3
+   * - D M D D M
+     - 2
+     - 3
+   * - D B D M
+     - 1
+     - 2
+   * - D D, return to HUNT, new lock, D
+     - 2
+     - 3
+
+The descrambler is preset from the local count, so a real departure of the
+line's counter also breaks the descrambling. With the uncorrectable rule on,
+SYNC then ends within ``uncorr_limit`` codewords of that frame, and the next
+lock takes the line's count. Runs longer than one frame therefore come only
+from a structure whose counter differs while the payload still decodes, or
+from a block run with ``uncorr_limit`` at 0.
 
 Input FIFO and read bursts
 ==========================
@@ -579,9 +628,13 @@ The interface document gives the counters and their rules, under which
 ``sync_losses`` and ``sfc_mismatches`` stop at 255. The top-level testbench
 takes ``sync_losses`` past 255 through repeated word resets from SYNC. The
 saturation of ``sfc_mismatches`` is tested in the back end's unit bench
-only, which drives the register ring directly, because the count rises at
-most once a frame. Reaching 255 takes 255 frames, about 27 M core cycles,
-far beyond the top-level bench's time.
+only, which drives the register ring directly. Two counted departures need a
+matching checked frame or a new lock between them, so reaching 255 takes at
+least 509 frames, about 54 M core cycles, far beyond the time of any bench.
+No bench counts 255 runs through, at the top level or in a unit. The front
+end's unit bench checks the run rule frame by frame on the examples of the
+delineation section, and the top-level bench's workload run holds a run of
+two differing frames, which counts once.
 
 Test
 ====
@@ -879,11 +932,26 @@ above at its worst phase. The top level keeps 1.0% up to the block's pins.
 Releases
 ========
 
-This specification describes release 1.3, a new layout from RTL that later
-changes start from as ECOs. Its function is release 1.2's. Release 1.1
-reset ``erase_threshold`` to 0, so erasures were off until the ring was
-written, and let ``sync_losses`` and ``sfc_mismatches`` wrap. Release 1.2
-changed those three rules by an ECO on the routed release 1.1 block, and
-release 1.3 carries them in the RTL. Release 1.3 adds the spare cells and
-the port buffers at their pins and moves the ring pins; no port, flop,
-clock, crossing or segment bit differs from release 1.2.
+Release 1.4
+-----------
+
+This specification describes release 1.4, a metal-only ECO on the routed
+release 1.3 block. Its one change of function is the rule of
+``sfc_mismatches``, which counts each run of differing checked frames once
+where release 1.3 counted every such frame. The change adds the register
+``sfc_run`` and a few gates in ``frame_sync``, all taken from the spare cells
+of release 1.3. No port, clock, crossing or segment bit is added. The
+release 1.3 RTL stays as the base, and the change stands as patches to a
+copy of it.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout from RTL that later changes start from as ECOs.
+Its function is release 1.2's. Release 1.1 reset ``erase_threshold`` to 0,
+so erasures were off until the ring was written, and let ``sync_losses`` and
+``sfc_mismatches`` wrap. Release 1.2 changed those three rules by an ECO on
+the routed release 1.1 block, and release 1.3 carries them in the RTL.
+Release 1.3 adds the spare cells and the port buffers at their pins and
+moves the ring pins; no port, flop, clock, crossing or segment bit differs
+from release 1.2.

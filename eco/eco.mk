@@ -1,16 +1,30 @@
-# Release 1.4: the metal-only ECO on the routed release 1.3 block
+# Metal-only and functional ECOs on the routed block
 #
-# The patches in eco/ are applied to a copy of rtl/, tb/, tests/, model/ and
-# doc/ under build/, which is the ECO's source; the release's files stay as
-# they are. eco/change.tcl describes the gate change, which the netlist
-# stage applies to the synthesised netlist and the ECO stage to the routed
-# block on its spare cells. ECO_CHANGE and ECO_SRC name another change.
+# A change is given as ECO_CHANGE, a gate change description in the format
+# that flow/eco_change.tcl reads, ECO_PATCHES, the patches that carry it into
+# rtl/, tb/, tests/, model/ and doc/, and ECO_DESIGN_JSON, the design file of
+# the patched copy. The patches are applied to a copy under build/, which is
+# the ECO's source. Nothing here is built unless an ECO target is asked for;
+# the failing cases of the ECO scripts (eco-cases) need none of the three.
 
 ECO_BUILD ?= build/dsfec_eco
-ECO_CHANGE ?= eco/change.tcl
+ECO_CHANGE ?=
+ECO_PATCHES ?=
+ECO_DESIGN_JSON ?=
 ECO_SRC ?= $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_ORIGINALS = $(shell find rtl tb tests model doc -type f -not -name '*.pyc' -not -path '*/__pycache__/*' | sort)
+
+ifneq ($(filter-out eco-cases eco-splice-cases,$(filter eco%,$(MAKECMDGOALS))),)
+ifeq ($(ECO_CHANGE),)
+$(error eco: give the change description as ECO_CHANGE)
+endif
+ifeq ($(ECO_PATCHES),)
+$(error eco: give the patches of the changed sources as ECO_PATCHES)
+endif
+ifeq ($(ECO_DESIGN_JSON),)
+$(error eco: give the design file of the changed sources as ECO_DESIGN_JSON)
+endif
+endif
 
 .PHONY: eco-src
 
@@ -153,7 +167,6 @@ $(ECO_DB): $(ECO_SPLICED) flow/eco_final.tcl $(REPORT_SCRIPT)
 # final stage, the views, the equivalence check and the benches taken from
 # the ECO and its patched copy
 ECO_VIEWS_DIR := $(ECO_BUILD)-views
-ECO_DESIGN_JSON ?= eco/design.json
 ECO_MAKE = $(MAKE) --no-print-directory FINAL_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON) \
     EQUIV_RTL="$(ECO_RTL)" EQUIV_FINAL_DIR=$(ECO_BUILD)/equiv_final CHECK_DIR=build/checks-eco \
     SCAN_CHAIN_LIST=$(ECO_CHAINS) SPARES_TAKEN=$(ECO_TAKEN) \
@@ -175,12 +188,14 @@ eco-checks: eco-final $(ECO_NETLIST)
 eco-views: eco-final
 	$(ECO_MAKE) views
 
-# Copies the ECO's views just built over those committed in views/eco
+# Copies the ECO's views just built over those committed in ECO_VIEWS
+ECO_VIEWS ?= views/eco
+
 .PHONY: eco-update-views
 
 eco-update-views: eco-final
-	@mkdir -p views/eco
-	$(ECO_MAKE) update-views COMMITTED_VIEWS_DIR=views/eco
+	@mkdir -p $(ECO_VIEWS)
+	$(ECO_MAKE) update-views COMMITTED_VIEWS_DIR=$(ECO_VIEWS)
 
 # The taken spares and the new wiring, for the run record
 ECO_PICTURE := $(ECO_DIR)/eco_spares.png
@@ -203,15 +218,13 @@ eco-equiv-synth: $(ECO_RESYNTH)
 	@test -s $(ECO_DIR)/final.v || { echo "eco-equiv-synth: no $(ECO_DIR)/final.v, which make eco builds"; exit 1; }
 	$(call prove_netlists,$(ECO_BUILD)/equiv_synth,$(ECO_RESYNTH),$(ECO_DIR)/final.v,$(EQUIV_LIBERTY))
 
-# The unit benches on the patched copy, and its front bench against release
-# 1.3's delineation, which must fail on every case that tells a run from
-# single frames
+# The unit benches on the patched copy
 ECO_SIM_DIR := build/sim-eco
 
 .PHONY: eco-unit eco-cases eco-splice-cases
 
 eco-unit: $(ECO_SRC)/patched.txt
-	$(MAKE) --no-print-directory unit unit-front-runs-old UNIT_SRC=$(ECO_SRC) SIM_DIR=$(ECO_SIM_DIR)
+	$(MAKE) --no-print-directory unit UNIT_SRC=$(ECO_SRC) SIM_DIR=$(ECO_SIM_DIR)
 
 # Failing cases of the splice, the spliced layout's check and the mask list
 SPLICE_CASES_DIR := tests/cases/eco_splice
@@ -247,7 +260,7 @@ eco-cases: eco-splice-cases mask-list-same mask-list-case
 # The ECO's routed netlist against its synthesised netlist, the netlist
 # stage's output, which make eco-equiv-netlist proves equal to the changed
 # RTL. ECO_ROUTED_UNDER_TEST names another routed netlist for the failing
-# case: release 1.3's must fail.
+# case: the release's own routed netlist must fail.
 .PHONY: eco-equiv-routed
 
 ECO_ROUTED_UNDER_TEST ?= $(ECO_DIR)/final.v
@@ -257,8 +270,8 @@ eco-equiv-routed: $(ECO_NETLIST)
 	$(call prove_netlists,$(ECO_BUILD)/equiv_routed,$(ECO_NETLIST),$(ECO_ROUTED_UNDER_TEST),$(EQUIV_LIBERTY))
 
 # The ECO's routed netlist straight against the changed RTL. It ends
-# undecided (exit 2) on release 1.4, since the checker pairs no register of
-# the RTL with the spare flop that holds sfc_run, so it is not part of
+# undecided (exit 2) on release 1.4, since the checker paired no register
+# of the RTL with the spare flop that held sfc_run, so it is not part of
 # eco-checks; eco-equiv-netlist and eco-equiv-routed prove the two steps.
 .PHONY: eco-equiv-direct
 

@@ -49,6 +49,37 @@ def structure_count(structure):
     return structure >> (CHECK_BITS + 1)
 
 
+class CounterCheck:
+    """sfc_mismatch pulses in PRESYNC and SYNC. The local counter is loaded at
+    the lock and steps at every frame start. A frame whose structure passes
+    its check pulses when its counter differs from the local one and the
+    checked frame before it matched, or when it is the first checked frame
+    since the lock. A frame that fails its check leaves the run as it stands."""
+
+    def __init__(self):
+        self.local = None
+        self.differed = False
+
+    def lock(self, structure):
+        self.local = structure_count(structure)
+        self.differed = False
+
+    def frame(self, structure):
+        """One frame start at which delineation stays. Returns the pulse, 0 or 1."""
+        self.local = (self.local + 1) & COUNTER_MASK
+        if not structure_ok(structure):
+            return 0
+        differs = structure_count(structure) != self.local
+        pulse = differs and not self.differed
+        self.differed = differs
+        return int(pulse)
+
+    def hunt(self):
+        """A return to HUNT or a core reset forgets the last checked frame."""
+        self.local = None
+        self.differed = False
+
+
 # Scrambler x^58 + x^39 + 1
 
 def scrambler_preset(count):

@@ -1,6 +1,10 @@
-# Release 1.4: sfc_mismatches counts runs of differing checked frames. The
-# new register u_frame_sync.sfc_run holds whether the last checked frame
-# since the last lock differed, and the mismatch pulse is gated by it.
+# Release 1.4's gate change, in the format of flow/eco_change.tcl, as it
+# was applied to release 1.3 on its spare cells (sfc_mismatches counts runs
+# of differing checked frames). Release 1.5 carries it in the RTL; this copy
+# is a test input of the change format and the spare mapper, with a
+# register line. The new register u_frame_sync.sfc_run holds whether the
+# last checked frame since the last lock differed, and the mismatch pulse is
+# gated by it.
 #
 # Release 1.3's next state of sfc_mismatch is the net on its D pin, which
 # already carries the core reset, PRESYNC or SYNC, no leave, and a checked
