@@ -82,10 +82,10 @@ $3 > $1 2>&1; status=$$?; \
 endef
 
 .PHONY: unit unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy \
-    unit-count-copy-early unit-delay-checks unit-front-runs-old
+    unit-count-copy-early unit-delay-checks unit-front-counts-frames
 
-unit: unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy unit-count-copy-early \
-    unit-delay-checks
+unit: unit-decoder unit-front unit-front-8 unit-front-counts-frames unit-back unit-back-counters-stop unit-count-copy \
+    unit-count-copy-early unit-delay-checks
 
 unit-decoder:
 	$(call unit_bench,unit_decoder,decoder_tb,$(UNIT_DECODER_FILES),)
@@ -124,23 +124,25 @@ unit-count-copy:
 unit-count-copy-early:
 	$(call unit_bench_fails,unit_count_copy_early,count_copy_tb,$(UNIT_COUNT_COPY_FILES),+early,still shows the old counts)
 
-# A patched front bench against release 1.3's delineation, which counts
-# every differing frame. Each case that tells a run from single frames must
-# fail on its own line in both simulators.
-FRONT_RELEASE_FILES = $(subst $(UNIT_SRC)/rtl/frame_sync.sv,rtl/frame_sync.sv,$(UNIT_FRONT_FILES))
+# The run cases against delineation that counts every differing frame, as
+# releases 1.0 to 1.3 did. Each case that tells a run from single frames
+# must fail on its own line in both simulators.
+COUNTS_FRAMES_DIR = $(SIM_DIR)/unit_front_counts_frames
+COUNTS_FRAMES_FILES = $(subst $(UNIT_SRC)/rtl/frame_sync.sv,$(COUNTS_FRAMES_DIR)/frame_sync.sv,$(UNIT_FRONT_FILES))
 SFC_RUN_CASES := run_of_three two_runs across_broken across_hunt
 
-unit-front-runs-old:
-	@test "$$(realpath $(UNIT_SRC))" != "$$(realpath .)" \
-	    || { echo "unit-front-runs-old: give the patched copy as UNIT_SRC"; exit 1; }
-	$(call unit_bench_fails,unit_front_runs_old,front_tb,$(FRONT_RELEASE_FILES),,sfc case)
+unit-front-counts-frames:
+	@mkdir -p $(COUNTS_FRAMES_DIR)
+	patch -s -o $$(realpath $(COUNTS_FRAMES_DIR))/frame_sync.sv $(UNIT_SRC)/rtl/frame_sync.sv \
+	    $(UNIT_SRC)/tests/cases/frame_sync_counts_frames.patch
+	$(call unit_bench_fails,unit_front_counts_frames,front_tb,$(COUNTS_FRAMES_FILES),,sfc case)
 	@for case in $(SFC_RUN_CASES); do \
 	    for log in four_state two_state; do \
-	        grep -q "ERROR.*sfc case $$case: pulses" $(SIM_DIR)/unit_front_runs_old/$$log.log \
-	            || { echo "unit_front_runs_old: no failure of case $$case in the $$log run"; exit 1; }; \
+	        grep -q "ERROR.*sfc case $$case: pulses" $(COUNTS_FRAMES_DIR)/$$log.log \
+	            || { echo "unit_front_counts_frames: no failure of case $$case in the $$log run"; exit 1; }; \
 	    done; \
 	done
-	@grep -h "ERROR.*sfc case" $(SIM_DIR)/unit_front_runs_old/four_state.log
+	@grep -h "ERROR.*sfc case" $(COUNTS_FRAMES_DIR)/four_state.log
 
 # The delay line's checks: quiet from an unknown and a random start while the
 # reset comes late, and each tripped alone by its own bad input
