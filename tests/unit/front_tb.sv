@@ -469,8 +469,9 @@ module front_tb;
   endfunction
 
   // A lock, then the planned frames. The line stops inside codeword 5 of the
-  // last one, which sends delineation back to HUNT.
-  task automatic build_sfc_phase(input int offset, input int phase_id);
+  // last one, which sends delineation back to HUNT, or with core_reset a core
+  // reset comes at its codeword 4.
+  task automatic build_sfc_phase(input int offset, input int phase_id, input bit core_reset = 1'b0);
     int          base;
     int          frame_start;
     bit          last;
@@ -493,9 +494,15 @@ module front_tb;
         psbd_bursts.push_back(base + frame_start);
       end
       add_psbd(f % 2, structure);
-      add_payload(phase_id + f, sfc + 51'(f), last ? 62 * 5 + 30 : PAYLOAD_WORDS);
-      expect_frame(base, offset, frame_start, phase_id + f, sfc + 51'(f), last ? 6 : 1568, -1,
-                   last ? 5 : -1, -1);
+      if (last && core_reset) begin
+        add_payload(phase_id + f, sfc + 51'(f), 62 * 8);
+        expect_frame(base, offset, frame_start, phase_id + f, sfc + 51'(f), 3, -1, -1, -1, 2);
+        reset_plan.push_back('{base + frame_start + 6 + 62 * 4, 1'b1});
+      end else begin
+        add_payload(phase_id + f, sfc + 51'(f), last ? 62 * 5 + 30 : PAYLOAD_WORDS);
+        expect_frame(base, offset, frame_start, phase_id + f, sfc + 51'(f), last ? 6 : 1568, -1,
+                     last ? 5 : -1, -1);
+      end
     end
 
     foreach (sfc_plan[i]) begin
@@ -503,14 +510,15 @@ module front_tb;
       expected_mismatches += int'(sfc_plan[i].pulse);
     end
     sfc_plan.delete();
-    expected_losses++;
+    expected_losses += int'(!core_reset);
     expected_sync_entries++;
     emit_phase(offset, 20, 1'b1);
     gap_before[line_data.size()] = 150;
   endtask
 
   // An isolated differing frame pulses once under release 1.3's rule too.
-  // The other cases tell a run from single frames.
+  // The other cases tell a run from single frames. A core reset in mid-run
+  // forgets the run, so the first differing frame after the new lock pulses.
   task automatic build_sfc_phases();
     plan_sfc_case("isolated", "DM", "10");
     plan_sfc_case("run_of_three", "DDDM", "1000");
@@ -520,6 +528,10 @@ module front_tb;
     build_sfc_phase(21, 200);
     plan_sfc_case("across_hunt", "D", "1");
     build_sfc_phase(6, 300);
+    plan_sfc_case("across_core_reset", "DD", "10");
+    build_sfc_phase(17, 400, 1'b1);
+    plan_sfc_case("across_core_reset", "DD", "10");
+    build_sfc_phase(17, 500);
   endtask
 
   // Word clock driver
@@ -1013,13 +1025,23 @@ module front_tb;
       fail($sformatf("%0d entries into SYNC, expected %0d", sync_entries, expected_sync_entries));
     end
 
-    // Counter pulses frame by frame, each within a codeword's time of its PSBd
+    // Counter pulses frame by frame, each within a codeword's time of its PSBd.
+    // The span from a case's first PSBd to the end of its last frame's window
+    // takes in its resets and new locks, which must add no pulse.
     foreach (sfc_cases[c]) begin
       string seen;
       string wanted;
       string line;
-      seen   = "";
-      wanted = "";
+      int    span_start;
+      int    span_end;
+      int    span_pulses;
+      int    span_wanted;
+      seen        = "";
+      wanted      = "";
+      span_start  = 0;
+      span_end    = 0;
+      span_pulses = 0;
+      span_wanted = 0;
       foreach (sfc_frames[i]) begin
         if (sfc_frames[i].name == sfc_cases[c]) begin
           int start;
@@ -1029,12 +1051,19 @@ module front_tb;
           foreach (mismatch_cycles[p]) begin
             pulses += int'(mismatch_cycles[p] >= start && mismatch_cycles[p] < start + 62);
           end
+          span_start  = (seen == "") ? start : span_start;
+          span_end    = start + 62;
           seen   = {seen, $sformatf("%0d", pulses)};
           wanted = {wanted, sfc_frames[i].pulse ? "1" : "0"};
+          span_wanted += int'(sfc_frames[i].pulse);
         end
       end
-      line = $sformatf("sfc case %s: pulses %s at its frames, expected %s", sfc_cases[c], seen, wanted);
-      if (seen != wanted) begin
+      foreach (mismatch_cycles[p]) begin
+        span_pulses += int'(mismatch_cycles[p] >= span_start && mismatch_cycles[p] < span_end);
+      end
+      line = $sformatf("sfc case %s: pulses %s at its frames, expected %s, %0d over its span, expected %0d",
+                       sfc_cases[c], seen, wanted, span_pulses, span_wanted);
+      if (seen != wanted || span_pulses != span_wanted) begin
         fail(line);
       end else begin
         $display("%s", line);
