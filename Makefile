@@ -284,7 +284,7 @@ signoff: final
 	$(MAKE) equiv-final
 	$(MAKE) scan-flush reset-x targets CHECK_NETLIST=$(FINAL_DIR)/final.v CHECK_DEF=$(FINAL_DIR)/final.def
 	$(MAKE) spares-check port-buffers-check spares-check-cases port-buffers-check-cases spares-chain-cases
-	$(MAKE) unit ir-hand ir-hand-doubled eco-cases
+	$(MAKE) unit ir-hand ir-hand-doubled eco-cases abstract-cases abstract-floorplan-case
 	$(MAKE) views
 	signoff run signoff/dsfec.toml $(SIGNOFF_FLAGS) --out build/signoff/dsfec
 
@@ -293,6 +293,7 @@ release:
 	signoff run signoff/dsfec.toml --release --out build/signoff/release
 
 include views.mk
+include abstract.mk
 include spares.mk
 include ir_case.mk
 include masks.mk
@@ -312,6 +313,7 @@ ci: ci-function place equiv early check-floorplan placed-checks
 placed-checks: $(PLACED_DB)
 	$(MAKE) spares-check port-buffers-check SPARES_DEF=$(PLACE_DIR)/placed.def PORT_BUFFER_DEF=$(PLACE_DIR)/placed.def
 	$(MAKE) spares-check-cases port-buffers-check-cases ir-hand ir-hand-doubled check-liberty-bad
+	$(MAKE) check-abstract-def abstract-cases
 
 clean:
 	rm -rf $(BUILD) $(VIEWS_DIR) build/memories

@@ -11,7 +11,7 @@ VIEW_SDC := $(VIEWS_DIR)/dsfec_func.sdc $(VIEWS_DIR)/dsfec_shift.sdc
 VIEW_FILES := $(VIEWS_DIR)/dsfec.gds $(VIEWS_DIR)/dsfec.lef $(VIEWS_DIR)/dsfec.v $(VIEW_SPEF) $(VIEW_LIBERTY) \
     $(VIEW_SDC) $(VIEWS_DIR)/dsfec_pins.csv
 VIEW_CHECKS := $(VIEWS_WORK)/check_lef.log $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/check_liberty_$(corner).log) \
-    $(VIEWS_WORK)/check_pin_plan.log
+    $(VIEWS_WORK)/check_pin_plan.log $(VIEWS_WORK)/check_abstract.log
 # Liberty model against flat timing with driving cells, by port group
 PORT_TABLE := $(VIEWS_DIR)/dsfec_port_groups.rst
 PORT_TABLE_DETAILS := $(VIEWS_DIR)/dsfec_port_groups.tsv
@@ -103,6 +103,10 @@ endef
 $(VIEWS_WORK)/check_lef.log: $(VIEWS_DIR)/dsfec.lef scripts/check_lef.py scripts/pin_order.py
 	$(call view_check,$@,$(PYTHON) scripts/check_lef.py --lef $< --def $(FINAL_DIR)/final.def \
 	    --platform $(FLOW_HOME)/platforms/asap7 --macro-lef $(call sram_view,lef))
+
+# Outline, pins and M7 obstructions against release 1.3's abstract
+$(VIEWS_WORK)/check_abstract.log: $(VIEWS_DIR)/dsfec.lef scripts/check_abstract.py flow/abstract_1_3.lef
+	$(call view_check,$@,$(PYTHON) scripts/check_abstract.py --reference flow/abstract_1_3.lef --lef $<)
 
 # Port timing of the block at each corner, first with the driving cells of
 # the constraints, then with ramps of the slews that those gave at the pins

@@ -806,18 +806,35 @@ which is a core of 140.99 by 88.02 um (1.602:1) on the row and track grid,
 inside a die of 145.31 by 92.34 um. The run records give the figures and
 the commit that froze them.
 
-Pins are spread evenly along their edge in the order of the interface
-document, except ``clk_core`` and the ring pins. Its tree has about 3,500 sinks spread over the
-whole core, so it enters the south edge at the x of their centre, which the
-global placement stage measures after a first placement, and the other south
-pins keep their order on either side. This shortened the tree's insertion
-delay at SS from 205 to 180 ps and its skew from 26 to 21 ps. ``clk_word``
-stays at the north end of the west edge: its sinks are the FIFO's write side
-next to it, and moving the pin to their centre shortened insertion by 20 ps
-but did not improve its skew of 3.5 ps. The seven ring pins stand 2.16 um
-apart on the north edge, in their order and centred over the ring's 200
-flops, whose centre the same first placement measures (x = 30.4 um in
+Every pin has the layer, size and place that it had in release 1.3, so a
+top built around release 1.3's abstract takes this block as it stands. The
+floorplan places each pin from release 1.3's pin list (``flow/pins_1_3.csv``,
+written by ``scripts/pin_order.py`` from release 1.3's routed DEF) and stops
+if any pin lands elsewhere. Since the east and north pins then sit on the
+die's edge only on release 1.3's outline, that stop also holds the outline.
+
+Release 1.3 found those places as follows. Pins were spread evenly along
+their edge in the order of the interface document, except ``clk_core`` and
+the ring pins. The ``clk_core`` tree has about 3,500 sinks spread over the
+whole core, so the pin entered the south edge at the x of their centre,
+measured after a first placement, and the other south pins kept their order
+on either side. This shortened the tree's insertion delay at SS from 205 to
+180 ps and its skew from 26 to 21 ps. ``clk_word`` stays at the north end of
+the west edge: its sinks are the FIFO's write side next to it, and moving
+the pin to their centre shortened insertion by 20 ps but did not improve its
+skew of 3.5 ps. The seven ring pins stand 2.16 um apart on the north edge,
+in their order and centred over the ring's 200 flops (x = 30.4 um in
 release 1.3). The run records give the figures.
+
+The global placement stage still holds both centring steps, but they are
+off (``pin_centring`` in the flow settings), because they move pins with
+every change of placement. Run again on release 1.3's own netlist, the
+first placement came out differently, and with centring on it would have
+put ``clk_core`` 0.19 um and the ring pins 10.8 um east of release 1.3's
+places. ``scripts/check_abstract.py`` compares a LEF, or a placed DEF,
+with an extract of release 1.3's LEF (``flow/abstract_1_3.lef``): the
+outline, every pin's direction, use, layer and shapes, and the M7
+obstructions. It prints each difference and fails on any.
 
 Every port but the three clocks has one ``BUFx2_ASAP7_75t_R`` of its own:
 an input drives it and nothing else, an output is driven by it alone. Each

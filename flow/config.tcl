@@ -82,12 +82,18 @@ set clock_layers M4-M7
 set m7_reserved_share [expr {1.0 / 3.0}]
 
 # Pins
+# Release 1.5 keeps release 1.3's abstract, so the floorplan places every
+# pin from release 1.3's pin list and the centring after the first placement
+# stays off. Centring would move clk_core and the ring pins with any change
+# of the placement.
+set pin_list pins_1_3.csv
+set pin_centring 0
 set pin_layer_vertical_edge M4
 set pin_layer_horizontal_edge M5
-# Clock pins that move to the point of their edge nearest the centre of
-# their sinks, after a first placement. clk_word stays at the north end of
-# the west edge: moved to its sinks it entered about 20 ps earlier, but the
-# skew of its tree, 3 to 5 ps either way, did not improve.
+# With centring on, these clock pins move to the point of their edge nearest
+# the centre of their sinks. clk_word stays at the north end of the west
+# edge: moved to its sinks it entered about 20 ps earlier, but the skew of
+# its tree, 3 to 5 ps either way, did not improve.
 set clock_entry_points {clk_core south}
 
 # Scan chains by clock, numbered as scan_in. Five clk_core chains and two
@@ -102,7 +108,8 @@ set scan_enable_buffers {BUFx16f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 set scan_enable_branching 16
 set scan_enable_leaf_pins 20
 
-# Ring pins along the north edge, over the ring's flops, this far apart
+# With centring on, the ring pins go along the north edge over the ring's
+# flops, this far apart
 set ring_pins {clk_ring rst_ring_n ring_in ring_shift ring_capture ring_update ring_out}
 set ring_pin_pitch 2.16
 

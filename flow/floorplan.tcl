@@ -189,47 +189,78 @@ puts $record "m7_reserved_tracks $m7_reserved_tracks of $m7_track_count"
 puts "floorplan: M7 stripes reserve $m7_reserved_tracks of $m7_track_count tracks"
 puts "floorplan: M7 stripes cover [format %.1f [expr {100 * $m7_reserved_width / $die_width}]]% of the width"
 
-# Pins, in order along each edge
-proc bus {name high low} {
-    set bits {}
-    for {set i $high} {$i >= $low} {incr i -1} {
-        lappend bits "$name\[$i\]"
-    }
-    return $bits
+# Pins from release 1.3's pin list
+# Each pin takes the layer, size and centre that the list gives. A pin on the
+# east or north edge lands there only on release 1.3's outline, so the check
+# below also holds the outline to the list. PIN_LIST names another list for
+# the check's failing case.
+set pin_list [file join $flow_dir $pin_list]
+if {[info exists ::env(PIN_LIST)]} {
+    set pin_list $::env(PIN_LIST)
 }
-
-proc spread {ports edge} {
-    global core_margin core_width core_height die_width die_height
-    global pin_layer_vertical_edge pin_layer_horizontal_edge
-    set count [llength $ports]
-    set i 0
-    foreach port $ports {
-        incr i
-        switch $edge {
-            west  { set location [list 0 [expr {$core_margin + $core_height * (1 - double($i) / ($count + 1))}]] }
-            east  { set location [list $die_width [expr {$core_margin + $core_height * (1 - double($i) / ($count + 1))}]] }
-            north { set location [list [expr {$core_margin + $core_width * double($i) / ($count + 1)}] $die_height] }
-            south { set location [list [expr {$core_margin + $core_width * double($i) / ($count + 1)}] 0] }
-        }
-        set layer [expr {$edge in {west east} ? $pin_layer_vertical_edge : $pin_layer_horizontal_edge}]
-        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
-    }
-}
-
-spread [concat clk_word rst_word_n dsp_valid [bus dsp_data 31 0] [bus dsp_mark 7 0]] west
-spread [concat fs_valid fs_first fs_last fs_sof [bus fs_data 31 0] [bus fs_fixed 3 0] [bus fs_erased 3 0] \
-            fs_status_valid [bus fs_status 11 0] fs_sync] east
-spread {clk_ring rst_ring_n ring_in ring_shift ring_capture ring_update ring_out} north
-spread [concat clk_core rst_core_n scan_en [lreverse [bus scan_in 7 0]] [lreverse [bus scan_out 7 0]]] south
-
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
+set pin_file [open $pin_list]
+set columns {}
+set listed {}
+while {[gets $pin_file line] >= 0} {
+    if {$line eq "" || [string match "#*" $line]} {
         continue
     }
-    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-        error "port [$bterm getName] has no place on the edge"
+    set fields [split $line ,]
+    if {![llength $columns]} {
+        set columns $fields
+        continue
+    }
+    if {[llength $fields] != [llength $columns]} {
+        error "$pin_list: cannot read '$line'"
+    }
+    set pin [dict create]
+    foreach column $columns field $fields {
+        dict set pin $column $field
+    }
+    lappend listed $pin
+}
+close $pin_file
+if {![llength $listed]} {
+    error "$pin_list lists no pin"
+}
+
+foreach pin $listed {
+    dict with pin {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} {
+            error "$pin_list lists $port, which is no port of the netlist"
+        }
+        if {[$bterm getIoType] ne $direction} {
+            error "$port is [$bterm getIoType] in the netlist and $direction in $pin_list"
+        }
+        place_pin -pin_name $port -layer $layer -location [list $x_um $y_um] -pin_size [list $width_um $height_um] \
+            -force_to_die_boundary
     }
 }
+
+# Pins exactly as listed
+foreach pin $listed {
+    dict with pin {
+        set wanted [list $layer [expr {round(($x_um - $width_um / 2) * $dbu)}] [expr {round(($y_um - $height_um / 2) * $dbu)}] \
+                        [expr {round(($x_um + $width_um / 2) * $dbu)}] [expr {round(($y_um + $height_um / 2) * $dbu)}]]
+        set placed {}
+        foreach bpin [[$block findBTerm $port] getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend placed [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {$placed ne [list $wanted]} {
+            error "$port is placed as {$placed}, listed as {$wanted} in database units"
+        }
+    }
+}
+set listed_ports [lmap pin $listed { dict get $pin port }]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed_ports} {
+        error "port [$bterm getName] is not in $pin_list"
+    }
+}
+puts "floorplan: [llength $listed] pins placed as listed in $pin_list"
 
 # Routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,6 +1,5 @@
-# Global placement of dsfec: a first pass that places the clock pins and
-# orders the scan chains, then timing-driven placement with the chains
-# stitched, and the scan_en tree
+# Global placement of dsfec: a first pass that orders the scan chains, then
+# timing-driven placement with the chains stitched, and the scan_en tree
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scan.tcl
 source $flow_dir/checks.tcl
@@ -14,9 +13,10 @@ set_wire_values
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# A first placement, by wire length alone, to find the clock sinks and to
-# order the chains by place. The initial placement alone is not enough: it
-# gathers most cells near the middle of the core, the FIFO too.
+# A first placement, by wire length alone, to order the chains by place
+# and, with pin centring on, to find the clock sinks. The initial placement
+# alone is not enough: it gathers most cells near the middle of the core,
+# the FIFO too.
 global_placement -density $placement_density
 
 # Clock entry points
@@ -115,42 +115,47 @@ proc place_edge_around {edge clock position} {
     }
 }
 
-foreach {clock edge} $clock_entry_points {
-    set sinks [clock_sinks $clock]
-    if {![llength $sinks]} {
-        error "$clock reaches no sink"
+# The pins stay where the floorplan put them unless centring is on.
+if {$pin_centring} {
+    foreach {clock edge} $clock_entry_points {
+        set sinks [clock_sinks $clock]
+        if {![llength $sinks]} {
+            error "$clock reaches no sink"
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $sinks {
+            lassign [centre [$iterm getBBox]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set middle_x [expr {$sum_x / [llength $sinks] / $dbu}]
+        set middle_y [expr {$sum_y / [llength $sinks] / $dbu}]
+        place_edge_around $edge $clock [expr {$edge in {south north} ? $middle_x : $middle_y}]
+        lassign [centre [[$block findBTerm $clock] getBBox]] x y
+        puts [format "clock: %s enters the %s edge at %.2f %.2f um, the centre of its %d sinks is %.2f %.2f um" \
+                  $clock $edge [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $sinks] $middle_x $middle_y]
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $sinks {
-        lassign [centre [$iterm getBBox]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set middle_x [expr {$sum_x / [llength $sinks] / $dbu}]
-    set middle_y [expr {$sum_y / [llength $sinks] / $dbu}]
-    place_edge_around $edge $clock [expr {$edge in {south north} ? $middle_x : $middle_y}]
-    lassign [centre [[$block findBTerm $clock] getBBox]] x y
-    puts [format "clock: %s enters the %s edge at %.2f %.2f um, the centre of its %d sinks is %.2f %.2f um" \
-              $clock $edge [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $sinks] $middle_x $middle_y]
-}
 
-# Ring pins over the ring's flops, in their order
-set ring_x {}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [clock_source [net_of $inst CLK]] eq "clk_ring"} {
-        lappend ring_x [lindex [centre [$inst getBBox]] 0]
+    # Ring pins over the ring's flops, in their order
+    set ring_x {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && [clock_source [net_of $inst CLK]] eq "clk_ring"} {
+            lappend ring_x [lindex [centre [$inst getBBox]] 0]
+        }
     }
+    set ring_centre [expr {[tcl::mathop::+ {*}$ring_x] / double([llength $ring_x]) / $dbu}]
+    set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+    set first [expr {$ring_centre - $ring_pin_pitch * ([llength $ring_pins] - 1) / 2.0}]
+    set first [expr {$ring_pin_pitch * round($first / $ring_pin_pitch)}]
+    foreach port $ring_pins {
+        place_pin -pin_name $port -layer $pin_layer_horizontal_edge -location [list $first $die_top] -force_to_die_boundary
+        set first [expr {$first + $ring_pin_pitch}]
+    }
+    puts [format "pins: ring pins round x %.2f um, the centre of %d ring flops" $ring_centre [llength $ring_x]]
+} else {
+    puts "pins: as placed by the floorplan from $pin_list, centring off"
 }
-set ring_centre [expr {[tcl::mathop::+ {*}$ring_x] / double([llength $ring_x]) / $dbu}]
-set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
-set first [expr {$ring_centre - $ring_pin_pitch * ([llength $ring_pins] - 1) / 2.0}]
-set first [expr {$ring_pin_pitch * round($first / $ring_pin_pitch)}]
-foreach port $ring_pins {
-    place_pin -pin_name $port -layer $pin_layer_horizontal_edge -location [list $first $die_top] -force_to_die_boundary
-    set first [expr {$first + $ring_pin_pitch}]
-}
-puts [format "pins: ring pins round x %.2f um, the centre of %d ring flops" $ring_centre [llength $ring_x]]
 
 # Pin plan, one line a signal port: edge, order from the west or south end,
 # port, layer and the pin's centre in um

@@ -95,6 +95,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="design", required=True, help="routed DEF")
     parser.add_argument("--out", required=True, help="CSV to write")
+    parser.add_argument("--source", default="the routed DEF", help="what the first line names as the DEF's origin")
     args = parser.parse_args()
     try:
         rows = pin_order(args.design)
@@ -102,7 +103,7 @@ def main():
         print(f"pin order: {error}")
         return 1
     with open(args.out, "w", newline="") as out:
-        out.write("# dsfec pin order, written by scripts/pin_order.py from the routed DEF\n")
+        out.write(f"# dsfec pin order, written by scripts/pin_order.py from {args.source}\n")
         writer = csv.writer(out, lineterminator="\n")
         writer.writerow(["edge", "order", "port", "direction", "layer", "x_um", "y_um", "width_um", "height_um"])
         for row in rows:

@@ -1,0 +1,24 @@
+# flow/abstract_1_3.lef cut to clk_core by hand, with its M7 obstructions moved to M6
+# expect: no OBS on M7 in macro dsfec
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+MACRO dsfec
+  ORIGIN 0 0 ;
+  SIZE 145.314 BY 92.34 ;
+  PIN clk_core
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 76.992 0 77.016 0.084 ;
+    END
+  END clk_core
+  OBS
+    LAYER M6 ;
+      RECT 0 0 1.4 92.34 ;
+  END
+END dsfec
+
+END LIBRARY
