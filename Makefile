@@ -284,9 +284,12 @@ signoff: final
 	$(MAKE) equiv-final
 	$(MAKE) scan-flush reset-x targets CHECK_NETLIST=$(FINAL_DIR)/final.v CHECK_DEF=$(FINAL_DIR)/final.def
 	$(MAKE) spares-check port-buffers-check spares-check-cases port-buffers-check-cases spares-chain-cases
-	$(MAKE) unit ir-hand ir-hand-doubled eco-cases abstract-cases abstract-floorplan-case
+	$(MAKE) unit ir-hand ir-hand-doubled eco-cases abstract-cases abstract-floorplan-case power-cases
+	signoff run signoff/dsfec.toml --only power --out build/signoff/power
+	$(MAKE) power-report POWER_RUN=build/signoff/power
 	$(MAKE) views
 	signoff run signoff/dsfec.toml $(SIGNOFF_FLAGS) --out build/signoff/dsfec
+	$(MAKE) power-agree POWER_FULL_RUN=build/signoff/dsfec
 
 # The release bars, on the build that make signoff judged
 release:
@@ -297,6 +300,7 @@ include abstract.mk
 include spares.mk
 include ir_case.mk
 include masks.mk
+include power.mk
 
 # Reference model cross-check and the vectors in tests/cases
 model:

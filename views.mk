@@ -37,7 +37,11 @@ HANDOFF_REPORTS := $(LATENCY_REPORT) $(IR_REPORT) $(IR_PICTURES)
 # Views that are committed under views/
 # The spare list, with their spread and the trial mapping beside it (spares.mk)
 SPARE_VIEWS := $(VIEWS_DIR)/dsfec_spares.csv
-COMMITTED_VIEWS := $(VIEWS_DIR)/dsfec.lef $(VIEW_LIBERTY) $(VIEWS_DIR)/dsfec_pins.csv $(HANDOFF_REPORTS) $(SPARE_VIEWS)
+# The power report comes from the sign-off's power check (power.mk), which
+# make signoff runs before the views.
+POWER_VIEW := $(VIEWS_DIR)/dsfec_power.rst
+COMMITTED_VIEWS := $(VIEWS_DIR)/dsfec.lef $(VIEW_LIBERTY) $(VIEWS_DIR)/dsfec_pins.csv $(HANDOFF_REPORTS) $(SPARE_VIEWS) \
+    $(POWER_VIEW)
 # Pin plan of the stage that places the pins last
 PIN_PLAN ?= $(firstword $(wildcard $(PLACE_DIR)/pin_plan.txt $(GLOBAL_DIR)/pin_plan.txt $(FLOORPLAN_DIR)/pin_plan.txt))
 

@@ -124,3 +124,22 @@ built = "build/$build-views/dsfec_ir_VSS.png"
 [[rebuilt]]
 committed = "views/dsfec_spares.csv"
 built = "build/$build-views/dsfec_spares.csv"
+
+[[rebuilt]]
+committed = "views/dsfec_power.rst"
+built = "build/$build-views/dsfec_power.rst"
+
+# Power on the sustained workload at TT
+# The logic (power_mw less macro_power_mw) read 12.715 mW on release 1.4 in
+# run r13 (sign-off of commit 78c5453), and release 1.5 must spend at most
+# 90% of it, since the macro clock gates alone would bring the total under
+# its goal.
+[[goal]]
+figure = "power_mw - macro_power_mw"
+max = 11.443
+
+# The total binds the macro clock gates: with the IR allowance of 2 mW a
+# macro it leaves the macros about 4 mW of clock pin power.
+[[goal]]
+figure = "power_mw"
+max = 34.0

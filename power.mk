@@ -1,0 +1,85 @@
+# Power breakdown of a sign-off power run, and the failing cases of its script
+# The report reads a finished run and starts no layout stage or sign-off.
+
+BUILD ?= build/dsfec
+FINAL_DIR ?= $(BUILD)/hold_repair
+VIEWS_DIR ?= $(BUILD)-views
+PYTHON ?= python3
+
+# A run of the sign-off's power check alone, the netlist that it read, and
+# the sign-off configuration that holds the macros' IR allowance
+POWER_RUN ?= build/signoff/power
+POWER_NETLIST ?= $(FINAL_DIR)/final.def
+POWER_CONFIG ?= signoff/dsfec.toml
+POWER_REPORT ?= $(VIEWS_DIR)/dsfec_power.rst
+# The run that the report's total is checked against, such as the full sign-off
+POWER_FULL_RUN ?= build/signoff/dsfec
+
+# Pin directions and cell state only, so any one corner serves
+POWER_LIBERTY ?= $(foreach flavour,$(SYNTH_FLAVOURS),\
+    $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)_TT_nldm_2*.lib*))
+
+# $(call power_split,INSTANCES,FIGURES,ACTIVITY,NETLIST,CONFIG,REPORT)
+power_split = $(PYTHON) scripts/power_breakdown.py split --instances $1 --figures $2 --activity $3 --netlist $4 \
+    --liberty $(POWER_LIBERTY) --macro-liberty $(call sram_view,liberty) --config $5 --out $6
+
+POWER_RUN_TABLE = $(POWER_RUN)/power/instances.tsv
+POWER_RUN_ACTIVITY = $(POWER_RUN)/activity/activity.tcl
+
+.PHONY: power-report power-agree power-cases
+
+power-report: $(MEMORIES)
+	@test -d $(POWER_RUN) || { echo "power-report: no sign-off run in $(POWER_RUN)"; exit 1; }
+	@test -s $(POWER_NETLIST) || { echo "power-report: no $(POWER_NETLIST), which make final builds"; exit 1; }
+	@mkdir -p $(dir $(POWER_REPORT))
+	$(call power_split,$(POWER_RUN_TABLE),$(POWER_RUN)/report.json,$(POWER_RUN_ACTIVITY),$(POWER_NETLIST),$(POWER_CONFIG),\
+	    $(POWER_REPORT))
+
+# The sign-off empties its folder on every run, so the report is built from a
+# power run of its own and its total is held to the full run afterwards.
+power-agree:
+	$(PYTHON) scripts/power_breakdown.py agree --report $(POWER_REPORT) --figures $(POWER_FULL_RUN)/report.json
+
+# Cases: a table that matches its figures passes, and each broken input must
+# fail with its own message. A case folder holds only the files that differ
+# from matching/.
+POWER_CASES := tests/cases/power_breakdown
+POWER_CASE_DIR ?= build/checks/power_breakdown
+
+power_case_file = $(firstword $(wildcard $(POWER_CASES)/$1/$2) $(POWER_CASES)/matching/$2)
+
+# $(call power_case,CASE)
+power_case = $(call power_split,$(call power_case_file,$1,instances.tsv),$(call power_case_file,$1,report.json),\
+    $(POWER_CASES)/activity.tcl,$(POWER_CASES)/block.def,signoff/dsfec.limits.toml,$(POWER_CASE_DIR)/$1.rst) \
+    > $(POWER_CASE_DIR)/$1.log 2>&1
+
+# $(call power_case_fails,CASE,EXPECTED_LINE)
+define power_case_fails
+	@$(call power_case,$1); status=$$?; cat $(POWER_CASE_DIR)/$1.log; \
+	    if [ $$status -ne 1 ]; then echo "power-cases: FAIL, case $1 ended with status $$status"; exit 1; fi; \
+	    grep -qE '$2' $(POWER_CASE_DIR)/$1.log || { echo "power-cases: FAIL, case $1 did not fail as expected"; exit 1; }
+	@echo "power-cases: case $1 fails as it must"
+endef
+
+power-cases: $(MEMORIES)
+	@rm -rf $(POWER_CASE_DIR) && mkdir -p $(POWER_CASE_DIR)
+	@$(call power_case,matching) \
+	    || { cat $(POWER_CASE_DIR)/matching.log; echo "power-cases: FAIL, the matching case failed"; exit 1; }
+	@cat $(POWER_CASE_DIR)/matching.log
+	@for line in '^Solver +3 +1 ' '^Delay line and read mux +4 +1 ' '^Output stage +2 +1 ' '^Clock tree +5 +0 ' \
+	    '^Port buffers +2 +0 ' '^Spare cells +2 +0 ' '^Fill and tap cells +1 +0 '; do \
+	    grep -qE "$$line" $(POWER_CASE_DIR)/matching.rst || { echo "power-cases: FAIL, no unit line $$line"; exit 1; }; done
+	@echo "power-cases: the matching case passes with its cells in their units"
+	$(call power_case_fails,differing,^power breakdown: power_mw is [0-9.]+ mW in the split and .*$(comma) \+0\.010000 mW apart$$)
+	$(call power_case_fails,missing_column,missing columns: leakage_w$$)
+	$(call power_case_fails,unparsed_line,instances\.tsv:18: 5 fields where the header has 6)
+	$(call power_case_fails,missing_figure,figure clock_power_mw is missing)
+	@$(PYTHON) scripts/power_breakdown.py agree --report $(POWER_CASE_DIR)/matching.rst \
+	    --figures $(POWER_CASES)/matching/report.json || { echo "power-cases: FAIL, the report disagrees with its own run"; exit 1; }
+	@$(PYTHON) scripts/power_breakdown.py agree --report $(POWER_CASE_DIR)/matching.rst \
+	    --figures $(POWER_CASES)/later_run/report.json > $(POWER_CASE_DIR)/later_run.log 2>&1; status=$$?; \
+	    cat $(POWER_CASE_DIR)/later_run.log; \
+	    if [ $$status -ne 1 ]; then echo "power-cases: FAIL, case later_run ended with status $$status"; exit 1; fi; \
+	    grep -qE 'are -0\.010000 mW apart$$' $(POWER_CASE_DIR)/later_run.log \
+	        || { echo "power-cases: FAIL, case later_run did not fail as expected"; exit 1; }
+	@echo "power-cases: case later_run fails as it must"
