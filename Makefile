@@ -285,6 +285,7 @@ signoff: final
 	$(MAKE) scan-flush reset-x targets CHECK_NETLIST=$(FINAL_DIR)/final.v CHECK_DEF=$(FINAL_DIR)/final.def
 	$(MAKE) spares-check port-buffers-check spares-check-cases port-buffers-check-cases spares-chain-cases
 	$(MAKE) unit ir-hand ir-hand-doubled eco-cases abstract-cases abstract-floorplan-case power-cases
+	$(MAKE) macro-edges macro-edges-case macro-gate-stuck-cases
 	signoff run signoff/dsfec.toml --only power --out build/signoff/power
 	$(MAKE) power-report POWER_RUN=build/signoff/power
 	$(MAKE) views
@@ -300,6 +301,7 @@ include abstract.mk
 include spares.mk
 include ir_case.mk
 include masks.mk
+include macro_edges.mk
 include power.mk
 
 # Reference model cross-check and the vectors in tests/cases

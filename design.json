@@ -5,6 +5,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/macro_clock_gate.sv",
     "rtl/in_fifo.sv",
     "rtl/psync_lane.sv",
     "rtl/frame_sync.sv",

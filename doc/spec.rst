@@ -491,6 +491,13 @@ registered before it. A dropped codeword writes the words that it removed
 and is never read. The next codeword that uses slot k mod 4 is k + 4, which
 starts at edge 248 or later, so a write and a read never meet in one macro.
 
+A macro is clocked only in the cycles in which its chip enable is high,
+through a clock gate of its own (see Clock gates). The kit's model charges
+1.345 pJ to the clock pin on every edge, whatever the chip enable, so at
+line rate the gates take the macros' clock power from about 18.4 mW to about
+3.9 mW. That saving is the kit model's figure. What a real SRAM saves from a
+gated clock depends on its compiler's standby clock power.
+
 The build takes the memory list from the installed kit and leaves out both
 128x64 macros (``fakeram7_128x64`` and ``fakeregfile_128x64``). The macro's
 Liberty view is typical only, so its arcs carry a 10% derate and timing

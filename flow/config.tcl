@@ -169,6 +169,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 # Each SRAM's own clock buffer. The pin's 25 fF is more than a leaf's load,
 # so the strongest buffer keeps the pin near the registers' latency.
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
+
+# Tree levels above the nearest leaf at which each SRAM's clock gate is hung
+set sram_gate_levels_up 1
 # Registers on port paths must stay within 30 ps of their clock's mean.
 set clock_max_skew 30.0
 # Slew aim at the slow corner. The limit of 60 ps holds at the typical one,

@@ -16,11 +16,34 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $stage_dir/reports
 file mkdir $reports
 
-# SRAM clock pins off their nets, kept by name for later
+# SRAM clock gates off their nets, kept by name for later
+# Each SRAM's clock pin is driven by its own clock gate. The gate's clock
+# input comes off the tree's net, so that the tree builder sees neither the
+# gate nor the pin.
+proc clock_gate_of {sram} {
+    set net [[$sram findITerm clk] getNet]
+    if {$net eq "NULL"} {
+        error "[$sram getName] has no clock net"
+    }
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates [$iterm getInst]
+        }
+    }
+    if {[llength $gates] != 1 || [llength [$net getITerms]] != 2} {
+        error "[$sram getName]: its clock net [$net getName] is not driven by a clock gate alone"
+    }
+    return [lindex $gates 0]
+}
+
 set sram_clock_nets {}
+set sram_gates {}
 foreach inst [sram_instances] {
-    set iterm [$inst findITerm clk]
+    set gate [clock_gate_of $inst]
+    set iterm [$gate findITerm CLK]
     dict set sram_clock_nets [$inst getName] [[$iterm getNet] getName]
+    dict set sram_gates [$inst getName] $gate
     $iterm disconnect
 }
 
@@ -30,9 +53,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 report_cts -out_file $reports/cts.rpt
 
 # SRAMs onto the register tree
-# Each SRAM gets a buffer of its own, driven from the same net as the nearest
-# leaf buffer of its clock, so its pin sees about the registers' latency.
-# Hung on a leaf net directly, its 25 fF would slow that leaf's registers.
+# Each SRAM's gate is driven from the same net as the nearest leaf buffer of
+# its clock, and the SRAM gets a strong buffer of its own behind the gate, so
+# its pin sees about the registers' latency. Hung on a leaf net directly, its
+# 25 fF would slow that leaf's registers, and the gate alone cannot drive it.
 proc output_net_of {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -98,9 +122,20 @@ dict for {name net_name} $sram_clock_nets {
         error "no leaf of the $net_name tree to clock $name"
     }
     set feeding [[$nearest findITerm A] getNet]
-    [$inst findITerm clk] connect $feeding
+    # The gate and the strong buffer take about one buffer's delay more than
+    # the leaf buffer, so the gate is hung one level further up.
+    for {set level 0} {$level < $sram_gate_levels_up} {incr level} {
+        set driver [$feeding getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set feeding [[[$driver getInst] findITerm A] getNet]
+    }
+    set gate [dict get $sram_gates $name]
+    [$gate findITerm CLK] connect $feeding
     # Into the channel, beside the pin: the pins face west on the right-hand
-    # column and east on the mirrored left-hand one.
+    # column and east on the mirrored left-hand one. The gate stands just
+    # outside its buffer.
     set box [$inst getBBox]
     set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
     set location [list [expr {double($pin_x) / $dbu + $side * 1.5}] [expr {double($pin_y) / $dbu}]]
@@ -108,7 +143,8 @@ dict for {name net_name} $sram_clock_nets {
     # then reads as plain ones.
     insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/clk] \
         -location $location -buffer_name sram_clock_buffer -net_name sram_clock
-    puts "clock: $name hung on [$feeding getName], beside [$nearest getName]"
+    $gate setLocation [expr {round($pin_x + $side * 3.5 * $dbu)}] [expr {round($pin_y)}]
+    puts "clock: $name gated by [$gate getName] on [$feeding getName], beside [$nearest getName]"
 }
 
 # The SRAM buffers load the nets that feed the leaves near the bank, and

@@ -44,6 +44,56 @@ proc register_latencies {corner} {
     return $found
 }
 
+# Clock latency of a pin at a corner, midway between its early and late
+# arrival
+proc clock_pin_latency {corner pin} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        error "no clock arrival at [get_full_name $pin] at $corner"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Each SRAM's clock latency against the registers that launch its address,
+# data and enables and those that capture its read data
+proc report_sram_latency {file} {
+    set out [open $file w]
+    foreach corner {slow fast} {
+        set worst 0.0
+        set slews {}
+        foreach inst [sram_instances] {
+            set name [$inst getName]
+            set sram [clock_pin_latency $corner [get_pins $name/clk]]
+            lappend slews [get_property [get_pins $name/clk] slew_max]
+            set inputs [get_pins -quiet [list $name/addr_in* $name/wd_in* $name/ce_in $name/we_in]]
+            set offsets {}
+            foreach cell [concat [launching_cells $inputs] [capturing_cells [get_pins $name/rd_out*]]] {
+                if {[get_full_name $cell] eq ""} {
+                    continue
+                }
+                set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+                if {[llength $clock_pin] == 1} {
+                    lappend offsets [expr {$sram - [clock_pin_latency $corner $clock_pin]}]
+                }
+            }
+            if {![llength $offsets]} {
+                error "$name: no registers found at its pins"
+            }
+            set low [tcl::mathfunc::min {*}$offsets]
+            set high [tcl::mathfunc::max {*}$offsets]
+            set worst [expr {max($worst, abs($low), abs($high))}]
+            set line [format "%-5s %-40s clock %7.1f ps, %d registers, offset %.1f to %.1f ps" $corner $name $sram \
+                          [llength $offsets] $low $high]
+            puts $out $line
+        }
+        set line [format "clock: SRAM clock pins within %.1f ps of their registers at %s, slew at most %.1f ps" \
+                      $worst $corner [tcl::mathfunc::max {*}$slews]]
+        puts $out $line
+        puts $line
+    }
+    close $out
+}
+
 # Registers that a port reaches or is reached from, by their clock pins
 proc port_registers {} {
     set found {}
@@ -241,6 +291,7 @@ proc report_stage {reports} {
     report_clock_skew -scenes slow > $reports/clock_skew.rpt
     report_clock_skew -hold -scenes fast >> $reports/clock_skew.rpt
     report_clocks $reports/clocks.rpt
+    report_sram_latency $reports/sram_latency.rpt
     report_scan_enable $reports/scan_enable.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
     with_output_to_variable text { report_design_area }

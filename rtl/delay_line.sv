@@ -2,10 +2,12 @@
 // 31, hi for words 32 to 61). Codeword k is written to slot k mod 4 as its
 // words leave the syndrome unit and read back, data words only, when the
 // solver is done. The write and read registers sit next to the macros and
-// only the macro being accessed has its chip enable high.
+// only the macro being accessed has its chip enable high and its clock
+// running.
 module delay_line (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         era_valid,
   input  logic         era_first,
   input  logic [31:0]  era_data,
@@ -143,6 +145,7 @@ module delay_line (
 
     dl_ram lo (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (lo_write | lo_read),
       .we    (lo_write),
       .addr  (lo_write ? wr_addr : rd_addr),
@@ -152,6 +155,7 @@ module delay_line (
 
     dl_ram hi (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (hi_write | hi_read),
       .we    (hi_write),
       .addr  (hi_write ? wr_addr : rd_addr),

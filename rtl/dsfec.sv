@@ -311,6 +311,7 @@ module dsfec #(
   delay_line u_delay_line (
     .clk        (clk_core),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .era_valid  (era_valid),
     .era_first  (era_first),
     .era_data   (era_data),

@@ -72,6 +72,7 @@ module back_tb;
   delay_line u_delay_line (
     .clk        (clk_core),
     .rst        (back_rst),
+    .scan_en    (1'b0),
     .era_valid  (era_valid),
     .era_first  (era_first),
     .era_data   (era_data),

@@ -23,6 +23,7 @@ module delay_line_checks_tb;
   delay_line u_delay_line (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (1'b0),
     .era_valid  (era_valid),
     .era_first  (era_first),
     .era_data   (era_data),
