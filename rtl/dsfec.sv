@@ -97,6 +97,7 @@ module dsfec #(
 
   in_fifo u_in_fifo (
     .clk_word   (clk_word),
+    .scan_en    (scan_en),
     .word_rst   (word_rst),
     .core_rst_w (core_rst_w),
     .dsp_valid  (dsp_valid),

@@ -5,6 +5,7 @@
 // entry it reads has been stable for at least two core edges.
 module in_fifo (
   input  logic        clk_word,
+  input  logic        scan_en,
   input  logic        word_rst,
   input  logic        core_rst_w,
   input  logic        dsp_valid,
@@ -67,9 +68,21 @@ module in_fifo (
   assign full  = (wr_gray == {~rd_gray_w[5:4], rd_gray_w[3:0]});
   assign write = in_valid && !full && !word_rst && !core_rst_w;
 
-  always_ff @(posedge clk_word) begin
-    if (write) begin
-      entry[wr_ptr[4:0]] <= {in_data, in_mark};
+  // Entries
+  // Each entry is written once in 32 words, so each has a clock gate of its
+  // own and loads on every edge that passes it. The entries have no reset.
+  for (genvar i = 0; i < 32; i++) begin : u_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk_word),
+      .enable      (write && (wr_ptr[4:0] == 5'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= {in_data, in_mark};
     end
   end
 

@@ -66,6 +66,7 @@ module front_tb;
 
   in_fifo u_in_fifo (
     .clk_word   (clk_word),
+    .scan_en    (1'b0),
     .word_rst   (word_rst),
     .core_rst_w (core_rst_w),
     .dsp_valid  (dsp_valid),
