@@ -310,17 +310,43 @@ module frame_sync #(
 
   // The structure is taken from the barrel shifter itself, because the
   // aligned output may be carrying the zero words of an aborted codeword.
-  always_ff @(posedge clk) begin
-    if (sfc_hi_stage) begin
-      sfc_upper <= aligned_data;
-    end
-    if (sfc_lo_stage) begin
-      sfc_lower <= aligned_data;
-    end
-    if (sfc_captured) begin
-      sfc_ok   <= (sfc_remainder == 12'd0) && !sfc_parity;
-      sfc_line <= sfc_structure[63:13];
-    end
+  // Its registers load once a frame, so each group has a clock gate.
+  logic sfc_hi_clk;
+  logic sfc_lo_clk;
+  logic sfc_line_clk;
+
+  clock_gate u_sfc_hi_gate (
+    .clk         (clk),
+    .enable      (sfc_hi_stage),
+    .test_enable (scan_en),
+    .gated_clk   (sfc_hi_clk)
+  );
+
+  clock_gate u_sfc_lo_gate (
+    .clk         (clk),
+    .enable      (sfc_lo_stage),
+    .test_enable (scan_en),
+    .gated_clk   (sfc_lo_clk)
+  );
+
+  clock_gate u_sfc_line_gate (
+    .clk         (clk),
+    .enable      (sfc_captured),
+    .test_enable (scan_en),
+    .gated_clk   (sfc_line_clk)
+  );
+
+  always_ff @(posedge sfc_hi_clk) begin
+    sfc_upper <= aligned_data;
+  end
+
+  always_ff @(posedge sfc_lo_clk) begin
+    sfc_lower <= aligned_data;
+  end
+
+  always_ff @(posedge sfc_line_clk) begin
+    sfc_ok   <= (sfc_remainder == 12'd0) && !sfc_parity;
+    sfc_line <= sfc_structure[63:13];
   end
 
   always_ff @(posedge clk) begin
@@ -543,12 +569,20 @@ module frame_sync #(
     end
   end
 
-  // Local superframe counter
+  // Local superframe counter, on a gated clock since it moves once a frame
+  logic frame_sfc_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_frame_sfc_gate (
+    .clk         (clk),
+    .enable      (check_pass || (start_burst && next_psbd)),
+    .test_enable (scan_en),
+    .gated_clk   (frame_sfc_clk)
+  );
+
+  always_ff @(posedge frame_sfc_clk) begin
     if (check_pass) begin
       frame_sfc <= sfc_line;
-    end else if (start_burst && next_psbd) begin
+    end else begin
       frame_sfc <= frame_sfc + 51'd1;
     end
   end
