@@ -354,6 +354,7 @@ module dsfec #(
   // Register ring
   reg_ring u_reg_ring (
     .clk_core        (clk_core),
+    .scan_en         (scan_en),
     .core_rst        (core_rst),
     .ring_rst_c      (ring_rst_c),
     .clk_ring        (clk_ring),

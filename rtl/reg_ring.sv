@@ -7,6 +7,7 @@
 // taking it.
 module reg_ring (
   input  logic        clk_core,
+  input  logic        scan_en,
   input  logic        core_rst,
   input  logic        ring_rst_c,
   input  logic        clk_ring,
@@ -200,10 +201,18 @@ module reg_ring (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (count_take) begin
-      count_hold <= {sfc_mismatches, sync_losses, corrected_high, corrected_low, uncorrectable, codewords};
-    end
+  // The held word loads once a copy, so it has a clock gate. It has no reset.
+  logic count_hold_clk;
+
+  clock_gate u_count_hold_gate (
+    .clk         (clk_core),
+    .enable      (count_take),
+    .test_enable (scan_en),
+    .gated_clk   (count_hold_clk)
+  );
+
+  always_ff @(posedge count_hold_clk) begin
+    count_hold <= {sfc_mismatches, sync_losses, corrected_high, corrected_low, uncorrectable, codewords};
   end
 
 endmodule

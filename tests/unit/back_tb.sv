@@ -410,6 +410,7 @@ module back_tb;
 
   reg_ring u_reg_ring (
     .clk_core        (clk_core),
+    .scan_en         (1'b0),
     .core_rst        (core_rst),
     .ring_rst_c      (ring_rst_c),
     .clk_ring        (clk_ring),
