@@ -74,8 +74,19 @@ module kes (
   logic       erasure_copy [GROUPS];
   logic       update [GROUPS];
 
+  // Each group's theta registers load only at the load, an erasure step or an
+  // update, so they have a clock gate of their own behind the array's.
+  logic theta_clk [GROUPS];
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     assign update[g] = allowed[g] && broadcast[g] != 8'h00;
+
+    clock_gate u_theta_gate (
+      .clk         (array_clk),
+      .enable      (syn_done || erasure_copy[g] || update[g]),
+      .test_enable (scan_en),
+      .gated_clk   (theta_clk[g])
+    );
   end
 
   // Element array
@@ -99,6 +110,7 @@ module kes (
 
     kes_pe u_pe (
       .clk        (array_clk),
+      .theta_clk  (theta_clk[G]),
       .load       (syn_done),
       .load_value (load_value),
       .delta_above(delta[i + 1]),

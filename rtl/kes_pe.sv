@@ -1,6 +1,7 @@
 // One element of the key-equation solver array
 module kes_pe (
   input  logic       clk,
+  input  logic       theta_clk,
   input  logic       load,
   input  logic [7:0] load_value,
   input  logic [7:0] delta_above,
@@ -21,14 +22,20 @@ module kes_pe (
   always_ff @(posedge clk) begin
     if (load) begin
       delta <= load_value;
-      theta <= load_value;
     end else begin
       delta <= delta_new;
-      if (erasure) begin
-        theta <= delta_new;
-      end else if (update) begin
-        theta <= delta_above;
-      end
+    end
+  end
+
+  // theta_clk passes an edge only where theta loads: at the load, an erasure
+  // step or an update
+  always_ff @(posedge theta_clk) begin
+    if (load) begin
+      theta <= load_value;
+    end else if (erasure) begin
+      theta <= delta_new;
+    end else begin
+      theta <= delta_above;
     end
   end
 
