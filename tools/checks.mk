@@ -1,5 +1,6 @@
 # Simulator commands for the checks outside sign-off: the scan flush through
-# every chain and the four-state reset check. Both run in Poppy.
+# every chain, the four-state reset check and the macro clock-edge count.
+# They run in Poppy.
 
 CHECK_DIR ?= build/checks
 CHECK_NETLIST ?= $(BUILD)/place/placed.v
@@ -23,6 +24,17 @@ $(CHECK_DIR)/models/L_%: $(KIT_CELLS)/%
 $(CHECK_DIR)/models/SL_%: $(KIT_CELLS)/%
 	@mkdir -p $(dir $@)
 	perl -pe 's/^(\s*module\s+\w+_ASAP7_75t_)R\b/$${1}SL/' $< > $@
+
+# A netlist with the kit's cell models, run without its timing, and RTL
+# with the kit's clock-gate cells
+NETLIST_SIM_FILES = $(addprefix -v ,$(NETLIST_MODELS))
+NETLIST_SIM_OPTIONS := -nospecify
+RTL_SIM_FILES = $(addprefix -v ,$(CELL_MODELS))
+
+# A second top-level module beside the bench, such as a monitor, and a
+# text macro for the sources
+sim_second_top = --top $1
+sim_define = -D$1
 
 # $(call check_sim,NAME,TOP,FILES,OPTIONS,PASS_LINE)
 # Passes when the simulator exits 0 and the bench prints its pass line.
@@ -48,8 +60,8 @@ scan-flush: $(FLAVOUR_MODELS)
 
 reset-x: reset-x-rtl reset-x-netlist
 
-reset-x-rtl:
-	$(call check_sim,reset_rtl,reset_x_tb,-v $(CELL_MODELS) $(DESIGN_FILES) \
+reset-x-rtl: $(CELL_MODEL_LVT)
+	$(call check_sim,reset_rtl,reset_x_tb,$(addprefix -v ,$(CELL_MODELS)) $(DESIGN_FILES) \
 	    tb/fakeram_32x46.sv $(RESET_TB),,RESET PASS)
 	@echo "reset-x-rtl: $$(grep '^RESET' $(CHECK_DIR)/reset_rtl/sim.log)"
 

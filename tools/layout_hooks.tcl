@@ -21,3 +21,13 @@ proc repair_hold_in_place {hold_margin setup_margin} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only \
         -skip_cell_moves -skip_placing_again
 }
+
+# Cells of the registers that launch into the given pins, and of those that
+# capture from them
+proc launching_cells {pins} {
+    get_fanin -to $pins -startpoints_only -only_cells
+}
+
+proc capturing_cells {pins} {
+    get_fanout -from $pins -endpoints_only -only_cells
+}

@@ -6,8 +6,16 @@ TWO_STATE ?= verilator
 SIM_THREADS ?= 4
 SIM_DIR ?= build/sim
 
-# The kit's sequential models, read where they lie, give the clock-gate cell
-CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The kit's sequential models, read where they lie, give the clock-gate
+# cells. The kit models its RVT cells only, so the LVT gate of the macros
+# comes from a copy under the other suffix.
+KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODEL_LVT := build/models/L_$(notdir $(KIT_SEQ_MODEL))
+CELL_MODELS := $(KIT_SEQ_MODEL) $(CELL_MODEL_LVT)
+
+$(CELL_MODEL_LVT): $(KIT_SEQ_MODEL)
+	@mkdir -p $(dir $@)
+	perl -pe 's/^(\s*module\s+\w+_ASAP7_75t_)R\b/$${1}L/' $< > $@
 
 # Folder that holds rtl/, tb/ and tests/ for the unit benches. An ECO points
 # it at its patched copy.
@@ -17,11 +25,11 @@ UNIT_DECODER_FILES := $(addprefix $(UNIT_SRC)/,rtl/gf_pkg.sv rtl/clock_gate.sv r
     rtl/syndrome.sv rtl/chien_forney.sv tests/unit/decoder_tb.sv)
 UNIT_FRONT_FILES := $(addprefix $(UNIT_SRC)/,rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/in_fifo.sv \
     rtl/psync_lane.sv rtl/frame_sync.sv rtl/descrambler.sv tests/unit/front_tb.sv)
-UNIT_BACK_FILES := $(addprefix $(UNIT_SRC)/,rtl/sync_cell.sv rtl/dl_ram.sv rtl/delay_line.sv rtl/out_stage.sv \
+UNIT_BACK_FILES := $(addprefix $(UNIT_SRC)/,rtl/sync_cell.sv rtl/clock_gate.sv rtl/macro_clock_gate.sv rtl/dl_ram.sv rtl/delay_line.sv rtl/out_stage.sv \
     rtl/reg_ring.sv tb/fakeram_32x46.sv tests/unit/back_tb.sv)
-UNIT_DELAY_CHECKS_FILES := $(addprefix $(UNIT_SRC)/,rtl/dl_ram.sv rtl/delay_line.sv tb/fakeram_32x46.sv \
+UNIT_DELAY_CHECKS_FILES := $(addprefix $(UNIT_SRC)/,rtl/macro_clock_gate.sv rtl/dl_ram.sv rtl/delay_line.sv tb/fakeram_32x46.sv \
     tests/unit/delay_line_checks_tb.sv)
-UNIT_COUNT_COPY_FILES := $(addprefix $(UNIT_SRC)/,rtl/sync_cell.sv rtl/reset_sync.sv rtl/reg_ring.sv \
+UNIT_COUNT_COPY_FILES := $(addprefix $(UNIT_SRC)/,rtl/sync_cell.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/reg_ring.sv \
     tests/unit/count_copy_tb.sv)
 
 # $(call unit_bench,NAME,TOP,FILES,PARAMETERS)
@@ -29,12 +37,12 @@ UNIT_COUNT_COPY_FILES := $(addprefix $(UNIT_SRC)/,rtl/sync_cell.sv rtl/reset_syn
 define unit_bench
 	@mkdir -p $(SIM_DIR)/$1
 	$(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top $2 $(foreach p,$4,-G $p) \
-	    -v $(CELL_MODELS) $3 +seed=1 > $(SIM_DIR)/$1/four_state.log 2>&1 \
+	    $(addprefix -v ,$(CELL_MODELS)) $3 +seed=1 > $(SIM_DIR)/$1/four_state.log 2>&1 \
 	    && grep -Eq '^($2: )?PASS' $(SIM_DIR)/$1/four_state.log \
 	    || { tail -n 20 $(SIM_DIR)/$1/four_state.log; echo "$1: four-state run failed"; exit 1; }
 	$(TWO_STATE) --binary --timing -j $(SIM_THREADS) --unroll-count 8 --timescale 1ns/1ps -Wno-fatal \
 	    -Wno-SPECIFYIGN --top-module $2 $(foreach p,$4,-G$p) -Mdir $(SIM_DIR)/$1/two_state \
-	    -v $(CELL_MODELS) $3 > $(SIM_DIR)/$1/two_state_build.log 2>&1 \
+	    $(addprefix -v ,$(CELL_MODELS)) $3 > $(SIM_DIR)/$1/two_state_build.log 2>&1 \
 	    || { tail -n 20 $(SIM_DIR)/$1/two_state_build.log; echo "$1: two-state build failed"; exit 1; }
 	$(SIM_DIR)/$1/two_state/V$2 +seed=1 > $(SIM_DIR)/$1/two_state.log 2>&1 \
 	    && grep -Eq '^($2: )?PASS' $(SIM_DIR)/$1/two_state.log \
@@ -48,11 +56,11 @@ endef
 # run is let past its first error so that it reaches the FAIL line too.
 define unit_bench_fails
 	@mkdir -p $(SIM_DIR)/$1
-	$(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top $2 -v $(CELL_MODELS) $3 +seed=1 $4 \
+	$(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top $2 $(addprefix -v ,$(CELL_MODELS)) $3 +seed=1 $4 \
 	    > $(SIM_DIR)/$1/four_state.log 2>&1; $(call failed_as,$(SIM_DIR)/$1/four_state.log,$2,$5)
 	$(TWO_STATE) --binary --timing -j $(SIM_THREADS) --unroll-count 8 --timescale 1ns/1ps -Wno-fatal \
 	    -Wno-SPECIFYIGN --top-module $2 -Mdir $(SIM_DIR)/$1/two_state \
-	    -v $(CELL_MODELS) $3 > $(SIM_DIR)/$1/two_state_build.log 2>&1 \
+	    $(addprefix -v ,$(CELL_MODELS)) $3 > $(SIM_DIR)/$1/two_state_build.log 2>&1 \
 	    || { tail -n 20 $(SIM_DIR)/$1/two_state_build.log; echo "$1: two-state build failed"; exit 1; }
 	$(SIM_DIR)/$1/two_state/V$2 +seed=1 $4 +verilator+error+limit+100000 > $(SIM_DIR)/$1/two_state.log 2>&1; \
 	    $(call failed_as,$(SIM_DIR)/$1/two_state.log,$2,$5)
@@ -82,10 +90,14 @@ $3 > $1 2>&1; status=$$?; \
 endef
 
 .PHONY: unit unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy \
-    unit-count-copy-early unit-delay-checks unit-front-counts-frames
+    unit-count-copy-early unit-delay-checks unit-front-counts-frames unit-front-run-kept unit-front-lock-frame
 
-unit: unit-decoder unit-front unit-front-8 unit-front-counts-frames unit-back unit-back-counters-stop unit-count-copy \
+unit: unit-decoder unit-front unit-front-8 unit-front-counts-frames unit-front-run-kept unit-front-lock-frame unit-back unit-back-counters-stop unit-count-copy \
     unit-count-copy-early unit-delay-checks
+
+unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy unit-count-copy-early \
+    unit-delay-checks unit-front-counts-frames unit-front-run-kept unit-front-lock-frame bench-four-state \
+    bench-power-broken: $(CELL_MODEL_LVT)
 
 unit-decoder:
 	$(call unit_bench,unit_decoder,decoder_tb,$(UNIT_DECODER_FILES),)
@@ -129,7 +141,7 @@ unit-count-copy-early:
 # must fail on its own line in both simulators.
 COUNTS_FRAMES_DIR = $(SIM_DIR)/unit_front_counts_frames
 COUNTS_FRAMES_FILES = $(subst $(UNIT_SRC)/rtl/frame_sync.sv,$(COUNTS_FRAMES_DIR)/frame_sync.sv,$(UNIT_FRONT_FILES))
-SFC_RUN_CASES := run_of_three two_runs across_broken across_hunt
+SFC_RUN_CASES := run_of_three two_runs across_broken across_hunt across_core_reset
 
 unit-front-counts-frames:
 	@mkdir -p $(COUNTS_FRAMES_DIR)
@@ -143,6 +155,25 @@ unit-front-counts-frames:
 	    done; \
 	done
 	@grep -h "ERROR.*sfc case" $(COUNTS_FRAMES_DIR)/four_state.log
+
+# A run flag that a core reset leaves set, and a lock frame taken as a
+# checked frame: each must fail its own case line in both simulators
+RUN_KEPT_DIR = $(SIM_DIR)/unit_front_run_kept
+RUN_KEPT_FILES = $(subst $(UNIT_SRC)/rtl/frame_sync.sv,$(RUN_KEPT_DIR)/frame_sync.sv,$(UNIT_FRONT_FILES))
+LOCK_FRAME_DIR = $(SIM_DIR)/unit_front_lock_frame
+LOCK_FRAME_FILES = $(subst $(UNIT_SRC)/rtl/frame_sync.sv,$(LOCK_FRAME_DIR)/frame_sync.sv,$(UNIT_FRONT_FILES))
+
+unit-front-run-kept:
+	@mkdir -p $(RUN_KEPT_DIR)
+	patch -s -o $$(realpath $(RUN_KEPT_DIR))/frame_sync.sv $(UNIT_SRC)/rtl/frame_sync.sv \
+	    $(UNIT_SRC)/tests/cases/frame_sync_run_kept_in_reset.patch
+	$(call unit_bench_fails,unit_front_run_kept,front_tb,$(RUN_KEPT_FILES),,sfc case across_core_reset: pulses)
+
+unit-front-lock-frame:
+	@mkdir -p $(LOCK_FRAME_DIR)
+	patch -s -o $$(realpath $(LOCK_FRAME_DIR))/frame_sync.sv $(UNIT_SRC)/rtl/frame_sync.sv \
+	    $(UNIT_SRC)/tests/cases/frame_sync_counts_lock_frame.patch
+	$(call unit_bench_fails,unit_front_lock_frame,front_tb,$(LOCK_FRAME_FILES),,over its span)
 
 # The delay line's checks: quiet from an unknown and a random start while the
 # reset comes late, and each tripped alone by its own bad input
@@ -187,7 +218,7 @@ bench-four-state:
 	@mkdir -p $(BENCH_FOUR_STATE_DIR)
 	@for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_FOUR_STATE_DIR)/$$(echo $$run | tr -d '+').log; \
-	    $(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1fs --top $(BENCH_TOP) -v $(CELL_MODELS) \
+	    $(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1fs --top $(BENCH_TOP) $(addprefix -v ,$(CELL_MODELS)) \
 	        tb/fakeram_32x46.sv $(BENCH_FILES) $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
 	        && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
 	        || { grep -E 'ERROR|BENCH' $$log | head -n 10; echo "$$run: four-state run failed, log in $$log"; exit 1; }; \
@@ -198,7 +229,7 @@ bench-power-broken:
 	@mkdir -p $(POWER_BROKEN_DIR)
 	$(TWO_STATE) --binary --timing -j $(SIM_THREADS) --timescale 1ns/1fs -Wno-fatal -Wno-SPECIFYIGN \
 	    --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Mdir $(POWER_BROKEN_DIR)/obj \
-	    -v $(CELL_MODELS) tb/fakeram_32x46.sv $(BENCH_FILES) > $(POWER_BROKEN_DIR)/build.log 2>&1 \
+	    $(addprefix -v ,$(CELL_MODELS)) tb/fakeram_32x46.sv $(BENCH_FILES) > $(POWER_BROKEN_DIR)/build.log 2>&1 \
 	    || { tail -n 20 $(POWER_BROKEN_DIR)/build.log; echo "bench-power-broken: build failed"; exit 1; }
 	@for seed in $(POWER_BROKEN_SEEDS); do \
 	    log=$(POWER_BROKEN_DIR)/seed$$seed.log; \

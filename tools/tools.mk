@@ -41,6 +41,14 @@ define lay_out
 	@grep -E '^(floorplan|scan|check|database|layout|netlist|setup_wns|setup_tns|hold_wns|area|flavours|threads|setup|hold|clock|cells|route):' $2/stdout.txt || true
 endef
 
+# $(call lay_out_status,SCRIPT,STAGE_DIR,VARIABLES)
+# The same run for a failing case: make goes on, and the exit status is
+# left in STAGE_DIR/status for the next line to judge.
+define lay_out_status
+	@env STAGE_DIR=$2 LAYOUT_HOOKS=$(LAYOUT_HOOKS) $3 $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $2/stage.log $1 > $2/stdout.txt 2>&1; \
+	    echo $$? > $2/status
+endef
+
 # Equivalence of the last netlist of the flow with the RTL. The checker
 # refuses paths through symbolic links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down. The scan outputs
