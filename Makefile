@@ -39,7 +39,7 @@ FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 RTL := $(shell cat rtl/files.f)
 CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(dir $(FUNC_SDC))*.tcl)
-FLOW_COMMON := flow/config.tcl flow/common.tcl flow/checks.tcl flow/scan.tcl flow/fixed_cells.tcl flow/spares.tcl
+FLOW_COMMON := flow/config.tcl flow/common.tcl flow/checks.tcl flow/scan.tcl flow/fixed_cells.tcl flow/spares.tcl flow/reserve_load.tcl
 PYTHON ?= python3
 
 .DELETE_ON_ERROR:
@@ -303,6 +303,7 @@ include ir_case.mk
 include masks.mk
 include macro_edges.mk
 include power.mk
+include reserve.mk
 
 # Reference model cross-check and the vectors in tests/cases
 model:

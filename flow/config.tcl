@@ -169,9 +169,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 # Each SRAM's own clock buffer. The pin's 25 fF is more than a leaf's load,
 # so the strongest buffer keeps the pin near the registers' latency.
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
-
 # Tree levels above the nearest leaf at which each SRAM's clock gate is hung
 set sram_gate_levels_up 1
+
 # Registers on port paths must stay within 30 ps of their clock's mean.
 set clock_max_skew 30.0
 # Slew aim at the slow corner. The limit of 60 ps holds at the typical one,
@@ -193,6 +193,13 @@ set routed_hold_margin 12.0
 # Routing
 # Share of each layer's tracks that global routing leaves to the detailed router
 set routing_adjustment 0.25
+# Setup aim of the repair and power recovery on the global routes, with the
+# reserve load in. The floor is +30 ps with the load; the lumped load of the
+# repair reads about 3 ps better than the exact one, and extraction moved
+# the worst end by up to 10 ps from the global routes.
+set reserve_setup_margin 45.0
+# Share of the slack above that aim that power recovery may spend
+set recover_power 100
 # Fillers of every flavour in use, since a gap must take the implant of the
 # cells beside it
 set filler_cells {}

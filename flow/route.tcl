@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/checks.tcl
 source $flow_dir/report.tcl
 source $flow_dir/modes.tcl
+source $flow_dir/reserve_load.tcl
 source $::env(LAYOUT_HOOKS)
 
 read_db $::env(CTS_DB)
@@ -50,14 +51,22 @@ estimate_parasitics -global_routing
 report_stage $reports/global
 
 # Repair on the global routes
+# Setup is repaired and power recovered with the reserve load of a later
+# metal-only ECO on every register output and D net, on the late side
+# alone. The load replaces those nets' estimated wires for the rest of the
+# session, so the reports after the detailed route read it too.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+report_stage $reports/unreserved
+add_reserve_load
+repair_timing -setup -setup_margin $reserve_setup_margin
+repair_timing -recover_power $recover_power -setup_margin $reserve_setup_margin -skip_vt_swap
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+report_stage $reports/reserved
 write_db $stage_dir/global_route.odb
 
 # Antennas
