@@ -283,9 +283,9 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	$(MAKE) equiv-final
 	$(MAKE) scan-flush reset-x targets CHECK_NETLIST=$(FINAL_DIR)/final.v CHECK_DEF=$(FINAL_DIR)/final.def
-	$(MAKE) spares-check port-buffers-check spares-check-cases port-buffers-check-cases spares-chain-cases
+	$(MAKE) spares-check port-buffers-check spares-check-cases port-buffers-check-cases spares-chain-cases check-floorplan
 	$(MAKE) unit ir-hand ir-hand-doubled eco-cases abstract-cases abstract-floorplan-case power-cases
-	$(MAKE) macro-edges macro-edges-case macro-gate-stuck-cases
+	$(MAKE) macro-edges macro-edges-case macro-gate-stuck-cases reserve-timing reserve-case
 	signoff run signoff/dsfec.toml --only power --out build/signoff/power
 	$(MAKE) power-report POWER_RUN=build/signoff/power
 	$(MAKE) views
@@ -320,7 +320,7 @@ ci: ci-function place equiv early check-floorplan placed-checks
 placed-checks: $(PLACED_DB)
 	$(MAKE) spares-check port-buffers-check SPARES_DEF=$(PLACE_DIR)/placed.def PORT_BUFFER_DEF=$(PLACE_DIR)/placed.def
 	$(MAKE) spares-check-cases port-buffers-check-cases ir-hand ir-hand-doubled check-liberty-bad
-	$(MAKE) check-abstract-def abstract-cases
+	$(MAKE) check-abstract-def abstract-cases power-cases macro-gate-stuck-cases reserve-case
 
 clean:
 	rm -rf $(BUILD) $(VIEWS_DIR) build/memories
