@@ -201,7 +201,7 @@ latency-report: $(LATENCY_REPORT)
 $(LATENCY_WORK)/inputs.sha256: FORCE
 	$(call stamp,$@,$(REPORT_RTL_FILES) $(REPORT_TB_FILES) tb/fakeram_32x46.sv $(DESIGN_JSON) tools/reports.mk,$(REPORT_SIMULATOR))
 
-$(LATENCY_REPORT): $(LATENCY_WORK)/inputs.sha256 scripts/latency_report.py signoff/dsfec.limits.toml
+$(LATENCY_REPORT): $(LATENCY_WORK)/inputs.sha256 scripts/latency_report.py signoff/dsfec.limits.toml $(CELL_MODEL_LVT)
 	$(call latency_runs,$(LATENCY_WORK)/runs)
 	$(PYTHON) scripts/latency_report.py --design $(DESIGN_JSON) --limits signoff/dsfec.limits.toml \
 	    --logs $(LATENCY_WORK)/runs --simulator "$(REPORT_SIMULATOR)" --out $@

@@ -52,8 +52,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_in_fifo.u_rd_s
 
 # Entries are read by the core only below the synchronized write pointer,
 # so they have been still for two core edges when they are read.
-set_max_delay -ignore_clock_latency $crossing_limit -from [get_cells {u_in_fifo.entry*}] -to [get_clocks clk_core]
-set_false_path -hold -from [get_cells {u_in_fifo.entry*}] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $crossing_limit -from [get_cells {u_in_fifo.u_entry*.data*}] -to [get_clocks clk_core]
+set_false_path -hold -from [get_cells {u_in_fifo.u_entry*.data*}] -to [get_clocks clk_core]
 
 # Register ring
 

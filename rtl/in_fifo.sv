@@ -71,8 +71,11 @@ module in_fifo (
   // Entries
   // Each entry is written once in 32 words, so each has a clock gate of its
   // own and loads on every edge that passes it. The entries have no reset.
+  // Each entry's register is declared in its own block, since an array
+  // written from 32 clocks reads as a memory to some tools.
   for (genvar i = 0; i < 32; i++) begin : u_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [39:0] data;
 
     clock_gate u_gate (
       .clk         (clk_word),
@@ -82,8 +85,10 @@ module in_fifo (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[i] <= {in_data, in_mark};
+      data <= {in_data, in_mark};
     end
+
+    assign entry[i] = data;
   end
 
   // The write pointer only jumps while the core is in reset as well, so the

@@ -68,7 +68,7 @@ reason = "FIFO pointers cross as Gray counts; the threshold and counter handshak
 # Held words read under a synchronized qualifier
 [[crossing]]
 scheme = "qualified"
-from = ["u_in_fifo.entry"]
+from = ["u_in_fifo.u_entry[*].data"]
 to = ["u_frame_sync.win_data", "u_frame_sync.win_mark_newer"]
 reason = "FIFO entries are read only below the synchronized write pointer, so each has been stable for two core edges"
 
@@ -135,7 +135,8 @@ built = "build/$build-views/dsfec_power.rst"
 # 90% of it, since the macro clock gates alone would bring the total under
 # its goal.
 [[goal]]
-figure = "power_mw - macro_power_mw"
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
 max = 11.443
 
 # The total binds the macro clock gates: with the IR allowance of 2 mW a
