@@ -45,7 +45,7 @@ PYTHON ?= python3
 .DELETE_ON_ERROR:
 
 
-.PHONY: ci-function placed-checks model targets equiv-final signoff release latency-report ir-report all memories synth floorplan global place cts route hold-repair hold-paths gds final early equiv check-floorplan picture ir-quick grid-trial ci bench clean views check-views update-views FORCE
+.PHONY: ci-function placed-checks model targets targets-outline-case check-floorplan-outline-case equiv-final signoff release latency-report ir-report all memories synth floorplan global place cts route hold-repair hold-paths gds final early equiv check-floorplan picture ir-quick grid-trial ci bench clean views check-views update-views FORCE
 
 all: place
 
@@ -199,6 +199,19 @@ check-floorplan: $(PLACED_DB)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --record $(FLOORPLAN_DIR)/floorplan.txt \
 	    --config flow/config.tcl --platform $(FLOW_HOME)/platforms/asap7
 
+# The same check with settings whose frozen core is one site wider than the
+# layout's, which must fail its outline
+check-floorplan-outline-case: $(PLACED_DB)
+	@mkdir -p $(CHECK_DIR)
+	sed 's/^set frozen_core_width 140.994$$/set frozen_core_width 141.210/' flow/config.tcl > $(CHECK_DIR)/config_wider.tcl
+	@! cmp -s flow/config.tcl $(CHECK_DIR)/config_wider.tcl || { echo "check-floorplan-outline-case: the frozen width was not found"; exit 1; }
+	@$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --record $(FLOORPLAN_DIR)/floorplan.txt \
+	    --config $(CHECK_DIR)/config_wider.tcl --platform $(FLOW_HOME)/platforms/asap7 > $(CHECK_DIR)/floorplan_outline_case.log 2>&1; \
+	    status=$$?; grep utilization $(CHECK_DIR)/floorplan_outline_case.log; \
+	    if [ $$status -eq 0 ] || ! grep -q '^check_floorplan: FAIL utilization: core != the frozen' $(CHECK_DIR)/floorplan_outline_case.log; then \
+	        echo "check-floorplan-outline-case: the check did not fail on the wider frozen core"; exit 1; fi
+	@echo "check-floorplan-outline-case: the outline fails against a frozen core one site wider"
+
 early: $(PLACED_DB)
 	signoff run signoff/dsfec.toml --early $(PLACE_DIR)/placed.def
 
@@ -254,6 +267,18 @@ targets: $(PLACED_DB)
 	    --routed-netlist $(FINAL_DIR)/final.v --spef $(FINAL_DIR)/final.spef --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) \
 	    --sram-liberty $(call sram_view,liberty)
 
+# The outline check against a core one site wider than the frozen one, which
+# must fail
+targets-outline-case: $(PLACED_DB)
+	@$(PYTHON) scripts/targets.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --record $(FLOORPLAN_DIR)/floorplan.txt \
+	    --platform $(FLOW_HOME)/platforms/asap7 --memory-list $(MEMORIES) --routed-netlist $(FINAL_DIR)/final.v \
+	    --spef $(FINAL_DIR)/final.spef --sram-liberty $(call sram_view,liberty) --only outline_frozen_at_rtl_freeze \
+	    --frozen-core 141.210 88.020 > $(CHECK_DIR)/targets_outline_case.log 2>&1; status=$$?; \
+	    cat $(CHECK_DIR)/targets_outline_case.log; \
+	    if [ $$status -ne 1 ] || ! grep -q '^target outline_frozen_at_rtl_freeze .* FAIL$$' $(CHECK_DIR)/targets_outline_case.log; then \
+	        echo "targets-outline-case: the outline check did not fail on a wider core"; exit 1; fi
+	@echo "targets-outline-case: the outline check fails on a core 0.216 um wider"
+
 # Five worst hold paths of each mode at FF, on the routed block as it stands,
 # for the run records
 HOLD_PATHS := $(FINAL_DIR)/reports/hold_paths_FF_func.rpt $(FINAL_DIR)/reports/hold_paths_FF_shift.rpt
@@ -282,8 +307,8 @@ equiv-final: $(FINAL_DB)
 SIGNOFF_FLAGS ?=
 signoff: final
 	$(MAKE) equiv-final
-	$(MAKE) scan-flush reset-x targets CHECK_NETLIST=$(FINAL_DIR)/final.v CHECK_DEF=$(FINAL_DIR)/final.def
-	$(MAKE) spares-check port-buffers-check spares-check-cases port-buffers-check-cases spares-chain-cases check-floorplan
+	$(MAKE) scan-flush reset-x targets targets-outline-case CHECK_NETLIST=$(FINAL_DIR)/final.v CHECK_DEF=$(FINAL_DIR)/final.def
+	$(MAKE) spares-check port-buffers-check spares-check-cases port-buffers-check-cases spares-chain-cases check-floorplan check-floorplan-outline-case
 	$(MAKE) unit ir-hand ir-hand-doubled eco-cases abstract-cases abstract-floorplan-case power-cases
 	$(MAKE) macro-edges macro-edges-case macro-gate-stuck-cases reserve-timing reserve-case
 	signoff run signoff/dsfec.toml --only power --out build/signoff/power
@@ -313,7 +338,7 @@ model:
 ci-function:
 	signoff run signoff/dsfec.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-ci: ci-function place equiv early check-floorplan placed-checks
+ci: ci-function place equiv early check-floorplan check-floorplan-outline-case placed-checks
 
 # Spares and port buffers of the placed block, the failing cases of their
 # checks, and the IR report's hand case

@@ -27,6 +27,9 @@ FIRST_STAGE = re.compile(r"\.stage1(\\?\[\d+\\?\])?\$")
 # Repair may rebuffer a chain link with buffers or inverter pairs.
 REPEATER = re.compile(r"(BUF|HB|INV)\w*_ASAP7_75t_\w+$")
 
+# Cells, scan and SRAMs of the RTL freeze's netlist, in um2 (runs/rtl_freeze.rst)
+FREEZE_AREA_UM2 = 5559.0 + 356.0 + 545.0
+
 
 def settings(path):
     found = {}
@@ -209,10 +212,18 @@ def check_outline(layout, plan, config, report):
         planned = float(plan["core_width"][0]) * float(plan["core_height"][0])
     except (KeyError, ValueError) as error:
         raise Failure(f"floorplan record incomplete: {error}")
+    # The outline was sized at the target utilization from the RTL freeze's
+    # netlist and is fixed from then on, so the frozen core must hold that
+    # netlist at the target, and the layout must have the frozen core. A
+    # later netlist's own starting utilization is only reported.
     target = number(config, "target_utilization")
-    utilization = needed / (width * height)
-    report("utilization", abs(utilization - target) <= 0.01 and abs(planned - width * height) < 1.0,
-           f"{100 * utilization:.1f}% at the floorplan from {needed:.0f} um2 of cells, scan and SRAMs (target {100 * target:.0f}%)")
+    frozen_width, frozen_height = number(config, "frozen_core_width"), number(config, "frozen_core_height")
+    at_freeze = FREEZE_AREA_UM2 / (frozen_width * frozen_height)
+    frozen = abs(width - frozen_width) < 0.005 and abs(height - frozen_height) < 0.005
+    report("utilization", abs(at_freeze - target) <= 0.01 and frozen and abs(planned - width * height) < 1.0,
+           f"core {'=' if frozen else '!='} the frozen {frozen_width:.3f} x {frozen_height:.3f} um, "
+           f"{100 * at_freeze:.1f}% at the RTL freeze from {FREEZE_AREA_UM2:.0f} um2 (target {100 * target:.0f}%), "
+           f"{100 * needed / (width * height):.1f}% now from {needed:.0f} um2 of cells, scan and SRAMs")
 
 
 def check_placed_area(layout, sizes, report):
