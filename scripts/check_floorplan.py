@@ -24,8 +24,9 @@ CHAIN_SETTINGS = {"core_chains": "clk_core", "word_chains": "clk_word", "ring_ch
 # longest chain may exceed that even share by this much.
 CHAIN_SPREAD = 1.05
 FIRST_STAGE = re.compile(r"\.stage1(\\?\[\d+\\?\])?\$")
-# Repair may rebuffer a chain link with buffers or inverter pairs.
-REPEATER = re.compile(r"(BUF|HB|INV)\w*_ASAP7_75t_\w+$")
+# Repair may rebuffer a chain link with buffers or inverter pairs, clock
+# inverters among them.
+REPEATER = re.compile(r"(BUF|HB|INV|CKINV)\w*_ASAP7_75t_\w+$")
 
 # Cells, scan and SRAMs of the RTL freeze's netlist, in um2 (runs/rtl_freeze.rst)
 FREEZE_AREA_UM2 = 5559.0 + 356.0 + 545.0
