@@ -29,6 +29,12 @@ and any repair would use free spare buffers (none was needed); the
 description format and the mapper learned a new register and gates that
 drive it, and release 1.2's trial mapping still maps 25 of 25 gates; the
 patched specification says when runs longer than one frame can occur.
+A reading of the plan for release 1.5 (the next base with its power
+recovered) added P-1 to P-5. Its minor points are taken up without a row:
+no higher threshold flavour is used, since the logic leaks about 0.01 mW,
+and no new gate's group has a synchronous reset (the FIFO entries, the
+superframe structure and counter, the held counter word and the solver's
+theta registers have none), so no enable needed one.
 The result column gives the state at the commit that last changed this
 table; every bench run named there passes in the sign-off's runner at that
 commit.
@@ -437,3 +443,74 @@ commit.
      - ``make eco-unit`` (``unit-front``, ``unit-front-runs-old``), the
        patched ``workload`` run, run r13
      - pass (r13)
+   * - P-1
+     - A clock gate fixed at ``ICGx1`` cannot drive a macro's 25 fF clock
+       pin (about 370 ps of slew at SS). Behind the strong buffer it still
+       adds a stage to the macro's latency, and the clock tree stage hangs
+       each macro beside the nearest leaf of its old net, which a gated net
+       no longer has.
+     - serious
+     - Each macro's gate (``macro_clock_gate``, an LVT ``ICGx1``) stands at
+       the input of the macro's own ``BUFx16f``. The clock tree stage takes
+       the gate's clock input off the tree, hangs the gate one level above
+       the nearest leaf buffer and puts the buffer behind it beside the
+       pin. The stage reports each macro's latency against the registers
+       at its pins.
+     - ``sram_latency.rpt`` of the routed block (within 9.4 ps at SS and
+       7.5 ps at FF, slew at most 22.8 ps at SS), sign-off ``slack`` and
+       ``clocks``, run r14
+     - pass (r14)
+   * - P-2
+     - Gated to its accesses the macros' clock power falls from 18.4 to
+       about 3.9 mW, so the planned 38.5 mW goal is met with no logic
+       measure, the 16 mW IR allowance is not dissipated, and the memory
+       model counts only enabled accesses, so no bench sees a gate that
+       opens too often.
+     - serious
+     - Goals on the logic power (at most 90% of release 1.4's 12.715 mW)
+       and on ``power_mw`` (at most 34.0 mW); an own count of each macro's
+       clock-pin edges against its enabled cycles in the workload, seen
+       failing with one enable tied high; the IR allowance and the energy
+       per edge on lines of their own in the power report; the top's
+       budget in the integration notes.
+     - sign-off ``goals``, ``make macro-edges`` and ``macro-edges-case``,
+       power report, run r14
+     - pass (r14)
+   * - P-3
+     - A later metal ECO adds about 4 fF to a register output or D net; a
+       downsized x1 driver slows 26 to 29 ps under it at SS, so a path left
+       at +30 ps ends below 0, and the ECO may not resize.
+     - serious
+     - Setup repair and power recovery on the global routes run with 4 fF
+       on every register and macro output and D net (late side only), at a
+       45 ps aim. An own check times the routed block at SS with the load
+       added at each driver of the extracted wires and holds +30 ps. On
+       release 1.3's layout it reads -69.6 ps, most of it behind full-adder
+       sum outputs.
+     - ``make reserve-timing`` and ``reserve-case``, sign-off ``slack``,
+       run r14
+     - pass (r14)
+   * - P-4
+     - From a clean checkout ``make signoff`` builds the views before the
+       sign-off runs, and each run empties its folder, so a breakdown would
+       come from no table or another build's.
+     - moderate
+     - ``make signoff`` runs the power check alone into
+       ``build/signoff/power`` before the views, builds the report from it,
+       and after the full run holds the report's total to that run's
+       ``power_mw``; the breakdown script holds each group and the total to
+       the sign-off's figures and fails five broken cases.
+     - ``make power-report``, ``power-agree``, ``power-cases``, run r14
+     - pass (r14)
+   * - P-5
+     - The global placement stage centres ``clk_core`` and the ring pins on
+       their sinks, so any new placement moves them, and the LEF check only
+       compares the LEF with the same build's DEF.
+     - serious
+     - Every pin is placed from release 1.3's pin list with the centring
+       off, and the floorplan stops on a pin that lands elsewhere; an own
+       check compares the LEF's outline, pins and M7 obstructions with
+       release 1.3's, and fails on a moved pin.
+     - ``make check-abstract`` (views), ``check-abstract-def`` (placed),
+       ``abstract-cases``, ``abstract-floorplan-case``, run r14
+     - pass (r14)

@@ -8,77 +8,57 @@ framing sublayer on the east edge, joins the register ring on the north edge
 and has its clock, reset and scan pins on the south edge. These notes are for
 the engineer who places it in the SoC.
 
-These notes cover release 1.4, a metal-only ECO on the routed release 1.3
-block, and release 1.3 where the two agree. Release 1.4 changes one rule of
-``sfc_mismatches`` and nothing that the top sees: the outline, the pins and
-their order, the grid, the M7 stripes, the clock trees and every layer from
-M6 up are those of release 1.3. The integration takes the views that ``make
-eco-views`` builds into ``build/dsfec_eco-views``, of which the abstract,
-the timing models, the pin order, the spare list and the reports are
-committed in ``views/eco/``. Release 1.3's set stays in ``views/``.
-Figures come from run r13 (see ``runs/``).
+These notes cover release 1.5, the base laid out again from RTL with
+release 1.4's function and its power recovered. The top sees release 1.3's
+abstract: the outline, the pin order and every pin's layer, shape and
+place, the grid, the M7 stripes and the M8/M9 mesh are unchanged, so a top
+built around release 1.3 or 1.4 takes it as it stands. The clock trees, the
+placement and the timing models are new. Figures come from run r14 (see
+``runs/``).
 
-Release 1.4
+Release 1.5
 ===========
 
-``sfc_mismatches`` counts departures of the line's superframe counter from
-the local one, each run of differing checked frames once, where release 1.3
-counted every differing frame. The patched specification (Superframe
-counter departures) defines a checked frame and a run with examples. A
-frame whose structure fails its check neither starts nor ends a run, and a
-return to HUNT or a core reset ends it. The counter still stops at 255.
-Software that took the count as a number of frames now reads a number of
-departures. With the uncorrectable rule on, a departure that breaks the
-descrambling ends SYNC within ``uncorr_limit`` codewords, so a run longer
-than one frame needs a counter that differs while the payload decodes, or
-``uncorr_limit`` at 0.
+The function is release 1.4's: ``sfc_mismatches`` counts each run of
+differing checked frames once (the specification, Superframe counter
+departures). What changed is inside. Each delay-line macro is clocked only
+in the cycles in which it is written or read, and the FIFO's 32 entries,
+the superframe structure and counter, the held counter word and the
+solver's ``theta`` registers are on gated clocks (the specification, Clock
+gates). ``scan_en`` opens every gate, so scan shift is unchanged, and the
+scan chains hold 4,886 flops as before.
 
-The change is made on seven spare cells, with every cell of release 1.3
-and its fill in place:
+Power
+-----
 
-.. list-table::
+On the sustained workload at TT the sign-off reads 31.573 mW, of which the
+logic takes 10.680 mW (release 1.4: 48.168 and 12.715 mW). The power report
+(``views/dsfec_power.rst``) splits it by unit and group and gives the
+macros' IR allowance and the energy per clock edge on lines of their own.
+
+.. list-table:: Power budget of the block at TT, mW
    :header-rows: 1
 
-   * - Master
-     - Taken
-     - Left
-   * - ``SDFHx1_ASAP7_75t_R`` (flop)
-     - 1 (``spare_core_25_flop``, the register ``sfc_run``)
-     - 53
-   * - ``NOR2x1_ASAP7_75t_R``
-     - 3
-     - 105
-   * - ``OA21x2_ASAP7_75t_R``
-     - 1
-     - 53
-   * - ``NAND2x1_ASAP7_75t_R``
-     - 1
-     - 107
-   * - ``INVx1_ASAP7_75t_R``
-     - 1
-     - 107
-   * - ``AO21x1_ASAP7_75t_R``, ``XOR2x1_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
-     - 0
-     - 54 each
-   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
-     - 0
-     - 54 each
+   * - Part
+     - Budget for the top
+     - Kit model on the workload
+   * - Logic (cells, clock tree, leakage)
+     - 10.68
+     - 10.68
+   * - Eight macros
+     - 16.00 (2 mW each, the specification's figure)
+     - 4.88 (clock pins 3.85, leakage 1.03)
+   * - Total
+     - 26.68
+     - 15.56
 
-``views/eco/dsfec_spares.csv`` lists every spare with the name of the
-change that a taken one carries. The taken spares lost ``dont_touch``; the
-others keep it and stay tied.
-
-The new flop joins scan chain 2 between ``u_frame_sync.group`` and
-``u_frame_sync.locked_lane[3]``, so the core chains hold 667, 667, 668, 667
-and 668 flops and a load still takes 675 shifts. Chain 2 now has an even
-number of flops, each with an inverted output, so it no longer inverts its
-data between ``scan_in[2]`` and ``scan_out[2]``. A pattern set must be
-regenerated from release 1.4's netlist.
-
-The mask list compares every GDS layer of release 1.4 with release 1.3's
-GDS. It names M2, M3, M4, M5 and V1 to V4 as changed, eight masks; the
-front-end layers, M1, V0 and every layer from V5 and M6 up are identical
-(``make mask-list``, 41 layers compared).
+The budget takes each macro at the specification's 2 mW, which holds at one
+access per cycle. The kit model's figure rests on a Liberty view that
+charges 1.345 pJ on every clock edge whatever the chip enable, so the
+gates save about 14.6 mW there. A real SRAM's saving from a gated clock
+depends on its compiler's standby clock power. The sign-off's
+``power_mw`` adds the 16 mW allowance to the kit model's figure, which is
+how it reads 31.573 mW.
 
 Views
 =====
@@ -128,13 +108,15 @@ Views
    * - Spare cells
      - ``views/dsfec_spares.csv`` (committed)
      - name, master and lower-left corner of every spare cell
+   * - Power report
+     - ``views/dsfec_power.rst`` (committed)
+     - the sign-off's power on the workload at TT by group and unit, with
+       the macros' IR allowance and energy per clock edge
 
-``make views`` builds them from the routed block, and ``make
-update-views`` copies the committed ones into ``views/``. Release 1.4's
-views have the same names in ``build/dsfec_eco-views`` and ``views/eco/``,
-built by ``make eco-views`` from the ECO's layout and the patched copy of
-the sources. Each of those
-names its generator in its first lines, and none holds a commit or a build
+``make views`` builds them from the routed block, ``make power-report``
+builds the power report from a run of the sign-off's power check, and
+``make update-views`` copies the committed ones into ``views/``. Each of
+those names its generator in its first lines, and none holds a commit or a build
 path, so the sign-off can compare the committed files with the ones just
 built.
 
@@ -143,10 +125,8 @@ Clocks
 
 The three clocks are asynchronous to each other. The top must balance its
 own tree to the block's insertion delay. The table gives the mean clock
-arrival at the block's registers from its clock pin, and in parentheses the
-largest offset of any register from that mean, both from the sign-off of
-r12 (``port_skew`` items of the ``shift`` mode, which cover every register,
-with the 5% on-chip variation and the ``BUFx2`` driver at the pin). The
+arrival at the block's registers from its clock pin in the sign-off of r14,
+with the 5% on-chip variation and the ``BUFx2`` driver at the pin. The
 timing models give the same insertion as minimum and maximum clock tree
 paths by input transition, without the variation.
 
@@ -160,31 +140,34 @@ paths by input transition, without the variation.
      - FF
    * - ``clk_core``
      - 1.16909 ns
-     - 183.6 ps (5.7)
-     - 133.3 ps (4.9)
-     - 105.7 ps (6.0)
+     - 184.8 ps
+     - 134.1 ps
+     - 106.1 ps
    * - ``clk_word``
      - 1.28600 ns
-     - 125.2 ps (2.2)
-     - 94.1 ps (2.1)
-     - 76.8 ps (2.1)
+     - 155.0 ps
+     - 114.7 ps
+     - 92.4 ps
    * - ``clk_ring``
      - 10 ns
-     - 70.3 ps (1.5)
-     - 51.6 ps (1.6)
-     - 41.1 ps (1.6)
+     - 70.0 ps
+     - 51.2 ps
+     - 40.5 ps
 
 The flow's own report of the same layout gives a skew (latest less
-earliest register) of 10.6 ps on ``clk_core`` at SS and 9.4 ps at FF, and
-about 4 ps or less on the other two clocks. ``clk_ring`` arrives about 30 ps
-earlier than in release 1.2, because its pin now stands over the ring's
-flops.
+earliest register) of 19.2 ps on ``clk_core`` at SS and 15.6 ps at FF,
+15.6 ps on ``clk_word`` and 3.4 ps on ``clk_ring``, and the sign-off's
+largest offset of a port register from its clock's mean is 12.6 ps.
+``clk_word`` arrives about 30 ps later than in release 1.3, since most of
+its registers now sit behind the FIFO entries' clock gates.
 
-``clk_core`` enters the south edge at x = 77.00 um, above the centre of its
-sinks, so its tree is short and even. The eight SRAMs hang on the register
-tree and are clocked within 13 ps of the registers' mean. In ``shift`` all
-three clocks run at 100 MHz from the tester. The spare flops are sinks of
-their domain's tree, so a change that takes one needs no clock-tree edit.
+``clk_core`` enters the south edge at x = 77.00 um, as in release 1.3. The
+eight SRAMs hang on the register tree, each behind its own clock gate and
+buffer, and are clocked within 9.4 ps at SS and 7.5 ps at FF of the
+registers that launch their inputs and capture their read data. In
+``shift`` all three clocks run at 100 MHz from the tester, and every gate
+is open. The spare flops are sinks of their domain's tree, so a change that
+takes one needs no clock-tree edit.
 
 Resets and power-up
 ===================
@@ -238,8 +221,10 @@ Pins
 
 The pin order file is generated from the routed DEF by
 ``scripts/pin_order.py`` and checked against the pins that the flow placed.
-The order along each edge is that of release 1.2, but ``clk_core``, which
-moved from x = 75.85 to 77.00 um and now comes after ``scan_in[7]``.
+Every pin has release 1.3's layer, shape and place: the floorplan places
+it from release 1.3's pin list and stops if one lands elsewhere, and ``make
+check-abstract`` holds the LEF's outline, pins and M7 obstructions to
+release 1.3's.
 Port budgets are those of the interface document: 580 ps from the DSP,
 470 ps to the framing sublayer, 5 ns on the ring and on the scan ports, each
 port driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF.
@@ -294,19 +279,18 @@ flow's own settings (the kit's values for M1 to M7 and vias, 8.4 and
      - ``VDD``
      - ``VSS``
    * - Pins held at the supply over their length
-     - 6.0 mV, 0.95%
-     - 7.0 mV, 1.11%
+     - 6.4 mV, 1.02%
+     - 6.0 mV, 0.96%
    * - Pad straps every 20 um, worst phase (the budget)
-     - 6.6 mV, 1.04%
+     - 6.6 mV, 1.05%
      - 8.0 mV, 1.27%
    * - Pin ends alone
-     - 4.28%
-     - 4.49%
+     - 4.23%
+     - 4.46%
 
-Against the 3%, the budget row leaves 1.96% on ``VDD`` and 1.73% on ``VSS``
-for the top, which is given 1.0%. The worst points are the SRAMs of slot 0
-(``VDD``) and slot 3 (``VSS``) and the SRAM clock buffers in the bank's
-channel.
+Against the 3%, the budget row leaves 1.95% on ``VDD`` and 1.73% on ``VSS``
+for the top, which is given 1.0%. The worst points are a clock buffer beside
+the bank (``VDD``) and the SRAM of slot 3's upper half (``VSS``).
 
 The IR report was run on a case whose drop is worked out by hand: one
 0.4 um M9 strap a rail, one inverter at a fixed 0.015 mW, a single-cut
@@ -315,12 +299,13 @@ figures match the hand figures within 1% and half its last digit, and with
 M9's resistance doubled the far-feed figures miss by 4.2 mV, as they
 should. The report therefore stays the budget figure.
 
-The sign-off's own drop check reads lower figures, 5.5 mV (0.78%) on
-``VDD`` and 6.3 mV (0.90%) on ``VSS``. It feeds every M9 pin over its whole
-length at TT (0.70 V), takes the layer resistances from the kit, and loads
-each macro with its Liberty power plus the 2 mW (4.43 mW a macro, 35.4 mW
-in all). The IR report repeats that load at TT with its own resistances and
-reads 9.2 mV (1.31%) on ``VDD`` and 12.0 mV (1.72%) on ``VSS``. That
+The sign-off's own drop check reads a lower figure, 5.8 mV (0.83%) on the
+worse rail. It feeds every M9 pin over its whole length at TT (0.70 V),
+takes the layer resistances from the kit, and loads each macro with its
+Liberty power plus the 2 mW (2.56 to 2.66 mW a macro now that the macros'
+clocks are gated, 20.9 mW in all). The IR report repeats that load at TT
+with its own resistances and reads 7.4 mV (1.05%) on ``VDD`` and 7.2 mV
+(1.03%) on ``VSS``. That
 difference is listed and not explained further. The analysis behind the
 report spreads a macro's current over all its pin shapes, joins pin metal
 that no via reaches (14% of each macro's ``VDD`` pin area and 20% of its
@@ -365,7 +350,7 @@ Eight mux-D chains, each in one clock domain, stitched in placement order:
      - Flops
    * - ``scan_in[4:0]`` to ``scan_out[4:0]``
      - ``clk_core``
-     - 667, 667, 668, 667, 668 (release 1.3: 667, 667, 667, 667, 668)
+     - 667, 667, 668, 667, 668
    * - ``scan_in[6:5]`` to ``scan_out[6:5]``
      - ``clk_word``
      - 674, 675
@@ -375,15 +360,15 @@ Eight mux-D chains, each in one clock domain, stitched in placement order:
 
 A load takes 675 shifts, 6.75 us at 100 MHz. Chains 0, 1, 3 and 6 invert
 their data between ``scan_in`` and ``scan_out`` (the scan flops have only
-an inverted output), and chains 2, 4, 5 and 7 do not (in release 1.3 chain
-2 inverted too). ``make scan-flush``
-writes the flops of each chain in order to ``build/checks/scan/expected.txt``.
-The 53 free spare flops are on no chain; their scan inputs and scan enables
-are tied low. ``make eco-checks`` flushes release 1.4's chains from the
-ECO's own chain list. ``scan_en`` drives the scan flops
-and the four clock gates' test inputs through its own tree, and in ``shift``
-it is timed against all three clocks with the 5 ns budget, so the top can
-switch it from the tester at 100 MHz. In ``func`` it must be held at 0.
+an inverted output), and chains 2, 4, 5 and 7 do not. The chains are
+stitched anew on release 1.5's placement, so a pattern set must be
+generated from its netlist. ``make scan-flush`` writes the flops of each
+chain in order to ``build/checks/scan/expected.txt``. The 47 spare flops are
+on no chain; their scan inputs and scan enables are tied low. ``scan_en``
+drives the scan flops and the 57 clock gates' test inputs through its own
+tree, so in ``shift`` every gated register and macro is clocked. It is
+timed against all three clocks with the 5 ns budget, so the top can switch
+it from the tester at 100 MHz. In ``func`` it must be held at 0.
 
 Register ring
 =============
@@ -408,17 +393,22 @@ downstream delay as fixed. A codeword whose burst runs dry (the DSP drops
 Spare cells
 ===========
 
-The block holds 54 clusters of spare cells for metal-only changes, 702
-cells in all: 43 clusters clocked by ``clk_core``, 7 over the register
-ring clocked by ``clk_ring`` and 4 by ``clk_word``. The specification
-(Spare cells) gives a cluster's contents and the grid. ``views/dsfec_spares.csv``
-lists every spare with its master and place. No standard cell stands
-farther than 19.8 to 20.5 um from a spare of any one master, measured
-between cell centres (``make spares-distances``). A trial
-mapping of release 1.2's change (its 25 gates written as 36 spare cells)
-found a free spare within 20 um of the registers for every cell, the
-farthest 16.9 um away. The spares are fixed and ``dont_touch`` (the flops
-only fixed), so a later ECO finds them where the list says.
+The block holds 47 clusters of spare cells for metal-only changes, 611
+cells in all: 39 clusters clocked by ``clk_core``, 5 over the register
+ring clocked by ``clk_ring`` and 3 by ``clk_word``. They follow release
+1.3's rules on the new placement; the region over the output stage's
+status registers came out smaller, so there are 7 clusters fewer than
+release 1.3's 54. The specification (Spare cells) gives a cluster's
+contents and the grid. ``views/dsfec_spares.csv`` lists every spare with
+its master and place. No standard cell stands farther than 19.3 to 20.3 um
+from a spare of any one master, measured between cell centres (``make
+spares-distances``; release 1.3: 19.8 to 20.5 um). A trial mapping of
+release 1.2's change (its 25 gates written as 36 spare cells) found a free
+spare within 20 um of the registers for every cell, the farthest 19.2 um
+away. The spares
+that release 1.4 took are free again, since its change is now in the RTL.
+The spares are fixed and ``dont_touch`` (the flops only fixed), so a later
+ECO finds them where the list says.
 
 SRAM views
 ==========
@@ -431,8 +421,7 @@ power, the IR drop) is an estimate.
 What the top must allow for
 ===========================
 
-* Hold inside the block at FF is +11.8 ps in ``func`` (``dsp_data[8]``
-  into the input FIFO, a port with a zero minimum delay) and +13.3 ps in
+* Hold inside the block at FF is +11.7 ps in ``func`` and +11.2 ps in
   ``shift`` at sign-off, after a hold repair on the routed block's
   extraction with a 12 ps aim. Flat timing at the top can read 4 to 6 ps
   less. The top should time the block flat, with its netlist and
@@ -440,14 +429,14 @@ What the top must allow for
 * The hand-off SDC's port budgets are exact at the corner that binds each
   check (SS for setup, FF for hold) and can be off by tens of ps at the
   other corners.
-* Through the Liberty model a top reads every port within 1.5 ps of flat
+* Through the Liberty model a top reads every port within 1.1 ps of flat
   timing (table below).
 * The GDS holds the SRAMs as empty cells.
 
 The table gives, for each port group, the worst difference between the
 flat block's slack and the slack through the timing model, both timed as a
 top would time the block, with the hand-off constraints and their
-``BUFx2`` drivers (``make port-table``, run r12). A positive figure means
+``BUFx2`` drivers (``make port-table``, run r14). A positive figure means
 the model is pessimistic. Resets, scan inputs and clocks have no timed check
 in the hand-off constraints, and the scan outputs only a longest-path bound.
 
@@ -462,39 +451,39 @@ in the hand-off constraints, and the scan outputs only a longest-path bound.
      - FF setup
      - FF hold
    * - DSP inputs
-     - +0.1
-     - -0.1
-     - +0.1
-     - +0.1
-     - +0.1
-     - +0.1
+     - -0.2
+     - +0.2
+     - -0.2
+     - +0.4
+     - -0.3
+     - +0.4
    * - Framing outputs
-     - +1.3
-     - -0.7
-     - +1.4
-     - -0.7
-     - +1.3
-     - -0.8
+     - +0.9
+     - -0.4
+     - +1.1
+     - -0.5
+     - +1.0
+     - -0.6
    * - Ring inputs
-     - +0.1
-     - +0.2
      - -0.1
      - +0.2
-     - -0.2
-     - +0.2
-   * - Ring output
-     - +0.4
-     - -0.2
-     - +0.4
      - -0.2
      - +0.3
      - -0.2
+     - +0.3
+   * - Ring output
+     - +0.4
+     - -0.3
+     - +0.5
+     - -0.2
+     - +0.4
+     - -0.3
    * - Scan outputs
-     - +1.4
+     - +1.1
      - no check
-     - +1.5
+     - +1.1
      - no check
-     - +1.3
+     - +0.9
      - no check
 
 No group differs by more than 2 ps. In

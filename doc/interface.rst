@@ -170,7 +170,7 @@ Ports
      - 1
      - each chain's clock
      - south
-     - scan shift enable, also the clock gates' test enable; timed in ``shift`` with the scan budget against every chain clock
+     - scan shift enable, also the test enable of every clock gate, the macros' among them; timed in ``shift`` with the scan budget against every chain clock
    * - ``scan_in``
      - in
      - 8
@@ -344,11 +344,13 @@ A ring reset alone also sets the core's thresholds to the defaults within
 40 ns after ``rst_ring_n`` falls, and they stay there until the next update
 reaches the core.
 
-This describes release 1.4. Release 1.3 counted every checked frame whose
-counter differed in ``sfc_mismatches``, so three such frames in a row count
-one in release 1.4 and counted three in release 1.3. The two are otherwise
-the same at the ports and registers, and release 1.3 is the same as release
-1.2. Release 1.1 reset ``erase_threshold`` to 0 and let ``sync_losses`` and
+This describes release 1.5, which is release 1.4 at the ports and
+registers. Its clock gates (specification, Clock gates) change no port,
+register or timing budget; in ``shift`` ``scan_en`` opens every gate.
+Release 1.3 counted every checked frame whose counter differed in
+``sfc_mismatches``, so three such frames in a row count one from release
+1.4 on and counted three in release 1.3. The two are otherwise the same at
+the ports and registers, and release 1.3 is the same as release 1.2. Release 1.1 reset ``erase_threshold`` to 0 and let ``sync_losses`` and
 ``sfc_mismatches`` wrap, and is otherwise the same.
 
 Where requests meet

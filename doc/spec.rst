@@ -663,8 +663,69 @@ has setup and hold checks, and so has the switch between shift and capture.
 The tree is built at global placement (a root, 16 branch and 256 leaf
 buffers of at most 20 loads). In ``func`` it is held at 0.
 
-Clock gates with ``scan_en`` on their test input stop the solver, the syndrome
-accumulators, the Chien lanes and the delineation lanes when they are idle.
+Clock gates
+-----------
+
+Every clock gate is the kit's integrated clock-gating cell, with
+``scan_en`` on its test input, so in ``shift`` every flop and macro behind a
+gate is clocked. A gate passes an edge when its enable is high in the cycle
+that ends at that edge. A group with a synchronous reset has the reset in its
+gate's enable, so a core reset in mid-traffic still clears it.
+
+.. list-table:: Clock gates and their enables
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers behind it
+     - Enable
+   * - ``u_kes.u_array_gate``
+     - ``clk_core``
+     - the solver's element array and step control
+     - ``syn_done`` or ``running``
+   * - ``u_kes.g_group[g].u_theta_gate`` (8)
+     - the solver's array clock
+     - ``theta`` of the elements of group g
+     - ``syn_done``, an erasure step or an update of group g
+   * - ``u_syndrome.u_word_gate``
+     - ``clk_core``
+     - the syndrome accumulators
+     - the words of a codeword (``accept``)
+   * - ``u_chien_forney.u_lane_gate``
+     - ``clk_core``
+     - the Chien lanes
+     - a word in the search or in either later stage
+   * - ``u_frame_sync.u_lane_gate``
+     - ``clk_core``
+     - the 32 PSync lanes
+     - HUNT reads, or the PSBd of a frame in a burst
+   * - ``u_frame_sync.u_sfc_hi_gate``, ``u_sfc_lo_gate``, ``u_sfc_line_gate``
+     - ``clk_core``
+     - ``sfc_upper``, ``sfc_lower``, ``sfc_line`` and ``sfc_ok``
+     - the cycles that stage the superframe counter structure or take its check
+   * - ``u_frame_sync.u_frame_sfc_gate``
+     - ``clk_core``
+     - ``frame_sfc``
+     - a passed check, or the start of a frame's burst
+   * - ``u_reg_ring.u_count_hold_gate``
+     - ``clk_core``
+     - ``count_hold``
+     - ``count_take``
+   * - ``u_in_fifo.u_entry[i].u_gate`` (32)
+     - ``clk_word``
+     - entry i of the FIFO
+     - a write to entry i
+   * - ``u_delay_line.u_dl[s].lo.u_clock_gate``, ``.hi.u_clock_gate`` (8)
+     - ``clk_core``
+     - the macro's clock pin
+     - the macro's chip enable
+
+The macros' gates (``macro_clock_gate``) are low-threshold cells, since their
+delay adds to the macro's clock latency. The clock tree stage hangs each of
+them one level above the nearest leaf buffer of the register tree and puts
+the macro's own strong clock buffer behind it, so a macro's clock pin stays
+within 30 ps of the registers that launch its address and data and capture
+its read data, at SS and FF, with a slew of at most 40 ps at SS.
 
 Units
 =====
@@ -956,17 +1017,24 @@ above at its worst phase. The top level keeps 1.0% up to the block's pins.
 Releases
 ========
 
+Release 1.5
+-----------
+
+This specification describes release 1.5, a new layout from RTL with
+release 1.4's function. The RTL carries release 1.4's rule of
+``sfc_mismatches``. Release 1.5 adds clock gates for the macros and for
+register groups that load only under an enable (see Clock gates), and keeps
+release 1.3's abstract: outline, pin order and every pin's layer, shape and
+place. No port, crossing or segment bit differs from release 1.4.
+
 Release 1.4
 -----------
 
-This specification describes release 1.4, a metal-only ECO on the routed
-release 1.3 block. Its one change of function is the rule of
-``sfc_mismatches``, which counts each run of differing checked frames once
-where release 1.3 counted every such frame. The change adds the register
-``sfc_run`` and a few gates in ``frame_sync``, all taken from the spare cells
-of release 1.3. No port, clock, crossing or segment bit is added. The
-release 1.3 RTL stays as the base, and the change stands as patches to a
-copy of it.
+Release 1.4 was a metal-only ECO on the routed release 1.3 block. Its one
+change of function is the rule of ``sfc_mismatches``, which counts each run
+of differing checked frames once where release 1.3 counted every such frame.
+The change added the register ``sfc_run`` and a few gates in ``frame_sync``,
+all taken from the spare cells of release 1.3.
 
 Release 1.3
 -----------
