@@ -179,13 +179,13 @@ unit-front-lock-frame:
 # reset comes late, and each tripped alone by its own bad input
 DELAY_DIR = $(SIM_DIR)/unit_delay_checks
 DELAY_FOUR_STATE = $(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top delay_line_checks_tb \
-    $(UNIT_DELAY_CHECKS_FILES)
+    $(addprefix -v ,$(CELL_MODELS)) $(UNIT_DELAY_CHECKS_FILES)
 DELAY_TWO_STATE = $(DELAY_DIR)/two_state/Vdelay_line_checks_tb
 
 unit-delay-checks:
 	@mkdir -p $(DELAY_DIR)
 	$(TWO_STATE) --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal --top-module delay_line_checks_tb \
-	    -Mdir $(DELAY_DIR)/two_state $(UNIT_DELAY_CHECKS_FILES) > $(DELAY_DIR)/two_state_build.log 2>&1 \
+	    -Mdir $(DELAY_DIR)/two_state $(addprefix -v ,$(CELL_MODELS)) $(UNIT_DELAY_CHECKS_FILES) > $(DELAY_DIR)/two_state_build.log 2>&1 \
 	    || { tail -n 20 $(DELAY_DIR)/two_state_build.log; echo "unit_delay_checks: two-state build failed"; exit 1; }
 	@$(call delay_check,$(DELAY_DIR)/unknown_start.log,,$(DELAY_FOUR_STATE) +case=random_start)
 	@$(call delay_check,$(DELAY_DIR)/random_start_four_state.log,,$(DELAY_FOUR_STATE) \
