@@ -669,8 +669,10 @@ Clock gates
 Every clock gate is the kit's integrated clock-gating cell, with
 ``scan_en`` on its test input, so in ``shift`` every flop and macro behind a
 gate is clocked. A gate passes an edge when its enable is high in the cycle
-that ends at that edge. A group with a synchronous reset has the reset in its
-gate's enable, so a core reset in mid-traffic still clears it.
+that ends at that edge. No register behind a gate has a synchronous reset.
+A group that had one would need the reset in its gate's enable, so that a
+core reset in mid-traffic still cleared it; the delay line's write and read
+positions, which must clear so, stay on the free clock.
 
 .. list-table:: Clock gates and their enables
    :header-rows: 1

@@ -151,3 +151,16 @@ named in the first column. The RTL freeze is recorded in
      - not routed again globally; 0 router violations
      - 0
      - 6,250 (sign-off's cell area)
+   * - ``r14_power_base.rst``
+     - 7ce5233
+     - release 1.5: layout from RTL with release 1.4's function, clock
+       gates on the macros and on four register groups, release 1.3's
+       abstract, setup repaired with the reserve load; power 48.2 to
+       31.6 mW, logic 12.7 to 10.7 mW; whole sign-off from a clean checkout
+       SIGNOFF PASS (29 checks); release run PASS (30)
+     - +143.7
+     - 0
+     - +11.7 (func), +11.2 (shift)
+     - 0 edges (first global route)
+     - 0
+     - 5,996 (sign-off's cell area)
