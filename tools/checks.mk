@@ -61,7 +61,7 @@ scan-flush: $(FLAVOUR_MODELS)
 reset-x: reset-x-rtl reset-x-netlist
 
 reset-x-rtl: $(CELL_MODEL_LVT)
-	$(call check_sim,reset_rtl,reset_x_tb,$(addprefix -v ,$(CELL_MODELS)) $(DESIGN_FILES) \
+	$(call check_sim,reset_rtl,reset_x_tb,$(addprefix -v ,$(CELL_MODELS)) $(addprefix -D,$(DESIGN_DEFINES)) $(DESIGN_FILES) \
 	    tb/fakeram_32x46.sv $(RESET_TB),,RESET PASS)
 	@echo "reset-x-rtl: $$(grep '^RESET' $(CHECK_DIR)/reset_rtl/sim.log)"
 

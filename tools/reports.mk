@@ -17,7 +17,7 @@ WORKLOAD_RUN = $(firstword $(REPORT_RUNS))
 define latency_runs
 	@rm -rf $1 && mkdir -p $1
 	$(TWO_STATE) --binary --timing -j $(SIM_THREADS) --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module $(REPORT_BENCH_TOP) -Mdir $1/obj $(addprefix -v ,$(CELL_MODELS)) tb/fakeram_32x46.sv $(REPORT_RTL_FILES) $(REPORT_TB_FILES) \
+	    --top-module $(REPORT_BENCH_TOP) -Mdir $1/obj $(addprefix -v ,$(CELL_MODELS)) $(addprefix -D,$(DESIGN_DEFINES)) tb/fakeram_32x46.sv $(REPORT_RTL_FILES) $(REPORT_TB_FILES) \
 	    > $1/build.log 2>&1 || { tail -n 20 $1/build.log; echo "latency: two-state build failed, log in $1/build.log"; exit 1; }
 	@for run in $(REPORT_RUNS); do \
 	    test=$$(echo $$run | sed 's/.*+test=\([^,]*\).*/\1/'); \

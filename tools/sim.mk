@@ -219,7 +219,7 @@ bench-four-state:
 	@for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_FOUR_STATE_DIR)/$$(echo $$run | tr -d '+').log; \
 	    $(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1fs --top $(BENCH_TOP) $(addprefix -v ,$(CELL_MODELS)) \
-	        tb/fakeram_32x46.sv $(BENCH_FILES) $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+	        $(addprefix -D,$(DESIGN_DEFINES)) tb/fakeram_32x46.sv $(BENCH_FILES) $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
 	        && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
 	        || { grep -E 'ERROR|BENCH' $$log | head -n 10; echo "$$run: four-state run failed, log in $$log"; exit 1; }; \
 	    echo "$$(echo $$run | tr ',' ' '): $$(grep '^SUMMARY' $$log)"; \
@@ -229,7 +229,7 @@ bench-power-broken:
 	@mkdir -p $(POWER_BROKEN_DIR)
 	$(TWO_STATE) --binary --timing -j $(SIM_THREADS) --timescale 1ns/1fs -Wno-fatal -Wno-SPECIFYIGN \
 	    --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Mdir $(POWER_BROKEN_DIR)/obj \
-	    $(addprefix -v ,$(CELL_MODELS)) tb/fakeram_32x46.sv $(BENCH_FILES) > $(POWER_BROKEN_DIR)/build.log 2>&1 \
+	    $(addprefix -v ,$(CELL_MODELS)) $(addprefix -D,$(DESIGN_DEFINES)) tb/fakeram_32x46.sv $(BENCH_FILES) > $(POWER_BROKEN_DIR)/build.log 2>&1 \
 	    || { tail -n 20 $(POWER_BROKEN_DIR)/build.log; echo "bench-power-broken: build failed"; exit 1; }
 	@for seed in $(POWER_BROKEN_SEEDS); do \
 	    log=$(POWER_BROKEN_DIR)/seed$$seed.log; \
@@ -239,3 +239,35 @@ bench-power-broken:
 	        || { grep -E 'ERROR|BENCH' $$log | head -n 10; echo "power_broken, random start $$seed: failed, log in $$log"; exit 1; }; \
 	    echo "power_broken, random start $$seed: $$(grep '^SUMMARY' $$log)"; \
 	done
+
+# The top-level bench on a changed copy of the RTL at the 1010.88 MHz grade,
+# which must fail with the case's message: the grade's start level and
+# status delay each one off
+BENCH_GRADE_CASES := $(wildcard tests/cases/bench_grade/*.txt)
+BENCH_GRADE_DIR = $(SIM_DIR)/bench_grade
+BENCH_GRADE_DEFINES := DSFEC_GRADE_1010
+BENCH_GRADE_PERIOD := 0.98923
+
+.PHONY: bench-grade-cases
+
+bench-grade-cases: $(CELL_MODEL_LVT)
+	@test -n "$(BENCH_GRADE_CASES)" || { echo "bench-grade-cases: no case in tests/cases/bench_grade"; exit 1; }
+	@for file in $(BENCH_GRADE_CASES); do \
+	    name=$$(basename $$file .txt); dir=$(BENCH_GRADE_DIR)/$$name; \
+	    patch=tests/cases/bench_grade/$$(sed -n 's/^patch: //p' $$file); \
+	    run=$$(sed -n 's/^run: //p' $$file); message=$$(sed -n 's/^message: //p' $$file); \
+	    if [ -z "$$run" ] || [ -z "$$message" ] || [ ! -f "$$patch" ]; then echo "bench-grade-cases: $$file lacks its patch, run or message"; exit 1; fi; \
+	    rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/ && patch -s -d $$dir -p1 < $$patch \
+	        || { echo "bench-grade-cases: $$patch does not apply"; exit 1; }; \
+	    $(TWO_STATE) --binary --timing -j $(SIM_THREADS) --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
+	        --top-module $(BENCH_TOP) -Mdir $$dir/obj $(addprefix -v ,$(CELL_MODELS)) $(addprefix -D,$(BENCH_GRADE_DEFINES)) \
+	        tb/fakeram_32x46.sv $$(sed "s|^|$$dir/|" rtl/files.f) tb/line_pkg.sv tb/dsfec_tb.sv > $$dir/build.log 2>&1 \
+	        || { tail -n 20 $$dir/build.log; echo "bench-grade-cases: $$name: build failed"; exit 1; }; \
+	    $$dir/obj/V$(BENCH_TOP) $$run +period_ns=$(BENCH_GRADE_PERIOD) > $$dir/run.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$dir/run.log && grep 'ERROR' $$dir/run.log | grep -qF "$$message"; then \
+	        echo "$$name: $$(grep -m1 'ERROR' $$dir/run.log)"; \
+	    else \
+	        tail -n 5 $$dir/run.log; echo "bench-grade-cases: $$name did not fail with '$$message' (exit $$status)"; exit 1; \
+	    fi; \
+	done
+	@echo "bench-grade-cases: the bench fails on every mis-graded copy"

@@ -1,6 +1,6 @@
 # Synthesis of dsfec at the slow corner, run by gatesyn from the project root
-#   gatesyn tools/synth.tcl OUT_DIR PSYNC_LANES VT_FLAVOURS SRAM_LIBERTY SDC
-lassign $argv out_dir lanes flavours sram_liberty sdc
+#   gatesyn tools/synth.tcl OUT_DIR PSYNC_LANES VT_FLAVOURS SRAM_LIBERTY SDC DEFINES
+lassign $argv out_dir lanes flavours sram_liberty sdc defines
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
 file mkdir $out_dir
@@ -33,7 +33,8 @@ set_register_policy keep
 set_keep_registers
 
 set sources [lmap line [split [read [open rtl/files.f]] "\n"] { string trim $line }]
-read_rtl -top dsfec -parameter PSYNC_LANES=$lanes [lsearch -all -inline -not $sources {}]
+set macros [concat {*}[lmap name $defines { list -define $name }]]
+read_rtl -top dsfec -parameter PSYNC_LANES=$lanes {*}$macros [lsearch -all -inline -not $sources {}]
 
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
 
