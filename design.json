@@ -21,11 +21,14 @@
     "rtl/dsfec.sv"
   ],
   "inc": [],
+  "defines": [
+    "DSFEC_GRADE_1010"
+  ],
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.16909,
-      "target_ns": 1.16909
+      "period_ns": 0.98923,
+      "target_ns": 0.98923
     },
     {
       "port": "clk_word",

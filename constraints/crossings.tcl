@@ -6,7 +6,7 @@
 # that a new path between the domains shows up as a failing inter-clock path
 # instead of being covered silently.
 
-set crossing_limit 1169.09
+set crossing_limit 989.23
 
 # Raw reset pins into their reset synchronizers
 

@@ -1,7 +1,7 @@
 # dsfec functional mode, in ps and fF
 
 # Clocks
-create_clock -name clk_core -period 1169.09 [get_ports clk_core]
+create_clock -name clk_core -period 989.23 [get_ports clk_core]
 create_clock -name clk_word -period 1286.00 [get_ports clk_word]
 create_clock -name clk_ring -period 10000.00 [get_ports clk_ring]
 
@@ -59,6 +59,6 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_out]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 # Nothing reads the chain ends in this mode and the specification gives
 # scan_out no budget here, so its paths are only bounded to one core period.
-set_max_delay 1169.09 -to [get_ports {scan_out[*]}]
+set_max_delay 989.23 -to [get_ports {scan_out[*]}]
 
 source [file join [file dirname [info script]] crossings.tcl]

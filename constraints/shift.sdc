@@ -74,6 +74,6 @@ set_case_analysis 0 [get_ports {dsp_valid dsp_data[*] dsp_mark[*] ring_in ring_s
 # Only the scan outputs are observed in this mode and the specification
 # gives the others no budget here, so their paths are only bounded to one
 # core period.
-set_max_delay 1169.09 -to [get_ports {fs_* ring_out}]
+set_max_delay 989.23 -to [get_ports {fs_* ring_out}]
 
 source [file join [file dirname [info script]] crossings.tcl]

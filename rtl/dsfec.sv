@@ -38,6 +38,17 @@ module dsfec #(
   // Chains are stitched after placement.
   assign scan_out = '0;
 
+  // Speed grade. At 1010.88 MHz the core runs 1.3 cycles a word instead of
+  // 1.1, so a burst waits for more words and the sync rules take a
+  // codeword's status 4 cycles later.
+`ifdef DSFEC_GRADE_1010
+  localparam int START_LEVEL  = 18;
+  localparam int STATUS_DELAY = 4;
+`else
+  localparam int START_LEVEL  = 9;
+  localparam int STATUS_DELAY = 0;
+`endif
+
   // Resets and in-reset flags
   logic word_rst;
   logic core_rst;
@@ -134,7 +145,9 @@ module dsfec #(
   logic        in_sync;
 
   frame_sync #(
-    .PSYNC_LANES (PSYNC_LANES)
+    .PSYNC_LANES  (PSYNC_LANES),
+    .START_LEVEL  (START_LEVEL),
+    .STATUS_DELAY (STATUS_DELAY)
   ) u_frame_sync (
     .clk             (clk_core),
     .rst             (core_rst),

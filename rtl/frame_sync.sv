@@ -6,7 +6,9 @@
 // leave the FIFO. The sync state follows the PSync at each frame start and
 // the codeword status from the decoder.
 module frame_sync #(
-  parameter int PSYNC_LANES = 32
+  parameter int PSYNC_LANES  = 32,
+  parameter int START_LEVEL  = 9,
+  parameter int STATUS_DELAY = 0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -111,7 +113,7 @@ module frame_sync #(
 
   assign level_nonzero = (fifo_level != 6'd0);
   assign word_left     = (fifo_level >= 6'd2) || (level_nonzero && !pop_pending);
-  assign level_start   = pop_pending ? (fifo_level >= 6'd10) : (fifo_level >= 6'd9);
+  assign level_start   = pop_pending ? (fifo_level >= 6'(START_LEVEL + 1)) : (fifo_level >= 6'(START_LEVEL));
   assign available     = level_nonzero && !word_rst_c;
 
   assign burst_read      = burst_active && !read_abort;
@@ -443,9 +445,33 @@ module frame_sync #(
   assign psync_leave  = psync_check && !psync_hit &&
                         ((state == PRESYNC) || (miss_limit != 4'd0 && miss_run + 4'd1 >= miss_limit));
 
+  // Codeword status as the sync rules see it. A faster grade takes it a few
+  // cycles late, so that its state change keeps clear of the burst start of
+  // the codeword two after it.
+  logic status_valid;
+
+  if (STATUS_DELAY == 0) begin : u_status_now
+    assign status_valid = cw_status_valid;
+    assign status_bad   = cw_status[11];
+  end else begin : u_status_late
+    logic [STATUS_DELAY-1:0] valid_line;
+    logic [STATUS_DELAY-1:0] bad_line;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_line <= '0;
+      end else begin
+        valid_line <= STATUS_DELAY'({valid_line, cw_status_valid});
+      end
+      bad_line <= STATUS_DELAY'({bad_line, cw_status[11]});
+    end
+
+    assign status_valid = valid_line[STATUS_DELAY-1];
+    assign status_bad   = bad_line[STATUS_DELAY-1];
+  end
+
   assign enter_needed   = (enter_count == 4'd0) ? 4'd1 : enter_count;
-  assign status_counted = synced && cw_status_valid && (stale == 3'd0);
-  assign status_bad     = cw_status[11];
+  assign status_counted = synced && status_valid && (stale == 3'd0);
   assign status_enter   = status_counted && !status_bad && (state == PRESYNC) &&
                           (good_run + 4'd1 >= enter_needed);
   assign status_leave   = status_counted && status_bad &&
@@ -472,9 +498,9 @@ module frame_sync #(
   // Statuses of codewords that started before the last lock are not counted
   always_comb begin
     outstanding_next = outstanding;
-    if (start_codeword && !cw_status_valid) begin
+    if (start_codeword && !status_valid) begin
       outstanding_next = outstanding + 3'd1;
-    end else if (!start_codeword && cw_status_valid && outstanding != 3'd0) begin
+    end else if (!start_codeword && status_valid && outstanding != 3'd0) begin
       outstanding_next = outstanding - 3'd1;
     end
   end
@@ -494,7 +520,7 @@ module frame_sync #(
       end
       if (check_pass) begin
         stale <= outstanding_next;
-      end else if (cw_status_valid && stale != 3'd0) begin
+      end else if (status_valid && stale != 3'd0) begin
         stale <= stale - 3'd1;
       end
     end

@@ -1,4 +1,5 @@
 include = "signoff/dsfec.limits.toml"
+# The 1010.88 MHz grade; signoff/dsfec_855.toml runs the other grade's bench
 design = "design.json"
 
 # Layout build folder under build/, for judging a trial layout with -D build=NAME
@@ -129,18 +130,19 @@ built = "build/$build-views/dsfec_spares.csv"
 committed = "views/dsfec_power.rst"
 built = "build/$build-views/dsfec_power.rst"
 
-# Power on the sustained workload at TT
-# The logic (power_mw less macro_power_mw) read 12.715 mW on release 1.4 in
-# run r13 (sign-off of commit 78c5453), and release 1.5 must spend at most
-# 90% of it, since the macro clock gates alone would bring the total under
-# its goal.
-[[goal]]
-figure = "logic_power_mw"
-value = "power_mw - macro_power_mw"
-max = 11.443
-
-# The total binds the macro clock gates: with the IR allowance of 2 mW a
-# macro it leaves the macros about 4 mW of clock pin power.
+# Power on the sustained workload at TT, in the 1010.88 MHz grade. Release
+# 1.5's goal on the logic alone (at most 90% of release 1.4's 12.715 mW)
+# served that release's power recovery, where the macro clock gates alone
+# would have met the total. Here the logic grows with the clock, and the
+# SoC budgets the block's total, so only the total is held: release 1.5's
+# 31.573 mW with its logic scaled to the new clock gives about 33.5 mW,
+# under the 35.0 mW that the grade is given.
 [[goal]]
 figure = "power_mw"
-max = 34.0
+max = 35.0
+
+# The latency in core cycles stays exactly 102 in both grades.
+[[goal]]
+figure = "bench_latency_cycles"
+min = 102
+max = 102
