@@ -1,4 +1,4 @@
-# Repair and detailed placement of dsfec at 855.36 MHz, slow and fast corners
+# Repair and detailed placement of dsfec, slow and fast corners
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/checks.tcl
 

@@ -1,5 +1,7 @@
-# Constraints of the cut path: clk_core as in func mode, as an ideal clock
+# Constraints of the cut path: func mode of release 1.3, with an ideal clock
 
+# At the faster grade's 989.23 ps the path misses the floor without the
+# load, so the case keeps release 1.3's period.
 create_clock -name clk_core -period 1169.09 [get_ports clk_core]
 set_clock_uncertainty -setup 35.0 [get_clocks clk_core]
 set_clock_uncertainty -hold 8.0 [get_clocks clk_core]
