@@ -64,7 +64,6 @@ module dsfec_tb;
   );
 
   localparam int LATENCY = 102;
-  localparam int BURST_LEVEL = 9;
   localparam int CODEWORD_SLOT = 62;
   localparam int FIFO_ENTRIES = 32;
   localparam int ENTRY_RING = 256;
@@ -114,11 +113,23 @@ module dsfec_tb;
   localparam int READ_EDGE = 101;
   localparam int PLAN_CYCLES = 256;
 
+  // Speed grades, told apart by the core clock period. The status delay is
+  // the number of cycles by which a codeword's status acts on delineation
+  // later than at 855.36 MHz.
+  localparam real FAST_GRADE_BELOW_NS = 1.08;
+  localparam int BURST_LEVEL_855 = 9;
+  localparam int STATUS_DELAY_855 = 0;
+  localparam int BURST_LEVEL_1010 = 18;
+  localparam int STATUS_DELAY_1010 = 4;
+
   // run configuration
 
   string test_name = "workload";
   int seed = 1;
   real period_ns = 1.16909;
+  string grade_name = "855.36";
+  int burst_level = BURST_LEVEL_855;
+  int status_delay = STATUS_DELAY_855;
   real core_half_ns = 0.584545;
   real word_half_ns = 0.643;
   real ring_half_ns = 5.0;
@@ -201,6 +212,8 @@ module dsfec_tb;
   int seg_gap [MAX_SEGMENTS];
   int seg_drop_at [MAX_SEGMENTS];
   int seg_drop_length [MAX_SEGMENTS];
+  int seg_pause_at [MAX_SEGMENTS];
+  int seg_pause_length [MAX_SEGMENTS];
   int seg_plan [MAX_SEGMENTS];
   int seg_plan_threshold [MAX_SEGMENTS];
   int seg_uncorrectable_permille [MAX_SEGMENTS];
@@ -243,6 +256,8 @@ module dsfec_tb;
     seg_gap[s] = 0;
     seg_drop_at[s] = -1;
     seg_drop_length[s] = 0;
+    seg_pause_at[s] = -1;
+    seg_pause_length[s] = 0;
     seg_plan[s] = plan;
     seg_plan_threshold[s] = 0;
     seg_uncorrectable_permille[s] = 0;
@@ -680,6 +695,7 @@ module dsfec_tb;
   int word_release_after = 0;
   int current_seg = -1;
   int current_word = 0;
+  int pause_cycles = 0;
   int junk_count = 0;
 
   always @(negedge clk_word) begin
@@ -718,10 +734,22 @@ module dsfec_tb;
       current_seg = stream_queue[stream_next];
       stream_next++;
       current_word = 0;
+      pause_cycles = 0;
     end
 
     if (current_seg < 0) begin
       if (drive_gap > 0) drive_gap--;
+      dsp_valid = 1'b0;
+      dsp_data = '0;
+      dsp_mark = '0;
+      drive_seg = -1;
+      drive_word = -1;
+      return;
+    end
+
+    // A pause holds the line back, so no line word is lost.
+    if (current_word == seg_pause_at[current_seg] && pause_cycles < seg_pause_length[current_seg]) begin
+      pause_cycles++;
       dsp_valid = 1'b0;
       dsp_data = '0;
       dsp_mark = '0;
@@ -763,6 +791,7 @@ module dsfec_tb;
   logic [7:0] entry_mark [ENTRY_RING];
   int entry_seg [ENTRY_RING];
   int entry_word [ENTRY_RING];
+  realtime entry_time [ENTRY_RING];
   bit word_pin_sync1 = 1'b0;
   bit word_pin_sync2 = 1'b0;
   bit word_in_reset = 1'b1;
@@ -782,6 +811,7 @@ module dsfec_tb;
   logic [7:0] port_mark;
   int port_seg;
   int port_word;
+  realtime port_time;
 
   always @(posedge clk_word) word_side();
 
@@ -820,6 +850,7 @@ module dsfec_tb;
       entry_mark[slot] = port_mark;
       entry_seg[slot] = port_seg;
       entry_word[slot] = port_word;
+      entry_time[slot] = port_time;
       write_count++;
       if (int'(write_count - m_read) > peak_level) peak_level = int'(write_count - m_read);
     end else if (port_valid) begin
@@ -831,6 +862,7 @@ module dsfec_tb;
     port_mark = dsp_mark;
     port_seg = drive_seg;
     port_word = drive_word;
+    port_time = $realtime;
     if (port_valid && drive_seg == measure_seg && measure_seg >= 0) begin
       for (int m = 0; m < 4; m++) begin
         if (drive_word == frame_first_word(measure_seg, m)) frame_arrival[m] = $realtime;
@@ -876,6 +908,7 @@ module dsfec_tb;
   // and it computes each codeword's output from the raw words it reads.
 
   longint unsigned cyc = 0;
+  realtime cycle_edge_ns = 0.0;
   int m_state = M_RESET;
   int unsigned m_sync1 = 0;
   int unsigned m_sync2 = 0;
@@ -935,10 +968,13 @@ module dsfec_tb;
   int acquisitions = 0;
   int losses_rule = 0;
   int losses_other = 0;
+  int presync_rejects = 0;
+  int resets_in_flight = 0;
   int sfc_mismatch_count = 0;
   bit sfc_run = 1'b0;
 
-  // status events, applied two edges after fs_status
+  // Status events. A full codeword's status acts on delineation at its edge
+  // 164, later by the grade's status delay.
   longint unsigned event_cycle [64];
   bit event_uncorrectable [64];
   int event_epoch [64];
@@ -960,11 +996,13 @@ module dsfec_tb;
   bit rec_erased [RECORDS][216];
   int rec_mode [RECORDS][216];
   logic [11:0] rec_status [RECORDS];
+  realtime rec_sampled [RECORDS];
   bit rec_cut [RECORDS];
   int rec_slot [RECORDS];
   int rec_head = 0;
   int rec_tail = 0;
   int dropped_count = 0;
+  int back_to_back_starts = 0;
   int last_drop_words = -1;
   int lookahead_cuts = 0;
 
@@ -1014,6 +1052,7 @@ module dsfec_tb;
     bit word_reset_seen;
 
     cyc++;
+    cycle_edge_ns = $realtime;
     word_reset_seen = word_reset_core2;
 
     // core reset
@@ -1118,6 +1157,11 @@ module dsfec_tb;
   endfunction
 
   function automatic void enter_core_reset();
+    // a status that has left the decoder but would reach the sync rules only
+    // after the synchronized reset acts
+    for (int i = event_head; i != event_tail; i++) begin
+      if (event_cycle[i % 64] <= cyc + longint'(status_delay) && event_cycle[i % 64] > cyc) resets_in_flight++;
+    end
     m_state = M_RESET;
     burst_active = 1'b0;
     event_head = event_tail;
@@ -1139,6 +1183,7 @@ module dsfec_tb;
     burst_seg[index] = entry_seg[slot];
     burst_word[index] = entry_word[slot];
     m_read++;
+    if (burst_codeword && index == 0) rec_sampled[burst_record] = entry_time[slot];
     if (burst_codeword) plan_macro_access(cyc + WRITE_EDGE, rec_slot[burst_record], index, 1'b1);
   endfunction
 
@@ -1239,7 +1284,7 @@ module dsfec_tb;
     if (burst_active) part = !burst_codeword ? 0 : (next_part == SHORT_CODEWORD) ? -1 : next_part + 1;
     codeword = (part >= 0);
     length = !codeword ? 6 : codeword_length(part) / 4;
-    if (remaining < BURST_LEVEL) return 1'b0;
+    if (remaining < burst_level) return 1'b0;
     if (have_previous && cyc + 1 < previous_start + longint'(previous_length)) return 1'b0;
     if (codeword && have_codeword_start && cyc + 1 < codeword_start + CODEWORD_SLOT) return 1'b0;
     return 1'b1;
@@ -1252,6 +1297,7 @@ module dsfec_tb;
     length = !codeword ? 6 : codeword_length(next_part) / 4;
 
     if (cyc - last_state_change <= 3 && last_state_change != 0) bench_unpredictable("burst start within three cycles of a state change");
+    if (have_previous && cyc <= previous_start + longint'(previous_length) + 1) back_to_back_starts++;
     last_burst_start_cycle = cyc;
     burst_active = 1'b1;
     burst_codeword = codeword;
@@ -1375,6 +1421,7 @@ module dsfec_tb;
       if (!current) begin
       end else if (m_state == M_PRESYNC) begin
         if (uncorrectable) begin
+          presync_rejects++;
           status_state_change(M_HUNT);
         end else begin
           correct_run++;
@@ -1571,7 +1618,7 @@ module dsfec_tb;
     end
     rec_ready[r] = 1'b1;
 
-    event_cycle[event_tail % 64] = rec_start[r] + 101 + longint'(n / 4);
+    event_cycle[event_tail % 64] = rec_start[r] + 101 + longint'(n / 4) + longint'(status_delay);
     event_uncorrectable[event_tail % 64] = uncorrectable;
     event_epoch[event_tail % 64] = acquisitions;
     event_tail++;
@@ -1597,6 +1644,8 @@ module dsfec_tb;
   int max_latency = 0;
   int min_latency = 1000;
   int latency_count = 0;
+  real pin_delay_min_ns = 0.0;
+  real pin_delay_max_ns = 0.0;
   int codewords_checked = 0;
   int uncorrectable_seen = 0;
   int corrected_seen = 0;
@@ -1809,6 +1858,7 @@ module dsfec_tb;
       if (latency > max_latency) max_latency = latency;
       if (latency < min_latency) min_latency = latency;
       latency_count++;
+      pin_delay_record(cycle_edge_ns - rec_sampled[r]);
       $display("LATENCY %s %0d %0d %0d", test_name,
                (rec_seg[r] >= 0 && rec_frame[r] >= 0) ? seg_first_frame[rec_seg[r]] + rec_frame[r] : -1, rec_index[r], latency);
       if (last_fs_last != 0 && cyc - last_fs_last < 9)
@@ -1866,6 +1916,13 @@ module dsfec_tb;
       fail($sformatf("%s: fs_last on word %0d of %0d", label(rec_seg[r], rec_frame[r], rec_index[r]), out_word, words));
     end
     out_word++;
+  endfunction
+
+  // From the word edge at which the port register took the codeword's first
+  // raw word to the core edge that puts its first corrected word on fs_data
+  function automatic void pin_delay_record(input real delay_ns);
+    if (latency_count == 1 || delay_ns < pin_delay_min_ns) pin_delay_min_ns = delay_ns;
+    if (latency_count == 1 || delay_ns > pin_delay_max_ns) pin_delay_max_ns = delay_ns;
   endfunction
 
   function automatic void check_status();
@@ -2445,6 +2502,16 @@ module dsfec_tb;
     s = add_segment(3, 40, PLAN_DR6);
     seg_length[s] = words_through(s, 1, 4) + 3;
     frame_sfc_mode[frame_key(s, 1)] = 3;
+
+    // In the faster grade no burst would otherwise start in or just after the
+    // look-ahead cycle of the one before. A pause of the line in the PSBd
+    // holds the PSBd back past codeword 0's slot. Its length, which falls by
+    // one for each step up of the start level, brings the level back to the
+    // start level in the PSBd's look-ahead cycle.
+    if (burst_level > BURST_LEVEL_855) begin
+      seg_pause_at[s] = frame_first_word(s, 1) + 4;
+      seg_pause_length[s] = 22 - burst_level;
+    end
     queue_segment(s);
     wait_stream_done();
     wait_quiet(300);
@@ -2452,6 +2519,7 @@ module dsfec_tb;
     if (sfc_mismatch_count != 1) fail($sformatf("sfc mismatches counted by the model: %0d, expected 1", sfc_mismatch_count));
     if (!dr6_seen) fail("the DR-6 codeword was not decoded");
     else if (!dr6_predicted_uncorrectable) fail("bench: the DR-6 codeword is not predicted uncorrectable");
+    if (back_to_back_starts == 0) fail("no burst started within a cycle of the look-ahead read of the burst before it");
   endtask
 
   task automatic run_sync();
@@ -2508,6 +2576,18 @@ module dsfec_tb;
     check_capture(segment, held_thresholds, 1'b0);
     if (segment[87:80] !== 8'd255)
       fail($sformatf("sync_losses read %0d after %0d losses, expected 255", segment[87:80], losses_rule + losses_other));
+
+    // An uncorrectable codeword 0 sends PRESYNC back to HUNT after codeword 2
+    // has started and before codeword 3 can.
+    s = add_segment(11, 0, PLAN_SCRIPT);
+    forced_class[codeword_key(s, 0, 0)] = CLASS_UNCORRECTABLE;
+    seg_length[s] = words_through(s, 0, 4) + 3;
+    word_reset_from_idle(3, s);
+    wait_stream_done();
+    wait_quiet(300);
+    if (presync_rejects != 1) fail($sformatf("%0d returns from PRESYNC to HUNT on an uncorrectable status, expected 1", presync_rejects));
+    if (!status_by_codeword.exists(codeword_key(s, 0, 2))) fail("codeword 2 was not output after an uncorrectable codeword 0");
+    if (status_by_codeword.exists(codeword_key(s, 0, 3))) fail("codeword 3 was output after an uncorrectable codeword 0");
   endtask
 
   task automatic run_valid_drop();
@@ -2595,8 +2675,10 @@ module dsfec_tb;
     write_thresholds(3, 2, 2, 8, 1'b1);
     wait_codewords(2);
 
-    // after two updates
-    wait_mid_burst(33);
+    // After two updates. With a status delay the reset falls just after a
+    // codeword starts, while the status of the codeword two before it is on
+    // its way to the sync rules.
+    wait_mid_burst((status_delay > 0) ? 2 : 33);
     core_reset(5, c);
 
     // Two updates at consecutive ring edges with a core reset between the
@@ -2627,6 +2709,7 @@ module dsfec_tb;
       fail($sformatf("codewords after the resets in the updates: %0d and %0d, expected 10 or more", frame_complete[d][0], frame_complete[e][0]));
     if (erasures_d != 0) fail($sformatf("%0d erasures with erase_threshold 0 from the second of two updates", erasures_d));
     if (erasures_e == 0) fail("no erasures with erase_threshold 3 from the second of two updates");
+    if (status_delay > 0 && resets_in_flight == 0) fail("no core reset fell while a status was on its way to the sync rules");
   endtask
 
   // The segment is loaded so that the update at the first edge takes the
@@ -2855,6 +2938,13 @@ module dsfec_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.16909;
+    if (period_ns < FAST_GRADE_BELOW_NS) begin
+      grade_name = "1010.88";
+      burst_level = BURST_LEVEL_1010;
+      status_delay = STATUS_DELAY_1010;
+    end
+    $display("GRADE %s MHz at %0.5f ns: burst start level %0d, status delay %0d cycles", grade_name, period_ns, burst_level,
+             status_delay);
     base_sfc = mix64(longint'(seed) ^ 64'hF00D) & 64'h7_FFFF_FFF0_0000;
     gf_init();
     read_vectors();
@@ -2906,19 +2996,26 @@ module dsfec_tb;
   end
 
   task automatic finish_run();
+    string pin_delay_text;
     if (run_finished) return;
     run_finished = 1'b1;
     if (test_name == "workload") begin
       $display("FIGURE line_mbps %0.1f", (fail_count == 0) ? line_mbps : 0.0);
       $display("FIGURE latency_cycles %0d", max_latency);
     end
+    pin_delay_text = "";
+    if (latency_count > 0) begin
+      $display("FIGURE pin_delay_min_ns %0.3f", pin_delay_min_ns);
+      $display("FIGURE pin_delay_max_ns %0.3f", pin_delay_max_ns);
+      pin_delay_text = $sformatf(", pin delay %0.3f..%0.3f ns", pin_delay_min_ns, pin_delay_max_ns);
+    end
     if (peak_level >= FIFO_ENTRIES || peak_writer_level >= FIFO_ENTRIES)
       fail($sformatf("the FIFO reached full: peak level %0d, %0d in the writer's view", peak_level, peak_writer_level));
     if (codewords_checked == 0) fail("no codeword was checked");
     if (macro_accesses == 0) fail("no delay-line access was seen");
-    $display("SUMMARY %s: codewords %0d (uncorrectable %0d, with errors or erasures %0d, root-count failures %0d, look-ahead missing %0d), dropped %0d, acquisitions %0d, latency %0d..%0d, FIFO peak %0d (writer %0d), losses %0d+%0d, macro accesses %0d, errors %0d",
+    $display("SUMMARY %s: codewords %0d (uncorrectable %0d, with errors or erasures %0d, root-count failures %0d, look-ahead missing %0d), dropped %0d, acquisitions %0d, latency %0d..%0d%s, FIFO peak %0d (writer %0d), losses %0d+%0d, macro accesses %0d, errors %0d",
              test_name, codewords_checked, uncorrectable_seen, corrected_seen, root_failures_seen, cut_seen, dropped_count, acquisitions,
-             (min_latency > max_latency) ? 0 : min_latency, max_latency, peak_level, peak_writer_level,
+             (min_latency > max_latency) ? 0 : min_latency, max_latency, pin_delay_text, peak_level, peak_writer_level,
              losses_rule, losses_other, macro_accesses, fail_count);
     $display("LATENCY_SUMMARY %s count=%0d min=%0d max=%0d", test_name, latency_count,
              (latency_count == 0) ? 0 : min_latency, max_latency);
