@@ -76,7 +76,7 @@ NETLIST := $(SYNTH_DIR)/dsfec.v
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: $(MEMORIES) FORCE
-	$(call stamp,$@,$(RTL) rtl/files.f $(CONSTRAINTS) tools/synth.tcl $(MEMORIES),lanes=$(PSYNC_LANES) flavours=$(SYNTH_FLAVOURS) $(TOOL_VERSIONS))
+	$(call stamp,$@,$(RTL) rtl/files.f $(CONSTRAINTS) tools/synth.tcl $(MEMORIES),lanes=$(PSYNC_LANES) flavours=$(SYNTH_FLAVOURS) defines=$(DESIGN_DEFINES) $(TOOL_VERSIONS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
@@ -255,8 +255,10 @@ picture: $(PLACED_DB)
 	    > $(PLACE_DIR)/picture.log 2>&1 || { tail -n 20 $(PLACE_DIR)/picture.log; exit 1; }
 	@echo "picture: $(PLACE_DIR)/placed.png"
 
+# The bench of both grades, each in a folder of its own
 bench:
 	signoff run signoff/dsfec.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/dsfec_855.toml --only design,bench --out build/signoff/bench_855
 
 # Specification targets that the sign-off command does not measure, and the
 # hold floor of the routed block at FF
@@ -311,6 +313,8 @@ signoff: final
 	$(MAKE) spares-check port-buffers-check spares-check-cases port-buffers-check-cases spares-chain-cases check-floorplan check-floorplan-outline-case
 	$(MAKE) unit ir-hand ir-hand-doubled eco-cases abstract-cases abstract-floorplan-case power-cases
 	$(MAKE) macro-edges macro-edges-case macro-gate-stuck-cases reserve-timing reserve-case
+	$(MAKE) cycle-count cycle-count-cases grade-proofs
+	signoff run signoff/dsfec_855.toml --only design,bench --out build/signoff/bench_855
 	signoff run signoff/dsfec.toml --only power --out build/signoff/power
 	$(MAKE) power-report POWER_RUN=build/signoff/power
 	$(MAKE) views
@@ -329,6 +333,8 @@ include masks.mk
 include macro_edges.mk
 include power.mk
 include reserve.mk
+include grade.mk
+include cycle.mk
 
 # Reference model cross-check and the vectors in tests/cases
 model:
@@ -337,8 +343,9 @@ model:
 # Landing check, about 15 minutes
 ci-function:
 	signoff run signoff/dsfec.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run signoff/dsfec_855.toml --only design,bench --out build/signoff/ci_855
 
-ci: ci-function place equiv early check-floorplan check-floorplan-outline-case placed-checks
+ci: ci-function cycle-count cycle-count-cases bench-grade-cases place equiv early check-floorplan check-floorplan-outline-case placed-checks
 
 # Spares and port buffers of the placed block, the failing cases of their
 # checks, and the IR report's hand case
