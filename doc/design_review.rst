@@ -35,6 +35,15 @@ no higher threshold flavour is used, since the logic leaks about 0.01 mW,
 and no new gate's group has a synchronous reset (the FIFO entries, the
 superframe structure and counter, the held counter word and the solver's
 theta registers have none), so no enable needed one.
+A reading of the plan for release 1.6 (the 1010.88 MHz grade), with small
+cycle models of the burst rule, added V-1 to V-3. Its minor points are
+taken up without a row: the least start level that never runs dry is 15 at
+1010.88 MHz (the cycle count finds that the synchronizer's spread does not
+raise it), and the specification states the margin rule on top of it;
+release 1.5's logic-power goal leaves the sign-off configuration with its
+reason, and ``power_mw`` is held to 35.0 mW; the reserve-load floor of the
+grade and its IR figures belong to the grade's layout, which is the next
+step.
 The result column gives the state at the commit that last changed this
 table; every bench run named there passes in the sign-off's runner at that
 commit.
@@ -514,3 +523,43 @@ commit.
      - ``make check-abstract`` (views), ``check-abstract-def`` (placed),
        ``abstract-cases``, ``abstract-floorplan-case``, run r14
      - pass (r14)
+   * - V-1
+     - At 1.3 core cycles per word codeword bursts start 80.6 cycles apart,
+       so codeword k + 2 starts in cycle 161 or 162 and k's status acts 2
+       or 3 cycles after that, at almost every codeword. The specification
+       leaves that case open and the testbench fails on it.
+     - serious
+     - The faster grade takes the status into the sync rules 4 cycles
+       later (cycle 168), by a grade parameter; the nearest state change is
+       then 5 cycles from a burst start, 16 at 855.36 MHz. A cycle count over
+       whole frames at 16 phases and the slow word clock shows it and fails
+       with the old timing.
+     - ``make cycle-count`` and ``cycle-count-cases``, every bench run at
+       both grades, ``make bench-grade-cases``, run r15
+     - pass (r15)
+   * - V-2
+     - The testbench's read model is cycle-exact at a burst level of 9 and
+       cannot pass at the new clock, and a patched copy would sign off on a
+       bench outside the lock; the bench already has its twelve runs.
+     - serious
+     - Two steps. In this one only the limits and the bench's cases are
+       locked, and the testbench learns the grade from its clock period
+       with the same checks; the grade's cases go into the existing runs.
+       The 855.36 MHz grade of the new source is proved equal to release
+       1.5's RTL, and the same proof does not pass on the faster grade. The
+       testbench is locked again before the grade's timing work.
+     - sign-off ``bench`` on ``design.json`` and ``design_855.json``, ``make
+       equiv-grade`` and ``equiv-grade-case``, run r15
+     - pass (r15)
+   * - V-3
+     - The plan quoted the delay from the FIFO's output, while ranging sees
+       the delay from the DSP's word, which holds the FIFO's wait and grows
+       with the burst level.
+     - moderate
+     - The testbench measures the delay from ``dsp_data`` to ``fs_data`` on
+       every codeword and prints its least and greatest value; the
+       specification and the integration notes give it for each grade
+       beside the latency in cycles.
+     - ``FIGURE pin_delay_min_ns`` and ``pin_delay_max_ns`` of every bench
+       run, ``make cycle-count``, run r15
+     - pass (r15)

@@ -385,10 +385,43 @@ Latency
 =======
 
 A codeword's first corrected word leaves 102 core cycles after its first raw
-word leaves the input FIFO, 119.25 ns, the same for every codeword. The
-latency report lists every codeword of every bench run. Ranging can take the
-downstream delay as fixed. A codeword whose burst runs dry (the DSP drops
-``dsp_valid`` in mid-codeword) is dropped and produces no output.
+word leaves the input FIFO, the same for every codeword and in both speed
+grades. The latency report lists every codeword of every bench run. A
+codeword whose burst runs dry (the DSP drops ``dsp_valid`` in mid-codeword)
+is dropped and produces no output.
+
+The delay that ranging sees at the pins, from the ``clk_word`` edge that
+samples a codeword's first raw word on ``dsp_data`` to the ``clk_core``
+edge that puts its first corrected word on ``fs_data``, also holds the
+codeword's wait in the FIFO. That wait depends on where the codeword falls
+in the frame and on the phase of the two clocks, so the delay has a spread.
+The faster grade waits for a higher burst start level, so it gains about 7
+ns at the pins rather than the 18.3 ns of the latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_core``
+     - Burst start level
+     - Latency
+     - ``dsp_data`` to ``fs_data``
+   * - 855.36 MHz (release 1.5)
+     - 1.16909 ns
+     - 9 words
+     - 102 cycles, 119.25 ns
+     - 134.3 to 148.8 ns
+   * - 1010.88 MHz
+     - 0.98923 ns
+     - 18 words
+     - 102 cycles, 100.90 ns
+     - 127.0 to 130.2 ns
+
+The delays come from the cycle count over whole frames at 16 phases and a
+slow word clock (``make cycle-count``), and the testbench measures the same
+delay on each codeword it checks (``FIGURE pin_delay_min_ns`` and
+``pin_delay_max_ns`` of each run). The 1010.88 MHz grade is not laid out
+yet, so the rest of these notes is release 1.5's.
 
 Spare cells
 ===========

@@ -55,7 +55,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 855.36 MHz
+     - core clock, 855.36 MHz or 1010.88 MHz by speed grade
    * - ``rst_core_n``
      - in
      - 1
@@ -195,8 +195,26 @@ from ``fs_first`` to ``fs_last``. There is no backpressure. Between codewords
 ``fs_sof`` are 0, and while ``fs_status_valid`` is low, ``fs_status`` is 0.
 
 The first data word of a codeword is on ``fs_data`` 102 core cycles after
-the codeword's first raw word leaves the input FIFO. The specification's
-codeword schedule defines that instant.
+the codeword's first raw word leaves the input FIFO, in both speed grades.
+The specification's codeword schedule defines that instant.
+
+The delay from the ``clk_word`` edge that samples a codeword's first raw
+word on ``dsp_data`` to the ``clk_core`` edge that puts its first corrected
+word on ``fs_data`` also holds the codeword's wait in the FIFO for the
+grade's burst start level. It is not fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Latency from the FIFO
+     - ``dsp_data`` to ``fs_data``
+   * - 855.36 MHz
+     - 102 cycles, 119.25 ns
+     - 134.3 to 148.8 ns
+   * - 1010.88 MHz
+     - 102 cycles, 100.90 ns
+     - 127.0 to 130.2 ns
 
 Codeword status
 ---------------
@@ -344,8 +362,13 @@ A ring reset alone also sets the core's thresholds to the defaults within
 40 ns after ``rst_ring_n`` falls, and they stay there until the next update
 reaches the core.
 
-This describes release 1.5, which is release 1.4 at the ports and
-registers. Its clock gates (specification, Clock gates) change no port,
+This describes release 1.6, which adds the 1010.88 MHz grade. Its
+855.36 MHz grade is release 1.5 at the ports and registers. The faster
+grade differs only in the burst start level and in the cycle at which a
+status acts on delineation, and so in when codewords start and when
+delineation changes state (specification, Speed grades); every port,
+register and rule of the ring is the same. Release 1.5 is release 1.4 at
+the ports and registers. Its clock gates (specification, Clock gates) change no port,
 register or timing budget; in ``shift`` ``scan_en`` opens every gate.
 Release 1.3 counted every checked frame whose counter differed in
 ``sfc_mismatches``, so three such frames in a row count one from release
@@ -392,6 +415,12 @@ Where requests meet
        so no order needs to be chosen
    * - ``dsp_valid`` during a word or core reset
      - the word is dropped
+   * - a codeword's status and a burst start
+     - the status acts on delineation in cycle 164 (855.36 MHz) or 168
+       (1010.88 MHz) after the codeword's cycle 0, 142 or 146 for the
+       shortened codeword, which keeps every state change it causes at
+       least 16 or 5 cycles from any burst start while the line runs at
+       its rate; ``fs_status`` itself comes at edge 101 + n/4 in both grades
    * - ring controls during a ring reset
      - ignored
 

@@ -8,7 +8,8 @@ descrambles the payload and decodes every RS(248,216) codeword with errors and
 erasures. The corrected payload goes to the framing sublayer as a valid-only
 32-bit stream, with parity stripped, per-byte marks and a status for each
 codeword. The block is one flat level on ASAP7 with eight ``fakeram_32x46``
-macros and runs its decoder on ``clk_core`` at 855.36 MHz.
+macros and runs its decoder on ``clk_core`` in one of two speed grades,
+855.36 MHz or 1010.88 MHz (see Speed grades).
 
 The ports and ring registers are specified in the interface document
 (dsfec interface). This document gives the line format, the units, the cycle
@@ -317,14 +318,15 @@ The read side decides one cycle ahead, to keep the level compare off the
 read pointer's path. In each cycle it takes the level that remains after
 that cycle's removal (the level less one if a word is removed, else the
 level). A burst's cycle 0 is the cycle after the first cycle in which that
-remaining level is at least 9 and
+remaining level is at least the grade's start level S (9 at 855.36 MHz, 18
+at 1010.88 MHz, see Speed grades) and
 
 * a codeword burst starts no earlier than 62 cycles after the previous
   codeword burst started, so the shortened codeword keeps a full 62-cycle
   slot;
 * every burst starts no earlier than cycle N of the previous burst.
 
-A burst therefore never finds fewer than 8 words at its cycle 0.
+A burst therefore never finds fewer than S - 1 words at its cycle 0.
 
 The order is PSBd, codewords 0 to 1567, PSBd of the next frame.
 
@@ -335,7 +337,7 @@ are then removed as in HUNT, one in each cycle with a nonzero level, and raw
 word r + 6 is the first raw word of codeword 0. If the superframe counter
 structure passes its check, codeword 0's burst starts in the first cycle
 that is at least c + 8, in which raw words up to r + 5 have been removed and
-the level is at least 9. Otherwise delineation stays in HUNT and goes on
+the remaining level is at least S. Otherwise delineation stays in HUNT and goes on
 reading.
 
 If the level drops to 0 before a codeword burst has removed its last word
@@ -379,7 +381,7 @@ codeword):
 We drop the codeword rather than finish its slot with zero words to keep the
 FIFO from filling up. With a word reset early in a burst and a PSync in the
 first words after the reset, codeword 0 of the new frame would otherwise wait
-up to 62 cycles while 0.909 words arrive in each, and the FIFO would reach its
+up to 62 cycles while 0.909 words (at 855.36 MHz) arrive in each, and the FIFO would reach its
 32 entries.
 
 A missing look-ahead word matters only at a nonzero offset, where the last
@@ -392,16 +394,156 @@ are erasure candidates.
 FIFO size
 ---------
 
-The write side adds 1,286 / 1,169.09 = 0.909 words per core cycle while a
-burst reads one. A burst starts at 9 words seen, and the synchronizer shows a
-word two to three core cycles after it is written, so at most about 12 words
-are held when a burst starts. A 62-word burst then ends with about
-12 + 0.909 x 63 - 62 = 7 words. The shortened codeword removes 40 words in its
-62-cycle slot and the PSBd 6 more, while 56.4 words arrive, so the level climbs
-by about 10 over those slots and peaks near 22 to 26 words, below 32. One
-frame needs 1,568 slots of 62 cycles plus the PSBd, 97,222 core cycles,
-against 106,920 core cycles in 125 us, so bursts keep up with the line with
-9% to spare. The sustained-workload run asserts the peak level.
+The write side adds r = T_core / 1.286 ns words per core cycle while a burst
+reads one: 0.909 at 855.36 MHz and 0.769 (exactly 1 / 1.3) at 1010.88 MHz. A
+62-word burst removes a word in its cycles 0 to 61 and reads the look-ahead
+word in cycle 62, so it adds about 63 r words and removes 62. The start
+level and the peak level of each grade are derived in Speed grades. In both
+grades the FIFO peaks in the PSBd after the shortened codeword, at 21 words
+in the reader's view and at most 25 in the writer's view, below its 32
+entries. One frame needs 1,568 slots of 62 cycles plus the PSBd, 97,222 core
+cycles, against 106,920 (855.36 MHz) or 126,360 (1010.88 MHz) core cycles in
+125 us, so bursts keep up with the line. The sustained-workload run asserts
+the peak level.
+
+Speed grades
+============
+
+The block is built for one of two core clocks, selected by the text macro
+``DSFEC_GRADE_1010`` at elaboration (set: 1010.88 MHz, unset: 855.36 MHz).
+``clk_word`` stays at 777.6 MHz in both, so the core runs 1.1 cycles per
+word at 855.36 MHz and exactly 1.3 at 1010.88 MHz. Two rules follow from
+that ratio and differ by grade: the burst start level S and the cycle at
+which a codeword's status acts on delineation. Everything else, the
+latency in core cycles included, is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 855.36 MHz
+     - 1010.88 MHz
+   * - ``clk_core`` period
+     - 1.16909 ns (5.5 x 155.52 MHz)
+     - 0.98923 ns (6.5 x 155.52 MHz)
+   * - Core cycles per word
+     - 1.1
+     - 1.3
+   * - Least start level that never runs dry
+     - 6
+     - 15
+   * - Start level S
+     - 9
+     - 18
+   * - Least words at the look-ahead read
+     - 4
+     - 4
+   * - Peak level, reader's view / writer's view
+     - 21 / 25
+     - 21 / 24
+   * - Status acts on delineation (62-word codeword, 40-word codeword)
+     - cycle 164, 142
+     - cycle 168, 146
+   * - Nearest state change to a burst start
+     - 16 cycles
+     - 5 cycles
+   * - Latency, FIFO to ``fs_data``
+     - 102 cycles, 119.25 ns
+     - 102 cycles, 100.90 ns
+   * - Delay, ``dsp_data`` to ``fs_data``
+     - 134.3 to 148.8 ns
+     - 127.0 to 130.2 ns
+
+The figures come from the cycle count (``make cycle-count``), a cycle model
+of the FIFO's write side, its pointer synchronizers and the read side's
+burst rules over three whole frames, at 16 phases of ``clk_word`` against
+``clk_core``, the testbench's own phase and the testbench's slow word clock
+(``clk_word`` 0.01% slow and ``clk_core`` 0.01% fast), each without and with
+the synchronizer's spread (a pointer that changes within 5 ps of a core edge
+taken old, new or either).
+
+Start level
+-----------
+
+A burst decides in the cycle before its cycle 0 on the remaining level, so
+it starts with about S words seen and adds about 63 r words while it removes
+62. The look-ahead read in its cycle 62 needs one word. At 855.36 MHz that
+holds from S = 6 on (6 + 57.3 - 62 = 1.3), and at 1010.88 MHz from S = 15
+(15 + 48.5 - 62 = 1.5), at every phase in the cycle count. The
+synchronizer's spread does not move either figure, because a pointer seen
+one edge late acts as a small change of phase, which the phases already
+cover.
+
+On top of that we keep release 1.5's margin at the look-ahead read. With
+S = 9 at 855.36 MHz at least 4 words are seen there in the worst phase, 3
+more than the read needs, so a word clock that runs a little slow or a word
+that the synchronizer shows one edge late cannot make the burst run dry.
+The faster grade takes the least level that leaves the same 4 words, which
+is S = 18. A higher level only holds more words in the FIFO and adds to the
+delay from ``dsp_data``. Acquisition follows the same level, so codeword 0
+starts in the first cycle at least c + 8 in which the remaining level is at
+least S.
+
+The FIFO peaks in the PSBd after the shortened codeword. That codeword
+removes 40 words, but the next codeword burst waits for the end of its
+62-cycle slot. At 855.36 MHz the level climbs by about 10 words over the
+shortened codeword's slot and the PSBd. At 1010.88 MHz the PSBd waits for S
+after the shortened codeword, and codeword 0 follows when the slot ends.
+The cycle count gives a peak of 21 words in the reader's view (synchronized
+write count less read count) at both grades, and 25 and 24 in the writer's
+view (write count less synchronized read count), which is the view in
+which the write side's full flag acts. The words actually held (written
+and not yet removed) peak at 22 or 23. The testbench asserts the words
+held and the writer's view below 32.
+
+Status and burst starts
+-----------------------
+
+Codeword k's status is registered on ``fs_status`` after edge 101 + n/4.
+At 855.36 MHz delineation takes it at the next edge, so a state change
+that it causes (PRESYNC to SYNC, PRESYNC to HUNT, or the loss of SYNC by the
+uncorrectable rule) acts in cycle 164 after k's cycle 0 (142 for the
+shortened codeword). Codeword bursts start at least 62 cycles apart and at
+855.36 MHz about 68 cycles apart, so codeword k + 2 starts near cycle 136
+and k + 3 near 205, and the state change falls at least 16 cycles from any
+burst start.
+
+At 1010.88 MHz codeword bursts wait for the level and start 62 words apart,
+80.6 cycles, so codeword k + 2 starts in cycle 161 or 162. A status taken
+at cycle 164 would act 2 or 3 cycles after that burst start at almost every
+codeword. The faster grade therefore takes the status 4 cycles later,
+through a delay line of 4 registers in ``frame_sync``, and acts in cycle
+168 (146 for the shortened codeword). The nearest burst start is then 5
+cycles away, at the start of codeword 1 after the shortened codeword's
+status. A delay of 3 is the least that keeps 4 cycles clear, and 4 leaves a
+cycle to spare. The outputs and the ring counters still take the status
+from ``fs_status`` at edge 101 + n/4 in both grades. The statuses that
+count toward the sync rules after a lock are those of codewords that
+started after the lock, as before, since the delay line is part of what the
+count of outstanding codewords covers.
+
+No state change that a status causes falls within three cycles of a burst
+start in either grade, at any phase of the two clocks, while the line
+arrives at its rate. A word gap or reset inside a burst drops the codeword
+and returns delineation to HUNT, after which bursts start again only from a
+new lock.
+
+Latency and delay at the pins
+-----------------------------
+
+The latency is 102 core cycles from a codeword's cycle 0 in both grades,
+100.90 ns at 1010.88 MHz against 119.25 ns at 855.36 MHz. Ranging sees the
+delay from the DSP's word to the first corrected word, which also holds the
+codeword's wait in the FIFO. We count it from the ``clk_word`` edge at which
+the port register samples the raw word that holds the codeword's first bit
+to the ``clk_core`` edge that registers the first corrected word on
+``fs_data``. The cycle count gives 134.3 to 148.8 ns at 855.36 MHz and 127.0
+to 130.2 ns at 1010.88 MHz. The spread comes from the wait for the level,
+which depends on where the codeword falls in the frame and on the phase.
+The faster grade is about 7 ns faster at the pins, less than the 18.3 ns of
+the latency, because its higher start level keeps about 9 more words in the
+FIFO. The testbench measures the same delay on every codeword it checks and
+gives its least and greatest value.
 
 Codeword schedule
 =================
@@ -447,7 +589,8 @@ block's latency in core cycles, one cycle inside the limit of 103. It does not
 depend on the codeword, the offset or the number of errors and erasures.
 Parity words are searched but not output. The status of a codeword is
 registered on ``fs_status`` after edge 101 + n/4, which is 8 cycles after its
-``fs_last`` word for both codeword lengths.
+``fs_last`` word for both codeword lengths. Delineation takes it one edge
+later at 855.36 MHz and five edges later at 1010.88 MHz (see Speed grades).
 
 A new codeword may start every 62 cycles. The syndrome unit hands over at
 edge 65 while the next codeword enters, the solver is busy in 33 cycles of
@@ -514,8 +657,8 @@ Clocks and resets
      - Period
      - Domain
    * - ``clk_core``
-     - 855.36 MHz
-     - 1.16909 ns
+     - 855.36 MHz or 1010.88 MHz
+     - 1.16909 ns or 0.98923 ns
      - FIFO read side, delineation, decoder, delay line, output, core side of the ring crossings
    * - ``clk_word``
      - 777.6 MHz
@@ -1018,6 +1161,18 @@ above at its worst phase. The top level keeps 1.0% up to the block's pins.
 
 Releases
 ========
+
+Release 1.6
+-----------
+
+Release 1.6 adds the 1010.88 MHz speed grade for an SoC that clocks the
+core at 6.5 times the 155.52 MHz reference. Its 855.36 MHz grade is
+release 1.5's RTL, which an equivalence proof against release 1.5's
+sources shows (``make equiv-grade``). The faster grade changes the burst
+start level from 9 to 18 and takes a codeword's status into the sync rules
+4 cycles later (see Speed grades). Its layout at the new period is the next
+step of the release, and this specification's floorplan, power and
+clocking figures are still release 1.5's at 855.36 MHz.
 
 Release 1.5
 -----------

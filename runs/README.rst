@@ -164,3 +164,15 @@ named in the first column. The RTL freeze is recorded in
      - 0 edges (first global route)
      - 0
      - 5,996 (sign-off's cell area)
+   * - ``r15_grade.rst``
+     - 877b38c to 9f86c9b
+     - release 1.6, step one: the 1010.88 MHz grade's function (start level
+       18, status 4 cycles later), the bench of both grades, the cycle count,
+       the 855.36 MHz grade proved equal to release 1.5's RTL; trial of the
+       grade at 0.98923 ns through placement and the clock tree
+     - +83.7 placed, +53.5 after the clock tree
+     - 0
+     - +3.5 placed, +14.9 after the clock tree (FF)
+     - not routed
+     - not run
+     - 6,782 after the clock tree (the stage's design area)
