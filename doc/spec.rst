@@ -474,7 +474,7 @@ synchronizer's spread does not move either figure, because a pointer seen
 one edge late acts as a small change of phase, which the phases already
 cover.
 
-On top of that we keep release 1.5's margin at the look-ahead read. With
+On top of that the level keeps release 1.5's margin at the look-ahead read. With
 S = 9 at 855.36 MHz at least 4 words are seen there in the worst phase, 3
 more than the read needs, so a word clock that runs a little slow or a word
 that the synchronizer shows one edge late cannot make the burst run dry.
@@ -534,7 +534,7 @@ Latency and delay at the pins
 The latency is 102 core cycles from a codeword's cycle 0 in both grades,
 100.90 ns at 1010.88 MHz against 119.25 ns at 855.36 MHz. Ranging sees the
 delay from the DSP's word to the first corrected word, which also holds the
-codeword's wait in the FIFO. We count it from the ``clk_word`` edge at which
+codeword's wait in the FIFO. It is counted from the ``clk_word`` edge at which
 the port register samples the raw word that holds the codeword's first bit
 to the ``clk_core`` edge that registers the first corrected word on
 ``fs_data``. The cycle count gives 134.3 to 148.8 ns at 855.36 MHz and 127.0

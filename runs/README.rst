@@ -165,7 +165,7 @@ named in the first column. The RTL freeze is recorded in
      - 0
      - 5,996 (sign-off's cell area)
    * - ``r15_grade.rst``
-     - 877b38c to 9f86c9b
+     - a578e1e to 87a39d8
      - release 1.6, step one: the 1010.88 MHz grade's function (start level
        18, status 4 cycles later), the bench of both grades, the cycle count,
        the 855.36 MHz grade proved equal to release 1.5's RTL; trial of the

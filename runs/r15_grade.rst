@@ -11,13 +11,15 @@ This step changes those two rules, and nothing else, for a grade chosen by
 the text macro ``DSFEC_GRADE_1010``: the start level becomes 18 and the
 status reaches the sync rules 4 cycles later (cycle 168). The 855.36 MHz
 grade keeps 9 and 164 and is proved equal to release 1.5's RTL. The figures
-below are from commits 877b38c to 9f86c9b on the development build.
+below are from commits a578e1e to 87a39d8 (87a39d8 changes only
+documents after them) on the development build and on a fresh clone of
+87a39d8.
 
 Before the change
 =================
 
-Release 1.5's RTL with the grade's level of 18 (commit 877b38c, release
-1.5's bench) fails every run of the bench at 0.98923 ns, since the bench's
+Release 1.5's RTL with the grade's level of 18 (the RTL of commit a578e1e
+with ``tb/`` of 7ce5233) fails every run of the bench at 0.98923 ns, since the bench's
 read model still starts bursts at 9:
 
 .. code-block:: text
@@ -38,7 +40,8 @@ the synchronizer's spread and with a pointer that changes within 5 ps of a
 core edge taken old, new or either. A check of the model's shortcut (it
 computes each burst start rather than stepping every cycle) against a
 cycle-by-cycle copy on 12 cases gave the same burst starts, least levels
-and peaks; that copy is not committed.
+and peaks; that copy was run on an earlier machine in this step's first
+try, is not committed and was not run again.
 
 .. code-block:: text
 
@@ -53,12 +56,13 @@ and peaks; that copy is not committed.
    status_delay_0_at_1010: CYCLE COUNT FAIL: 1010.88 MHz at status delay 0: 338256 statuses act within 3 cycles of a
         burst start (nearest 1)
 
-The search mode (3 min 48 s, not in a make rule) gave the least level that
+The search mode (``--search``, 106 s at 87a39d8 on the development
+machine, not in a make rule) gave the least level that
 never runs dry as 6 and 15, with or without the spread, and the nearest
 distance from a status's state change to a burst start for status delays 0
 to 8 as 16 to 8 cycles at 855.36 MHz and 1 to 9 cycles at 1010.88 MHz.
-Delay 3 is the least that keeps the three-cycle window clear; we took 4,
-as the plan did, for one cycle more. The worst case at 1010.88 MHz is the
+Delay 3 is the least that keeps the three-cycle window clear; the RTL takes
+4, as the plan did, for one cycle more. The worst case at 1010.88 MHz is the
 shortened codeword's status against the start of codeword 1 of the next
 frame. The plan's figure of 16 for the least level with the spread did not
 hold (15), and its FIFO-write-to-``fs_data`` delays were one core period
@@ -88,18 +92,19 @@ with the project's usual proof (registers free, ``scan_en`` held low):
    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
    equiv-grade: the 855.36 MHz grade equals release 1.5's RTL (7ce5233)
 
-It takes 35 s. ``make equiv-grade-case`` runs the same proof on the
-faster grade's synthesis. It does not end with a trace of a difference:
-after 13 minutes the checker gives up finding a relation between the
-registers (exit 2), which the case accepts, since the 855.36 MHz grade
-passes the same job in 35 s. ``make grade-proofs`` in a fresh clone of
-1e54e19 with an empty ``HOME`` gave both results (exit 0, 12 min 40 s in
-all). A difference at the outputs would need a
+``make grade-proofs`` in a fresh clone of 87a39d8 with an empty ``HOME``
+gave both results (exit 0, 417 s in all, synthesis of both grades
+included). The proof of the 855.36 MHz grade took 13 s.
+``make equiv-grade-case`` runs the same proof on the faster grade's
+synthesis. It does not end with a trace of a difference: after 6.5 minutes
+the checker gives up finding a relation between the registers (exit 2),
+which the case accepts, since the 855.36 MHz grade passes the same job. A difference at the outputs would need a
 trace from reset through an acquisition and a codeword's 102 cycles, which
 this checker does not search for. Two other forms were tried and left: the
-resets named (the 855.36 MHz grade passed in 21 s, the faster grade ran out
-of its 900 s budget without an answer) and registers paired one to one
-(stopped on clock gates without a partner). Both rules need the commit in
+resets named (the 855.36 MHz grade passed, the faster grade ran out of its
+900 s budget without an answer) and registers paired one to one (stopped
+on clock gates without a partner), both on an earlier machine in this
+step's first try, not repeated. Both rules need the commit in
 the clone's history, so they run in ``make signoff`` and not in CI.
 
 Testbench
@@ -183,7 +188,8 @@ removed or loosened, and the runs stay twelve.
 
 Every run passes in both grades, in the sign-off's runner (``make bench``,
 17 of 17 items each) and in the four-state simulator (``make
-bench-four-state`` with each design file, 31 and 32 s). At 855.36 MHz every
+bench-four-state`` with each design file: 16 s for ``design.json`` and
+19 s for ``design_855.json`` on the development build of 87a39d8). At 855.36 MHz every
 SUMMARY line equals release 1.5's but for the new pin delay field, except
 the ``sync`` run, which gains its new case: three codewords, one of them
 uncorrectable, one acquisition and one loss from the word reset that starts
@@ -218,17 +224,17 @@ the case. At 1010.88 MHz:
    * - Pin-to-pin delay, all runs
      - 134.321 to 148.526 ns
      - 127.011 to 129.584 ns
-   * - Twelve runs one after another
-     - 22.7 s (release 1.5's bench 21.6 s)
-     - 26.4 s
-   * - Sign-off ``rtl_simulation_s``
-     - 19.8 s
-     - 19.4 s
+   * - Twelve runs in the four-state simulator, development build of 87a39d8
+     - 19 s
+     - 16 s
+   * - Sign-off ``rtl_simulation_s``, CI's fresh clone of 87a39d8
+     - 10.0 s
+     - 13.0 s
 
 The boundary run decodes up to 2e + f = 32 and flags the codewords beyond
 it uncorrectable in both grades. On ``design.json`` (the faster grade)
-``signoff run --only lock,design,bench,mutants,coverage`` passed in 6.5
-minutes: mutants 30 of 30 and 19 of 20 in control logic, coverage 757 of
+``signoff run --only lock,design,bench,mutants,coverage`` passed in CI's
+fresh clone of 87a39d8 (bench 33 s, coverage 36 s, mutants 135 s): mutants 30 of 30 and 19 of 20 in control logic, coverage 757 of
 757 lines and 284 of 284 branches. The first such run left mutant 107
 (``burst_free_next``'s second term stuck at 0) alive, because at 1.3 cycles
 a word no burst started right after the look-ahead read of the one before
@@ -242,7 +248,7 @@ faster grade's bench, but delays 5 to 7 pass it: a later status shows at
 the pins only through ``fs_sync``, which the bench lets follow a state
 change by up to three cycles, because the specification leaves that cycle
 open. Two of the failing copies are committed cases (``make
-bench-grade-cases``, in CI, 4 minutes), and the rule was seen failing on a
+bench-grade-cases``, in CI, 93 s in CI's fresh clone of 87a39d8), and the rule was seen failing on a
 copy with delay 5:
 
 .. code-block:: text
@@ -254,25 +260,25 @@ copy with delay 5:
 Trial placement at 0.98923 ns
 =============================
 
-We placed the new source in the 1010.88 MHz grade through release 1.5's
-unchanged flow (commit 877b38c, ``DSFEC_GRADE_1010`` in the design file, the
+The new source was placed in the 1010.88 MHz grade through release 1.5's
+unchanged flow (commit 87a39d8, whose sources and flow are a578e1e's and
+f8c15ce's, ``DSFEC_GRADE_1010`` in the design file, the
 three constraint files at 989.23 ps, RVT and LVT only, eight threads) and timed it
 at SS in func mode with scan, the clock gates, the 5% derates and 35 ps of
 setup uncertainty in. Placement is timed with ideal clocks on the placer's
-wire estimate, so we also ran the clock tree stage to see what the tree
+wire estimate, so the clock tree stage was also run to see what the tree
 takes. The figures come from the stage logs and reports in
 ``build/dsfec/{synth,floorplan,global,place,cts}`` (``synth.log``,
 ``stage.log``, ``reports/``). The 20 paths and the unit counts come from
 ``make trial-timing`` (``scripts/trial_timing.tcl`` on ``placed.odb`` and
-``cts.odb`` with each stage's own settings). A second build of the same
-sources (commit edfa018) gave the same worst slacks to the hundredth of a
-picosecond (+83.67 and +53.53 ps).
+``cts.odb`` with each stage's own settings). The placement of CI's fresh clone of the same commit is byte for byte the
+development build's (the same placed DEF and timing reports, +83.67 ps).
 
 Every endpoint meets at both stages. The slack did not fall by the 180 ps
 between the two periods, because synthesis now maps for 989 ps. It gives
 39,342 cells against 37,971 for the 855.36 MHz grade, and the placement
-repair leaves 1,976 LVT cells against 573. For the comparison we ran the same
-flow once on the 855.36 MHz grade, with the three constraint files at
+repair leaves 1,976 LVT cells against 573. For the comparison the same
+flow ran once on the 855.36 MHz grade, with the three constraint files at
 1169.09 ps in a build folder of their own. The gate for the grade's
 RTL freeze (placed slack no worse than -49 ps, 5% of the period) holds with
 133 ps to spare, so no RTL change is needed for it.
@@ -612,10 +618,10 @@ RTL fixes that the groups call for
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Chien word-0 sums in ``chien_forney`` (every one of the 20 paths, and the
-  Forney evaluator's sum at one Chien position). We can move the
-  ``kes_short`` selection behind the sum (a long and a short sum for each
-  lane, one mux level at the end). We can also fold the start and lane
-  constants into one constant for each term and lane, so that each output
+  Forney evaluator's sum at one Chien position). The
+  ``kes_short`` selection can move behind the sum (a long and a short sum for each
+  lane, one mux level at the end), and the start and lane
+  constants can fold into one constant for each term and lane, so that each output
   bit is a single XOR tree of the solver's bits. Both keep the cycle. The
   tree adds copies of ``kes_short`` and ``kes_done`` for each lane group,
   which removes the 21 to 29 loads. This group sets the grade's slack
