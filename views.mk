@@ -32,7 +32,14 @@ IR_FEED_PITCH := 20
 IR_PHASE_STEP := 2
 # The block's share of the specification's drop under the top level's feed
 IR_BLOCK_SHARE_PCT := 2.0
-MACRO_POWER_MW = $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/dsfec.limits.toml", "rb"))["power"]["macro_mw"]["fakeram_32x46"])')
+# The specification's 2 mW a macro holds at one access a cycle at 855.36 MHz
+# (1.16909 ns), so the macros draw more in proportion at a faster core clock
+# (2.364 mW at 1010.88 MHz).
+MACRO_POWER_BASE_NS := 1.16909
+MACRO_POWER_MW = $(shell $(PYTHON) -c 'import json, tomllib; \
+    spec = tomllib.load(open("signoff/dsfec.limits.toml", "rb"))["power"]["macro_mw"]["fakeram_32x46"]; \
+    period = next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk_core"); \
+    print(round(spec * $(MACRO_POWER_BASE_NS) / period, 3))')
 HANDOFF_REPORTS := $(LATENCY_REPORT) $(IR_REPORT) $(IR_PICTURES)
 # Views that are committed under views/
 # The spare list, with their spread and the trial mapping beside it (spares.mk)
@@ -218,7 +225,7 @@ $(IR_WORK)/activity/workload.vcd: $(IR_WORK)/activity.sha256 $(FLAVOUR_MODELS)
 $(IR_WORK)/analysis.sha256: $(MEMORIES) FORCE
 	@for file in $(FINAL_DB) $(FINAL_DIR)/final.spef; do test -s $$file || { echo "ir: no $$file, which make final builds"; exit 1; }; done
 	$(call stamp,$@,$(FINAL_DB) $(FINAL_DIR)/final.spef $(CONSTRAINTS) flow/config.tcl flow/checks.tcl flow/ir.tcl \
-	    flow/ir_feed.tcl signoff/dsfec.limits.toml $(MEMORIES),$(TOOL_VERSIONS) $(IR_EVEN_PITCHES) $(IR_FEED_PITCH) $(IR_PHASE_STEP))
+	    flow/ir_feed.tcl signoff/dsfec.limits.toml $(MEMORIES),$(TOOL_VERSIONS) $(IR_EVEN_PITCHES) $(IR_FEED_PITCH) $(IR_PHASE_STEP) macros=$(MACRO_POWER_MW))
 
 $(IR_WORK)/analysis/stdout.txt: $(IR_WORK)/analysis.sha256 $(IR_WORK)/activity/workload.vcd
 	@test -n "$(MACRO_POWER_MW)" || { echo "ir: no [power] macro_mw for fakeram_32x46 in signoff/dsfec.limits.toml"; exit 1; }

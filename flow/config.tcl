@@ -194,7 +194,7 @@ set routed_hold_margin 12.0
 # Share of each layer's tracks that global routing leaves to the detailed router
 set routing_adjustment 0.25
 # Setup aim of the repair and power recovery on the global routes, with the
-# reserve load in. The floor is +30 ps with the load; the lumped load of the
+# reserve load in. The floor is +10 ps with the load; the lumped load of the
 # repair reads about 3 ps better than the exact one, and extraction moved
 # the worst end by up to 10 ps from the global routes.
 set reserve_setup_margin 45.0

@@ -4,8 +4,10 @@
 # reach a spare input up to 20 um away. Timing keeps room for that wire.
 set reserve_load 4.0
 set reserve_scan_pins {SE SI}
-# Setup slack at SS that every path keeps with the reserve in
-set reserve_floor 30.0
+# Setup slack at SS that every path keeps with the reserve in. Release 1.5
+# kept +30 ps; the faster grade keeps +10 ps, which covers the tap's
+# resistance that the load leaves out.
+set reserve_floor 10.0
 
 # Output nets and D nets of every register and macro, each once. The macros
 # count as registers: their read data leave on the clock edge and their
