@@ -32,16 +32,16 @@ UNIT_DELAY_CHECKS_FILES := $(addprefix $(UNIT_SRC)/,rtl/macro_clock_gate.sv rtl/
 UNIT_COUNT_COPY_FILES := $(addprefix $(UNIT_SRC)/,rtl/sync_cell.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/reg_ring.sv \
     tests/unit/count_copy_tb.sv)
 
-# $(call unit_bench,NAME,TOP,FILES,PARAMETERS)
+# $(call unit_bench,NAME,TOP,FILES,PARAMETERS,DEFINES)
 # Passes when both simulators exit 0 and print the bench's PASS line.
 define unit_bench
 	@mkdir -p $(SIM_DIR)/$1
-	$(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top $2 $(foreach p,$4,-G $p) \
+	$(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top $2 $(foreach p,$4,-G $p) $(addprefix -D,$5) \
 	    $(addprefix -v ,$(CELL_MODELS)) $3 +seed=1 > $(SIM_DIR)/$1/four_state.log 2>&1 \
 	    && grep -Eq '^($2: )?PASS' $(SIM_DIR)/$1/four_state.log \
 	    || { tail -n 20 $(SIM_DIR)/$1/four_state.log; echo "$1: four-state run failed"; exit 1; }
 	$(TWO_STATE) --binary --timing -j $(SIM_THREADS) --unroll-count 8 --timescale 1ns/1ps -Wno-fatal \
-	    -Wno-SPECIFYIGN --top-module $2 $(foreach p,$4,-G$p) -Mdir $(SIM_DIR)/$1/two_state \
+	    -Wno-SPECIFYIGN --top-module $2 $(foreach p,$4,-G$p) $(addprefix -D,$5) -Mdir $(SIM_DIR)/$1/two_state \
 	    $(addprefix -v ,$(CELL_MODELS)) $3 > $(SIM_DIR)/$1/two_state_build.log 2>&1 \
 	    || { tail -n 20 $(SIM_DIR)/$1/two_state_build.log; echo "$1: two-state build failed"; exit 1; }
 	$(SIM_DIR)/$1/two_state/V$2 +seed=1 > $(SIM_DIR)/$1/two_state.log 2>&1 \
@@ -50,16 +50,16 @@ define unit_bench
 	@echo "$1: pass in both simulators"
 endef
 
-# $(call unit_bench_fails,NAME,TOP,FILES,PLUSARGS,MESSAGE)
+# $(call unit_bench_fails,NAME,TOP,FILES,PLUSARGS,MESSAGE,DEFINES)
 # A bench's failing case. Passes when both simulators exit non-zero after the
 # bench's FAIL line and an error of the bench matches MESSAGE. The two-state
 # run is let past its first error so that it reaches the FAIL line too.
 define unit_bench_fails
 	@mkdir -p $(SIM_DIR)/$1
-	$(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top $2 $(addprefix -v ,$(CELL_MODELS)) $3 +seed=1 $4 \
+	$(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top $2 $(addprefix -D,$6) $(addprefix -v ,$(CELL_MODELS)) $3 +seed=1 $4 \
 	    > $(SIM_DIR)/$1/four_state.log 2>&1; $(call failed_as,$(SIM_DIR)/$1/four_state.log,$2,$5)
 	$(TWO_STATE) --binary --timing -j $(SIM_THREADS) --unroll-count 8 --timescale 1ns/1ps -Wno-fatal \
-	    -Wno-SPECIFYIGN --top-module $2 -Mdir $(SIM_DIR)/$1/two_state \
+	    -Wno-SPECIFYIGN --top-module $2 $(addprefix -D,$6) -Mdir $(SIM_DIR)/$1/two_state \
 	    $(addprefix -v ,$(CELL_MODELS)) $3 > $(SIM_DIR)/$1/two_state_build.log 2>&1 \
 	    || { tail -n 20 $(SIM_DIR)/$1/two_state_build.log; echo "$1: two-state build failed"; exit 1; }
 	$(SIM_DIR)/$1/two_state/V$2 +seed=1 $4 +verilator+error+limit+100000 > $(SIM_DIR)/$1/two_state.log 2>&1; \
