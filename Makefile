@@ -335,6 +335,7 @@ include power.mk
 include reserve.mk
 include grade.mk
 include cycle.mk
+include status.mk
 
 # Reference model cross-check and the vectors in tests/cases
 model:
@@ -345,7 +346,7 @@ ci-function:
 	signoff run signoff/dsfec.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	signoff run signoff/dsfec_855.toml --only design,bench --out build/signoff/ci_855
 
-ci: ci-function cycle-count cycle-count-cases bench-grade-cases place equiv early check-floorplan check-floorplan-outline-case placed-checks
+ci: ci-function cycle-count cycle-count-cases bench-grade-cases status-timing status-timing-cases place equiv early check-floorplan check-floorplan-outline-case placed-checks
 
 # Spares and port buffers of the placed block, the failing cases of their
 # checks, and the IR report's hand case
