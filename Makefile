@@ -313,7 +313,7 @@ signoff: final
 	$(MAKE) spares-check port-buffers-check spares-check-cases port-buffers-check-cases spares-chain-cases check-floorplan check-floorplan-outline-case
 	$(MAKE) unit ir-hand ir-hand-doubled eco-cases abstract-cases abstract-floorplan-case power-cases
 	$(MAKE) macro-edges macro-edges-case macro-gate-stuck-cases reserve-timing reserve-case
-	$(MAKE) cycle-count cycle-count-cases grade-proofs
+	$(MAKE) cycle-count cycle-count-cases status-timing status-timing-cases grade-proofs
 	signoff run signoff/dsfec_855.toml --only design,bench --out build/signoff/bench_855
 	signoff run signoff/dsfec.toml --only power --out build/signoff/power
 	$(MAKE) power-report POWER_RUN=build/signoff/power
