@@ -9,6 +9,11 @@ its extracted parasitics. The record of each run is in the file
 named in the first column. The RTL freeze is recorded in
 ``rtl_freeze.rst``.
 
+``r14_dsfec_power.rst`` is release 1.5's power report, an exact copy of
+``views/dsfec_power.rst`` at 7ce5233 as ``scripts/power_breakdown.py``
+wrote it, kept as the reference that later power reports are compared
+with.
+
 .. list-table::
    :header-rows: 1
 
