@@ -48,14 +48,17 @@ POWER_CASE_DIR ?= build/checks/power_breakdown
 
 power_case_file = $(firstword $(wildcard $(POWER_CASES)/$1/$2) $(POWER_CASES)/matching/$2)
 
-# $(call power_case,CASE)
+# $(call power_case,CASE[,MORE_OPTIONS])
 power_case = $(call power_split,$(call power_case_file,$1,instances.tsv),$(call power_case_file,$1,report.json),\
     $(POWER_CASES)/activity.tcl,$(POWER_CASES)/block.def,signoff/dsfec.limits.toml,$(POWER_CASE_DIR)/$1.rst) \
-    > $(POWER_CASE_DIR)/$1.log 2>&1
+    $2 > $(POWER_CASE_DIR)/$1.log 2>&1
 
-# $(call power_case_fails,CASE,EXPECTED_LINE)
+# $(call power_case_against,CASE,REFERENCE,RATIO)
+power_case_against = $(call power_case,$1,--reference $2 --reference-clock-ratio $3 --reference-label "release 1.5")
+
+# $(call power_case_fails,CASE,EXPECTED_LINE[,MORE_OPTIONS])
 define power_case_fails
-	@$(call power_case,$1); status=$$?; cat $(POWER_CASE_DIR)/$1.log; \
+	@$(call power_case,$1,$3); status=$$?; cat $(POWER_CASE_DIR)/$1.log; \
 	    if [ $$status -ne 1 ]; then echo "power-cases: FAIL, case $1 ended with status $$status"; exit 1; fi; \
 	    grep -qE '$2' $(POWER_CASE_DIR)/$1.log || { echo "power-cases: FAIL, case $1 did not fail as expected"; exit 1; }
 	@echo "power-cases: case $1 fails as it must"
@@ -69,11 +72,32 @@ power-cases: $(MEMORIES)
 	@for line in '^Solver +3 +1 ' '^Delay line and read mux +4 +1 ' '^Output stage +2 +1 ' '^Clock tree +5 +0 ' \
 	    '^Port buffers +2 +0 ' '^Spare cells +2 +0 ' '^Fill and tap cells +1 +0 '; do \
 	    grep -qE "$$line" $(POWER_CASE_DIR)/matching.rst || { echo "power-cases: FAIL, no unit line $$line"; exit 1; }; done
-	@echo "power-cases: the matching case passes with its cells in their units"
+	@for line in '^Solver +3 +3 +0 +0 +0\.0 +0\.0$$' '^Clock tree +5 +0 +5 +0 +100\.0 +0\.0$$' '^Total +17 +12 +5 +0 +29\.4 +0\.0$$'; do \
+	    grep -qE "$$line" $(POWER_CASE_DIR)/matching.rst || { echo "power-cases: FAIL, no flavour line $$line"; exit 1; }; done
+	@echo "power-cases: the matching case passes with its cells in their units and flavours"
+	@$(call power_case_against,against_release,runs/r14_dsfec_power.rst,1.181818) \
+	    || { cat $(POWER_CASE_DIR)/against_release.log; echo "power-cases: FAIL, the case against release 1.5 failed"; exit 1; }
+	@cat $(POWER_CASE_DIR)/against_release.log
+	@for line in '^Against release 1\.5$$' '^Solver +18303 +2\.032 +2\.401 +3 ' '^Logic +240100 +10\.680 +12\.622 +19 ' \
+	    '^Registers +3\.747 +4\.428 ' "^Release 1\.5's report gives no cell counts by threshold flavour"; do \
+	    grep -qE "$$line" $(POWER_CASE_DIR)/against_release.rst || { echo "power-cases: FAIL, no line $$line"; exit 1; }; done
+	@echo "power-cases: the case against release 1.5 passes with its logic scaled by unit and group"
+	@$(call power_case_against,against_itself,$(POWER_CASE_DIR)/matching.rst,1) \
+	    || { cat $(POWER_CASE_DIR)/against_itself.log; echo "power-cases: FAIL, the case against itself failed"; exit 1; }
+	@cat $(POWER_CASE_DIR)/against_itself.log
+	@for line in '^Logic +19 +0\.049 +0\.049 +19 +0\.049 +[-+]0\.000 +[-+]0\.0$$' '^Clock tree +5 +0 +5 +0$$' '^Total +5 +0 +5 +0$$'; do \
+	    grep -qE "$$line" $(POWER_CASE_DIR)/against_itself.rst || { echo "power-cases: FAIL, no line $$line"; exit 1; }; done
+	@echo "power-cases: the case against itself passes with its logic unchanged and its flavours beside"
 	$(call power_case_fails,differing,^power breakdown: power_mw is [0-9.]+ mW in the split and .*$(comma) \+0\.010000 mW apart$$)
 	$(call power_case_fails,missing_column,missing columns: leakage_w$$)
 	$(call power_case_fails,unparsed_line,instances\.tsv:18: 5 fields where the header has 6)
 	$(call power_case_fails,missing_figure,figure clock_power_mw is missing)
+	$(call power_case_fails,reference_no_units,reference_no_units/reference\.rst: no .By unit. table$$,\
+	    --reference $(POWER_CASES)/reference_no_units/reference.rst --reference-clock-ratio 1.181818)
+	$(call power_case_fails,reference_unknown_unit,reference\.rst:69: unknown row .Decoder. in .By unit.$$,\
+	    --reference $(POWER_CASES)/reference_unknown_unit/reference.rst --reference-clock-ratio 1.181818)
+	$(call power_case_fails,reference_unparsed_row,reference\.rst:68: unparsed row in .By unit.: .Syndromes ,\
+	    --reference $(POWER_CASES)/reference_unparsed_row/reference.rst --reference-clock-ratio 1.181818)
 	@$(PYTHON) scripts/power_breakdown.py agree --report $(POWER_CASE_DIR)/matching.rst \
 	    --figures $(POWER_CASES)/matching/report.json || { echo "power-cases: FAIL, the report disagrees with its own run"; exit 1; }
 	@$(PYTHON) scripts/power_breakdown.py agree --report $(POWER_CASE_DIR)/matching.rst \

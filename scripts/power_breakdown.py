@@ -60,6 +60,10 @@ MACRO_PARTS = ("macro_clock", "macro_other", "macro_switching", "macro_leakage")
 LOGIC_PARTS = ("clock", "sequential", "combinational", "logic_leakage")
 REGISTER_ROWS = 30
 
+# Threshold flavours by the suffix of the kit's cell names
+FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+FLAVOUR_SUFFIXES = ("R", "L", "SL")
+
 
 class Failure(Exception):
     pass
@@ -297,6 +301,123 @@ def read_macro_liberty(path):
     if not macros:
         raise Failure(f"{path}: no cell")
     return macros
+
+
+# Reference report
+
+UNIT_COLUMNS = ("Unit", "Cells", "Registers", "Clock", "Sequential", "Combinational", "Leakage", "Macros",
+                "Total (mW)")
+GROUP_COLUMNS = ("Group", "mW", "Share (%)")
+FLAVOUR_COLUMNS = ("Unit", "Standard cells", "RVT", "LVT", "SLVT", "LVT (%)", "SLVT (%)")
+RULE = re.compile(r"=+(  +=+)*")
+
+
+def section_start(lines, title):
+    """Index of the first line under a heading, or None."""
+    for index in range(len(lines) - 1):
+        if lines[index] == title and lines[index + 1] == "-" * len(title):
+            return index + 2
+    return None
+
+
+def simple_table(lines, start, path, title):
+    """Header and rows, each with its line number, of the first simple table under a heading."""
+    index = start
+    while index < len(lines) and not lines[index].strip():
+        index += 1
+    if index >= len(lines) or not RULE.fullmatch(lines[index]):
+        raise Failure(f"{path}:{index + 1}: no table under '{title}'")
+    spans = [match.span() for match in re.finditer(r"=+", lines[index])]
+    rule = lines[index]
+
+    def fields(number):
+        text = lines[number]
+        gaps = [text[end:following] for (_, end), (following, _) in zip(spans, spans[1:])] + [text[spans[-1][1]:]]
+        if not text.strip() or any(gap.strip() for gap in gaps):
+            raise Failure(f"{path}:{number + 1}: unparsed row in '{title}': {text.strip()!r}")
+        return [text[begin:end].strip() for begin, end in spans]
+
+    if index + 2 >= len(lines) or lines[index + 2] != rule:
+        raise Failure(f"{path}:{index + 1}: the table under '{title}' has no header")
+    header = fields(index + 1)
+    rows = []
+    index += 3
+    while index < len(lines) and lines[index] != rule:
+        rows.append((index + 1, fields(index)))
+        index += 1
+    if index >= len(lines):
+        raise Failure(f"{path}: the table under '{title}' has no closing rule")
+    return header, rows
+
+
+def table_rows(lines, path, title, columns, titles):
+    """Rows of a report table by their first column, which must be one of titles or Total."""
+    start = section_start(lines, title)
+    if start is None:
+        raise Failure(f"{path}: no '{title}' table")
+    header, rows = simple_table(lines, start, path, title)
+    if tuple(header) != columns:
+        raise Failure(f"{path}: the '{title}' table has columns {', '.join(header)}, not {', '.join(columns)}")
+    found = {}
+    for number, fields in rows:
+        if fields[0] not in titles and fields[0] != "Total":
+            raise Failure(f"{path}:{number}: unknown row {fields[0]!r} in '{title}'")
+        if fields[0] in found:
+            raise Failure(f"{path}:{number}: row {fields[0]!r} is listed twice in '{title}'")
+        found[fields[0]] = (number, fields)
+    missing = [name for name in titles if name not in found]
+    if missing:
+        raise Failure(f"{path}: the '{title}' table has no row for {', '.join(missing)}")
+    return found
+
+
+def row_values(path, title, row, columns, kind):
+    number, fields = row
+    try:
+        return [kind(fields[column]) for column in columns]
+    except ValueError:
+        raise Failure(f"{path}:{number}: unparsed row in '{title}': {'  '.join(fields)!r}") from None
+
+
+def read_reference(path):
+    """Logic by unit and by group, and cells by flavour where given, of an earlier report of this script."""
+    text = Path(path).read_text(encoding="utf-8")
+    lines = text.splitlines()
+    found = re.findall(r"^:Logic: (\S+) mW$", text, re.M)
+    if len(found) != 1:
+        raise Failure(f"{path}: no single ':Logic:' line")
+    logic = number(found[0], path)
+
+    titles = {title: key for key, title, _ in UNITS}
+    rows = table_rows(lines, path, "By unit", UNIT_COLUMNS, list(titles) + ["IR allowance"])
+    units = {}
+    for title, row in rows.items():
+        if title == "IR allowance":
+            continue
+        cells = row_values(path, "By unit", row, [1], int)[0]
+        parts = row_values(path, "By unit", row, range(3, 9), float)
+        # Each of the six figures is rounded to 0.001 mW, so the sum may be off by 0.003 mW.
+        if abs(sum(parts[:5]) - parts[5]) > 0.003 + 1e-9:
+            raise Failure(f"{path}:{row[0]}: the row of {title} does not add up to its total")
+        units[titles.get(title, "total")] = {"cells": cells, "logic": parts[5] - parts[4]}
+    total = units.pop("total")
+    if abs(total["logic"] - logic) > 0.001 + 1e-9:
+        raise Failure(f"{path}: the 'By unit' total's logic is not the ':Logic:' line's {logic:.6f} mW")
+
+    group_titles = {title: key for key, title in GROUPS}
+    rows = table_rows(lines, path, "By group", GROUP_COLUMNS, list(group_titles))
+    groups = {group_titles[title]: row_values(path, "By group", row, [1], float)[0]
+              for title, row in rows.items() if title != "Total"}
+
+    flavours = None
+    if section_start(lines, "Threshold flavours") is not None:
+        rows = table_rows(lines, path, "Threshold flavours", FLAVOUR_COLUMNS,
+                          [title for key, title, _ in UNITS if key != "physical"])
+        flavours = {}
+        for title, row in rows.items():
+            counts = row_values(path, "Threshold flavours", row, [2, 3, 4], int)
+            flavours[titles.get(title, "total")] = dict(zip(FLAVOUR_SUFFIXES, counts))
+    return {"logic": logic, "cells": total["cells"], "units": units, "groups": groups, "flavours": flavours}
 
 
 # Netlist
@@ -655,6 +776,7 @@ def split(design, rows, activity, figures, allowance_mw):
                                      "gated": set(), "clock": set()})
     clock_cells = defaultdict(Counter)
     read_mux = Counter()
+    flavours = defaultdict(Counter)
 
     for instance, (master, internal, switching, leakage, total) in rows.items():
         group = design.group(instance)
@@ -664,6 +786,11 @@ def split(design, rows, activity, figures, allowance_mw):
             if total:
                 raise Failure(f"{instance} ({master}) has no Liberty but has power in the table")
             continue
+        if group != "macro":
+            flavour = FLAVOUR.search(master)
+            if not flavour:
+                raise Failure(f"{instance}: master {master} has no threshold flavour suffix (_R, _L or _SL)")
+            flavours[unit][flavour.group(1)] += 1
         timer_groups[group] += internal + switching + leakage
         groups["internal"] += internal
         groups["switching"] += switching
@@ -745,6 +872,7 @@ def split(design, rows, activity, figures, allowance_mw):
         "registers": registers,
         "clock_cells": clock_cells,
         "read_mux": read_mux,
+        "flavours": flavours,
         "cycles": cycles,
         "comparison": [(name, figures[name], value * 1e3) for name, value in compared],
         "total_mw": (table_w + allowance_w) * 1e3,
@@ -778,7 +906,151 @@ def mw(value):
     return f"{value:.3f}"
 
 
-def report_lines(name, figures, result, macro_types, allowance_mw):
+def percent(part, whole):
+    return f"{100 * part / whole:.1f}" if whole else ""
+
+
+def signed_percent(part, whole):
+    return f"{100 * part / whole:+.1f}" if whole else ""
+
+
+def amount(value, than):
+    return f"{abs(value):.3f} mW {'more' if value >= 0 else 'less'} than {than}"
+
+
+def listing(items):
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
+
+
+def against_lines(figures, result, reference, ratio, label):
+    """This run's logic by unit and group beside a reference report's, scaled by the clock."""
+    name = label[0].upper() + label[1:]
+    units = result["units"]
+    groups = result["groups"]
+    logic = result["total_mw"] - figures["macro_power_mw"]
+    earlier = reference["logic"]
+    scaled = earlier * ratio
+
+    lines = heading(f"Against {label}")
+    lines += paragraph(f"{name}'s logic power, from the report that this script wrote for it, stands beside this "
+                       f"run's by unit and by group. ``Scaled`` is {label}'s figure times {ratio:.4f}, this run's "
+                       f"core clock frequency over {label}'s, which is what its cells would draw at this run's "
+                       f"clock if they switched as often in every cycle. ``Over scaled`` is this run's figure less the "
+                       f"scaled one. The macros are left out.")
+
+    rows = []
+    grown = []
+    added = []
+    for key, title, _ in UNITS:
+        before = reference["units"][key]
+        now = sum(units.get(key, {}).get(part, 0.0) for part in LOGIC_PARTS)
+        cells = int(units.get(key, {}).get("cells", 0))
+        over = now - before["logic"] * ratio
+        rows.append((title, before["cells"], mw(before["logic"]), mw(before["logic"] * ratio), cells, mw(now),
+                     f"{over:+.3f}", signed_percent(over, before["logic"] * ratio)))
+        change = cells - before["cells"]
+        cells_text = f", {abs(change)} cells {'more' if change > 0 else 'fewer'}" if change else ""
+        if round(over, 3) > 0:
+            grown.append((over, f"{title} ({over:+.3f} mW, {signed_percent(over, before['logic'] * ratio)}%"
+                                f"{cells_text})"))
+        if round(now - before["logic"], 3) > 0:
+            added.append((now - before["logic"], f"{title} ({now - before['logic']:+.3f} mW{cells_text})"))
+    cells = sum(int(unit.get("cells", 0)) for unit in units.values())
+    rows.append(("Logic", reference["cells"], mw(earlier), mw(scaled), cells, mw(logic), f"{logic - scaled:+.3f}",
+                 signed_percent(logic - scaled, scaled)))
+    lines += table(("Unit", "Reference cells", "Reference mW", "Scaled mW", "Cells", "mW", "Over scaled (mW)",
+                    "Over scaled (%)"), rows)
+
+    rows = []
+    grown_groups = []
+    for key, title in GROUPS:
+        if key not in LOGIC_PARTS:
+            continue
+        before = reference["groups"][key]
+        now = groups.get(key, 0.0)
+        over = now - before * ratio
+        rows.append((title, mw(before), mw(before * ratio), mw(now), f"{over:+.3f}",
+                     signed_percent(over, before * ratio)))
+        if round(over, 3) > 0:
+            grown_groups.append((over, f"{title.lower()} ({over:+.3f} mW, {signed_percent(over, before * ratio)}%)"))
+    rows.append(("Logic", mw(earlier), mw(scaled), mw(logic), f"{logic - scaled:+.3f}",
+                 signed_percent(logic - scaled, scaled)))
+    lines += table(("Group", "Reference mW", "Scaled mW", "mW", "Over scaled (mW)", "Over scaled (%)"), rows)
+    lines += paragraph("Leakage does not follow the clock, but its line is scaled with the others so that the lines "
+                       "add up to the scaled logic.")
+
+    owner = f"{label}'s"
+    text = (f"Scaled with the clock, {owner} logic of {earlier:.3f} mW becomes {scaled:.3f} mW, so the clock alone "
+            f"accounts for {scaled - earlier:+.3f} mW. This run's logic takes {logic:.3f} mW, "
+            f"{amount(logic - earlier, owner)} ({signed_percent(logic - earlier, earlier)}%) and "
+            f"{amount(logic - scaled, 'the scaled figure')}.")
+    if added:
+        added.sort(reverse=True)
+        text += (f" Against {owner} own figures, the largest increases are in "
+                 f"{listing([item for _, item in added[:3]])}.")
+    if grown:
+        grown.sort(reverse=True)
+        text += (f" Units that grew beyond the clock: {listing([item for _, item in grown])}. Every other unit "
+                 f"stays within its scaled figure.")
+    else:
+        text += " No unit grew beyond its scaled figure."
+    if grown_groups:
+        grown_groups.sort(reverse=True)
+        text += f" Groups that grew beyond the clock: {listing([item for _, item in grown_groups])}."
+    else:
+        text += " No group grew beyond its scaled figure."
+    lines += paragraph(text)
+
+    if reference["flavours"] is None:
+        lines += paragraph(f"{name}'s report gives no cell counts by threshold flavour, so this run's stand "
+                           f"alone in the next section.")
+        return lines
+    rows = []
+    for key, title, _ in UNITS + (("total", "Total", None),):
+        if key == "physical":
+            continue
+        before = reference["flavours"][key]
+        if key == "total":
+            now = sum(result["flavours"].values(), Counter())
+        else:
+            now = result["flavours"].get(key, Counter())
+        rows.append((title, before["L"], before["SL"], now["L"], now["SL"]))
+    lines += table(("Unit", "Reference LVT", "Reference SLVT", "LVT", "SLVT"), rows)
+    return lines
+
+
+def flavour_lines(result):
+    lines = heading("Threshold flavours")
+    rows = []
+    totals = Counter()
+    for key, title, _ in UNITS:
+        if key == "physical":
+            continue
+        count = result["flavours"].get(key, Counter())
+        cells = sum(count.values())
+        totals.update(count)
+        rows.append((title, cells, *(count[suffix] for suffix in FLAVOUR_SUFFIXES), percent(count["L"], cells),
+                     percent(count["SL"], cells)))
+    cells = sum(totals.values())
+    rows.append(("Total", cells, *(totals[suffix] for suffix in FLAVOUR_SUFFIXES), percent(totals["L"], cells),
+                 percent(totals["SL"], cells)))
+    lines += table(FLAVOUR_COLUMNS, rows)
+
+    text = (f"Standard cells count by the suffix of their master (``_R``, ``_L``, ``_SL``). Macros and fill and tap "
+            f"cells are left out. Of the {cells} cells, {totals['L']} are LVT ({percent(totals['L'], cells)}%) and "
+            f"{totals['SL']} SLVT ({percent(totals['SL'], cells)}%).")
+    holding = [(result["flavours"][key]["SL"], f"{title} ({result['flavours'][key]['SL']})")
+               for key, title, _ in UNITS if result["flavours"].get(key, Counter())["SL"]]
+    if holding:
+        holding.sort(key=lambda item: -item[0])
+        text += f" The SLVT cells stand in {listing([item for _, item in holding])}."
+    else:
+        text += " No unit holds an SLVT cell."
+    lines += paragraph(text)
+    return lines
+
+
+def report_lines(name, figures, result, macro_types, allowance_mw, reference=None, ratio=None, label=None):
     groups = result["groups"]
     total = result["total_mw"]
     logic = total - figures["macro_power_mw"]
@@ -861,6 +1133,9 @@ def report_lines(name, figures, result, macro_types, allowance_mw):
         wrapped = textwrap.wrap(rule, 96)
         lines += [f"{number}. {wrapped[0]}"] + [f"   {line}" for line in wrapped[1:]]
     lines += [""]
+    if reference:
+        lines += against_lines(figures, result, reference, ratio, label)
+    lines += flavour_lines(result)
 
     lines += heading("Macros")
     seconds = figures["workload_ns"] * 1e-9
@@ -910,6 +1185,12 @@ def split_command(arguments):
     # A report that does not add up is never left where a view could be taken from.
     out = Path(arguments.out)
     out.unlink(missing_ok=True)
+    if (arguments.reference is None) != (arguments.reference_clock_ratio is None):
+        raise Failure("--reference and --reference-clock-ratio go together")
+    reference = read_reference(arguments.reference) if arguments.reference else None
+    ratio = number(arguments.reference_clock_ratio, "--reference-clock-ratio") if reference else None
+    if reference and ratio <= 0:
+        raise Failure(f"the reference clock ratio {ratio} is not a positive number")
     rows = read_table(arguments.instances)
     name, figures = read_figures(arguments.figures)
     activity = read_activity(arguments.activity)
@@ -929,9 +1210,16 @@ def split_command(arguments):
               f"{value - sign_off:+.6f} mW apart")
     if differing:
         raise Failure(f"{len(differing)} figures differ by more than {TOLERANCE_MW} mW, no report written")
-    out.write_text("\n".join(report_lines(name, figures, result, macro_types, allowance_mw)), encoding="utf-8")
-    print(f"power breakdown: {result['total_mw']:.3f} mW, logic {result['total_mw'] - figures['macro_power_mw']:.3f} mW, "
+    lines = report_lines(name, figures, result, macro_types, allowance_mw, reference, ratio,
+                         arguments.reference_label)
+    out.write_text("\n".join(lines), encoding="utf-8")
+    logic = result["total_mw"] - figures["macro_power_mw"]
+    print(f"power breakdown: {result['total_mw']:.3f} mW, logic {logic:.3f} mW, "
           f"every figure within {TOLERANCE_MW} mW of the sign-off's; report in {arguments.out}")
+    if reference:
+        scaled = reference["logic"] * ratio
+        print(f"power breakdown: {arguments.reference_label}'s logic of {reference['logic']:.3f} mW scaled by "
+              f"{ratio:.6f} is {scaled:.3f} mW, this run's is {logic - scaled:+.3f} mW from it")
 
 
 def agree_command(arguments):
@@ -963,6 +1251,10 @@ def main():
     split_parser.add_argument("--macro-liberty", required=True, help="Liberty of the macro")
     split_parser.add_argument("--config", required=True, help="sign-off configuration holding power.macro_mw")
     split_parser.add_argument("--out", required=True, help="report to write")
+    split_parser.add_argument("--reference", help="an earlier report of this script to compare the logic with")
+    split_parser.add_argument("--reference-clock-ratio",
+                              help="this run's core clock frequency over the reference's")
+    split_parser.add_argument("--reference-label", default="the reference", help="name of the reference in the text")
 
     agree_parser = commands.add_parser("agree", help="compare a report's total with another run's power_mw")
     agree_parser.add_argument("--report", required=True)

@@ -7,6 +7,7 @@ from pathlib import Path
 
 HERE = Path(__file__).parent
 LIMITS = HERE.parents[2] / "signoff" / "dsfec.limits.toml"
+REFERENCE = HERE.parents[2] / "runs" / "r14_dsfec_power.rst"
 
 # The timer's group of each cell of block.def. The fill cell has no Liberty and no group.
 GROUPS = {
@@ -65,3 +66,15 @@ write(HERE / "missing_figure" / "report.json",
 # A later run of the same netlist that reads 0.010 mW more
 later = {"name": report["name"], "figures": dict(report["figures"], power_mw=report["figures"]["power_mw"] + 0.010)}
 write(HERE / "later_run" / "report.json", json.dumps(later, indent=1) + "\n")
+
+# Release 1.5's report broken three ways for the comparison: its table by
+# unit left out, one unit renamed at the same width, and one row cut short
+reference = REFERENCE.read_text(encoding="utf-8").split("\n")
+origin = [".. Written by tests/cases/power_breakdown/make_cases.py from runs/r14_dsfec_power.rst, broken on purpose", ""]
+start = reference.index("By unit")
+rules = [index for index in range(start, len(reference)) if reference[index].startswith("====")]
+write(HERE / "reference_no_units" / "reference.rst", "\n".join(origin + reference[:start] + reference[rules[2] + 1:]))
+renamed = [line.replace("Solver ", "Decoder", 1) if line.startswith("Solver ") else line for line in reference]
+write(HERE / "reference_unknown_unit" / "reference.rst", "\n".join(origin + renamed))
+short = [line.rsplit(None, 1)[0] if line.startswith("Syndromes ") else line for line in reference]
+write(HERE / "reference_unparsed_row" / "reference.rst", "\n".join(origin + short))
