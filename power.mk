@@ -19,6 +19,18 @@ POWER_FULL_RUN ?= build/signoff/dsfec
 POWER_LIBERTY ?= $(foreach flavour,$(SYNTH_FLAVOURS),\
     $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)_TT_nldm_2*.lib*))
 
+# Release 1.5's report, whose logic the report sets beside this run's,
+# scaled by the core clock frequency of design.json over release 1.5's.
+# POWER_REFERENCE= leaves the comparison out.
+POWER_REFERENCE ?= runs/r14_dsfec_power.rst
+POWER_REFERENCE_LABEL ?= release 1.5
+POWER_REFERENCE_PERIOD_NS ?= 1.16909
+POWER_CLOCK_RATIO ?= $(shell $(PYTHON) -c 'import json, sys; \
+    periods = {clock["port"]: clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"]}; \
+    print("%.6f" % (float(sys.argv[2]) / periods["clk_core"]))' $(DESIGN_JSON) $(POWER_REFERENCE_PERIOD_NS))
+power_reference = $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE) --reference-clock-ratio $(POWER_CLOCK_RATIO) \
+    --reference-label "$(POWER_REFERENCE_LABEL)")
+
 # $(call power_split,INSTANCES,FIGURES,ACTIVITY,NETLIST,CONFIG,REPORT)
 power_split = $(PYTHON) scripts/power_breakdown.py split --instances $1 --figures $2 --activity $3 --netlist $4 \
     --liberty $(POWER_LIBERTY) --macro-liberty $(call sram_view,liberty) --config $5 --out $6
@@ -31,9 +43,11 @@ POWER_RUN_ACTIVITY = $(POWER_RUN)/activity/activity.tcl
 power-report: $(MEMORIES)
 	@test -d $(POWER_RUN) || { echo "power-report: no sign-off run in $(POWER_RUN)"; exit 1; }
 	@test -s $(POWER_NETLIST) || { echo "power-report: no $(POWER_NETLIST), which make final builds"; exit 1; }
+	@test -z "$(POWER_REFERENCE)" -o -n "$(POWER_CLOCK_RATIO)" \
+	    || { echo "power-report: no clk_core period in $(DESIGN_JSON) to scale $(POWER_REFERENCE) by"; exit 1; }
 	@mkdir -p $(dir $(POWER_REPORT))
 	$(call power_split,$(POWER_RUN_TABLE),$(POWER_RUN)/report.json,$(POWER_RUN_ACTIVITY),$(POWER_NETLIST),$(POWER_CONFIG),\
-	    $(POWER_REPORT))
+	    $(POWER_REPORT)) $(power_reference)
 
 # The sign-off empties its folder on every run, so the report is built from a
 # power run of its own and its total is held to the full run afterwards.
