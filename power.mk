@@ -15,8 +15,10 @@ POWER_REPORT ?= $(VIEWS_DIR)/dsfec_power.rst
 # The run that the report's total is checked against, such as the full sign-off
 POWER_FULL_RUN ?= build/signoff/dsfec
 
-# Pin directions and cell state only, so any one corner serves
-POWER_LIBERTY ?= $(foreach flavour,$(SYNTH_FLAVOURS),\
+# Pin directions and cell state only, so any one corner serves. SLVT is
+# read even where synthesis leaves it out, because the repair steps may swap
+# cells to it, and a connected cell without Liberty stops the split.
+POWER_LIBERTY ?= $(foreach flavour,RVT LVT SLVT,\
     $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)_TT_nldm_2*.lib*))
 
 # Release 1.5's report, whose logic the report sets beside this run's,
@@ -64,8 +66,8 @@ power_case_file = $(firstword $(wildcard $(POWER_CASES)/$1/$2) $(POWER_CASES)/ma
 
 # $(call power_case,CASE[,MORE_OPTIONS])
 power_case = $(call power_split,$(call power_case_file,$1,instances.tsv),$(call power_case_file,$1,report.json),\
-    $(POWER_CASES)/activity.tcl,$(POWER_CASES)/block.def,signoff/dsfec.limits.toml,$(POWER_CASE_DIR)/$1.rst) \
-    $2 > $(POWER_CASE_DIR)/$1.log 2>&1
+    $(POWER_CASES)/activity.tcl,$(firstword $(wildcard $(POWER_CASES)/$1/block.def) $(POWER_CASES)/block.def),\
+    signoff/dsfec.limits.toml,$(POWER_CASE_DIR)/$1.rst) $2 > $(POWER_CASE_DIR)/$1.log 2>&1
 
 # $(call power_case_against,CASE,REFERENCE,RATIO)
 power_case_against = $(call power_case,$1,--reference $2 --reference-clock-ratio $3 --reference-label "release 1.5")
@@ -102,6 +104,11 @@ power-cases: $(MEMORIES)
 	@for line in '^Logic +19 +0\.049 +0\.049 +19 +0\.049 +[-+]0\.000 +[-+]0\.0$$' '^Clock tree +5 +0 +5 +0$$' '^Total +5 +0 +5 +0$$'; do \
 	    grep -qE "$$line" $(POWER_CASE_DIR)/against_itself.rst || { echo "power-cases: FAIL, no line $$line"; exit 1; }; done
 	@echo "power-cases: the case against itself passes with its logic unchanged and its flavours beside"
+	@$(call power_case,slvt_swap) || { cat $(POWER_CASE_DIR)/slvt_swap.log; echo "power-cases: FAIL, the SLVT case failed"; exit 1; }
+	@cat $(POWER_CASE_DIR)/slvt_swap.log
+	@for line in '^Solver +3 +2 +0 +1 +0\.0 +33\.3$$' '^Total +17 +11 +5 +1 +29\.4 +5\.9$$'; do \
+	    grep -qE "$$line" $(POWER_CASE_DIR)/slvt_swap.rst || { echo "power-cases: FAIL, no flavour line $$line"; exit 1; }; done
+	@echo "power-cases: the SLVT case passes with its cell in the solver"
 	$(call power_case_fails,differing,^power breakdown: power_mw is [0-9.]+ mW in the split and .*$(comma) \+0\.010000 mW apart$$)
 	$(call power_case_fails,missing_column,missing columns: leakage_w$$)
 	$(call power_case_fails,unparsed_line,instances\.tsv:18: 5 fields where the header has 6)

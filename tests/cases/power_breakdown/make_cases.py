@@ -78,3 +78,11 @@ renamed = [line.replace("Solver ", "Decoder", 1) if line.startswith("Solver ") e
 write(HERE / "reference_unknown_unit" / "reference.rst", "\n".join(origin + renamed))
 short = [line.rsplit(None, 1)[0] if line.startswith("Syndromes ") else line for line in reference]
 write(HERE / "reference_unparsed_row" / "reference.rst", "\n".join(origin + short))
+
+# One combinational cell of the solver swapped to SLVT, as the repair steps may do
+SWAPPED = "_46344_"
+swapped = [fields[:1] + [fields[1].replace("_75t_R", "_75t_SL")] + fields[2:] if name == SWAPPED else fields
+           for name, fields in rows.items()]
+write(HERE / "slvt_swap" / "instances.tsv", "".join("\t".join(fields) + "\n" for fields in [header] + swapped))
+block = (HERE / "block.def").read_text(encoding="utf-8")
+write(HERE / "slvt_swap" / "block.def", block.replace(f"- {SWAPPED} OR2x2_ASAP7_75t_R ", f"- {SWAPPED} OR2x2_ASAP7_75t_SL "))
