@@ -43,7 +43,8 @@ raise it), and the specification states the margin rule on top of it;
 release 1.5's logic-power goal leaves the sign-off configuration with its
 reason, and ``power_mw`` is held to 35.0 mW; the reserve-load floor of the
 grade and its IR figures belong to the grade's layout, which is the next
-step.
+step. The grade's layout (run r16) added V-4 to V-6, found by reading the
+record of the first step and the reports of the routed block.
 The result column gives the state at the commit that last changed this
 table; every bench run named there passes in the sign-off's runner at that
 commit.
@@ -563,3 +564,35 @@ commit.
      - ``FIGURE pin_delay_min_ns`` and ``pin_delay_max_ns`` of every bench
        run, ``make cycle-count``, run r15
      - pass (r15)
+   * - V-4
+     - The locked bench passes copies of the faster grade's RTL with status
+       delays of 5 to 7, since ``fs_sync`` may follow a state change by up
+       to three cycles, so nothing pins the cycle in which a codeword's
+       status acts on delineation.
+     - moderate
+     - A bench of the project's own runs the whole block in each grade and
+       times every state change that a status causes from its codeword's
+       cycle 0 (164 and 142 at 855.36 MHz, 168 and 146 at 1010.88 MHz). It
+       fails on copies with status delays 3 and 5.
+     - ``make status-timing`` and ``status-timing-cases`` (CI and ``make
+       signoff``), run r16
+     - pass (r16)
+   * - V-5
+     - The power split took only the Liberty of the flavours that synthesis
+       uses, so a cell that the repair steps swap to SLVT would have stopped
+       it as a cell without Liberty.
+     - minor
+     - The split reads the RVT, LVT and SLVT files, and a case with one
+       solver cell on its SLVT master counts it in the solver.
+     - ``make power-cases`` (case ``slvt_swap``), run r16
+     - pass (r16)
+   * - V-6
+     - The specification's 2 mW a macro for IR analysis holds at one
+       access per cycle at 855.36 MHz, and the IR report took it as it
+       stands at the faster clock.
+     - moderate
+     - The IR report scales the figure with the core clock from the design
+       file, 2.364 mW a macro at 1010.88 MHz, and names it in its load
+       line; the sign-off's own drop check keeps the locked 2 mW.
+     - ``make ir-report`` (``views/dsfec_ir.rst``), run r16
+     - pass (r16)

@@ -8,33 +8,70 @@ framing sublayer on the east edge, joins the register ring on the north edge
 and has its clock, reset and scan pins on the south edge. These notes are for
 the engineer who places it in the SoC.
 
-These notes cover release 1.5, the base laid out again from RTL with
-release 1.4's function and its power recovered. The top sees release 1.3's
+These notes cover release 1.6, the 1010.88 MHz speed grade, laid out from
+RTL at a ``clk_core`` period of 0.98923 ns. The top sees release 1.3's
 abstract: the outline, the pin order and every pin's layer, shape and
 place, the grid, the M7 stripes and the M8/M9 mesh are unchanged, so a top
-built around release 1.3 or 1.4 takes it as it stands. The clock trees, the
-placement and the timing models are new. Figures come from run r14 (see
-``runs/``).
+built around release 1.3, 1.4 or 1.5 takes it as it stands. The clock
+trees, the placement and the timing models are new. Figures come from run
+r16 (see ``runs/``). Release 1.5, the 855.36 MHz grade, builds from commit
+7ce5233, and its figures are those of run r14.
 
-Release 1.5
-===========
+Speed grades
+============
 
-The function is release 1.4's: ``sfc_mismatches`` counts each run of
-differing checked frames once (the specification, Superframe counter
-departures). What changed is inside. Each delay-line macro is clocked only
-in the cycles in which it is written or read, and the FIFO's 32 entries,
-the superframe structure and counter, the held counter word and the
-solver's ``theta`` registers are on gated clocks (the specification, Clock
-gates). ``scan_en`` opens every gate, so scan shift is unchanged, and the
-scan chains hold 4,886 flops as before.
+The two grades have the same function, ports, registers, latency in core
+cycles and abstract. The faster grade starts a codeword burst at a higher
+FIFO level and takes a codeword's status into the sync rules 4 cycles
+later (the specification, Speed grades). The delay from ``dsp_data`` to
+``fs_data`` is what ranging sees at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 855.36 MHz (release 1.5)
+     - 1010.88 MHz (release 1.6)
+   * - ``clk_core`` period
+     - 1.16909 ns
+     - 0.98923 ns
+   * - Latency, FIFO to ``fs_data``
+     - 102 cycles, 119.25 ns
+     - 102 cycles, 100.90 ns
+   * - ``dsp_data`` to ``fs_data``, least to greatest
+     - 134.3 to 148.8 ns
+     - 127.0 to 130.2 ns
+   * - Burst start level
+     - 9 words
+     - 18 words
+   * - FIFO peak of 32, reader's view / writer's view
+     - 21 / 25
+     - 21 / 24
+   * - Power budget on the workload at TT (``power_mw``)
+     - 34.0 mW (31.573 mW measured)
+     - 35.0 mW (32.046 mW measured)
+   * - Abstract
+     - release 1.3's
+     - release 1.3's
+   * - Commit
+     - 7ce5233
+     - this release
+
+The pin delays come from the cycle count over whole frames at 16 phases and
+a slow word clock (``make cycle-count``), and the testbench measures the
+same delay on each codeword it checks (``FIGURE pin_delay_min_ns`` and
+``pin_delay_max_ns``: 127.018 to 129.584 ns on the workload at
+1010.88 MHz, 134.497 to 148.526 ns at 855.36 MHz).
 
 Power
 -----
 
-On the sustained workload at TT the sign-off reads 31.573 mW, of which the
-logic takes 10.680 mW (release 1.4: 48.168 and 12.715 mW). The power report
-(``views/dsfec_power.rst``) splits it by unit and group and gives the
-macros' IR allowance and the energy per clock edge on lines of their own.
+On the sustained workload at TT the sign-off reads 32.046 mW, of which the
+logic takes 11.151 mW. Release 1.5's logic at 855.36 MHz was 10.680 mW, or
+12.62 mW scaled to the new clock, so the faster clock's cells cost less
+than the clock's own increase. The power report (``views/dsfec_power.rst``)
+splits the figure by unit and group and sets each unit beside release
+1.5's, scaled to the new clock.
 
 .. list-table:: Power budget of the block at TT, mW
    :header-rows: 1
@@ -43,22 +80,23 @@ macros' IR allowance and the energy per clock edge on lines of their own.
      - Budget for the top
      - Kit model on the workload
    * - Logic (cells, clock tree, leakage)
-     - 10.68
-     - 10.68
+     - 11.15
+     - 11.15
    * - Eight macros
-     - 16.00 (2 mW each, the specification's figure)
-     - 4.88 (clock pins 3.85, leakage 1.03)
+     - 16.00 (2 mW each, the sign-off's allowance)
+     - 4.90 (clock pins, leakage)
    * - Total
-     - 26.68
-     - 15.56
+     - 27.15
+     - 16.05
 
 The budget takes each macro at the specification's 2 mW, which holds at one
-access per cycle. The kit model's figure rests on a Liberty view that
-charges 1.345 pJ on every clock edge whatever the chip enable, so the
-gates save about 14.6 mW there. A real SRAM's saving from a gated clock
-depends on its compiler's standby clock power. The sign-off's
-``power_mw`` adds the 16 mW allowance to the kit model's figure, which is
-how it reads 31.573 mW.
+access per cycle at 855.36 MHz; at 1010.88 MHz one access per cycle draws
+2.364 mW, 18.9 mW for the eight, which the IR report uses. The kit model's
+figure rests on a Liberty view that charges 1.345 pJ on every clock edge
+whatever the chip enable, and the gated clocks follow the line's words, not
+the core clock, so the macros' model power hardly changes with the grade.
+The sign-off's ``power_mw`` adds the 16 mW allowance to the kit model's
+figure, which is how it reads 32.046 mW.
 
 Views
 =====
@@ -398,30 +436,7 @@ in the frame and on the phase of the two clocks, so the delay has a spread.
 The faster grade waits for a higher burst start level, so it gains about 7
 ns at the pins rather than the 18.3 ns of the latency.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Grade
-     - ``clk_core``
-     - Burst start level
-     - Latency
-     - ``dsp_data`` to ``fs_data``
-   * - 855.36 MHz (release 1.5)
-     - 1.16909 ns
-     - 9 words
-     - 102 cycles, 119.25 ns
-     - 134.3 to 148.8 ns
-   * - 1010.88 MHz
-     - 0.98923 ns
-     - 18 words
-     - 102 cycles, 100.90 ns
-     - 127.0 to 130.2 ns
-
-The delays come from the cycle count over whole frames at 16 phases and a
-slow word clock (``make cycle-count``), and the testbench measures the same
-delay on each codeword it checks (``FIGURE pin_delay_min_ns`` and
-``pin_delay_max_ns`` of each run). The 1010.88 MHz grade is not laid out
-yet, so the rest of these notes is release 1.5's.
+The table in Speed grades gives the delay of each grade.
 
 Spare cells
 ===========

@@ -644,7 +644,9 @@ gated clock depends on its compiler's standby clock power.
 The build takes the memory list from the installed kit and leaves out both
 128x64 macros (``fakeram7_128x64`` and ``fakeregfile_128x64``). The macro's
 Liberty view is typical only, so its arcs carry a 10% derate and timing
-figures that rest on it are estimates. For IR analysis each macro draws 2 mW.
+figures that rest on it are estimates. For IR analysis each macro draws 2 mW
+at one access per cycle at 855.36 MHz, and in proportion to the core clock
+in the faster grade (2.364 mW at 1010.88 MHz).
 
 Clocks and resets
 =================
@@ -1156,7 +1158,8 @@ cuts that the kit asks for on M9 wider than 1.8 um.
 
 Static IR drop must stay within 3% on each rail for the block and the top
 level together, since their drops add. The block takes 2.0% of it, with
-the sustained workload at SS (0.63 V), 2 mW for each macro, and the feed
+the sustained workload at SS (0.63 V), each macro at its power for IR
+analysis (see Memories), and the feed
 above at its worst phase. The top level keeps 1.0% up to the block's pins.
 
 Releases
@@ -1165,19 +1168,22 @@ Releases
 Release 1.6
 -----------
 
-Release 1.6 adds the 1010.88 MHz speed grade for an SoC that clocks the
-core at 6.5 times the 155.52 MHz reference. Its 855.36 MHz grade is
-release 1.5's RTL, which an equivalence proof against release 1.5's
-sources shows (``make equiv-grade``). The faster grade changes the burst
-start level from 9 to 18 and takes a codeword's status into the sync rules
-4 cycles later (see Speed grades). Its layout at the new period is the next
-step of the release, and this specification's floorplan, power and
-clocking figures are still release 1.5's at 855.36 MHz.
+This specification describes release 1.6, which adds the 1010.88 MHz speed
+grade for an SoC that clocks the core at 6.5 times the 155.52 MHz
+reference. Its 855.36 MHz grade is release 1.5's RTL, which an equivalence
+proof against release 1.5's sources shows (``make equiv-grade``). The
+faster grade changes the burst start level from 9 to 18 and takes a
+codeword's status into the sync rules 4 cycles later (see Speed grades).
+It is laid out at 0.98923 ns inside release 1.3's abstract, with the same
+floorplan, grid, scan chains, clock gates and spare cells as release 1.5.
+Setup at SS keeps at least +10 ps with the reserve load of a later
+metal-only change (release 1.5 kept +30 ps), and hold at FF keeps +10 ps in
+both modes. The SoC gives the grade 35.0 mW on the workload at TT.
 
 Release 1.5
 -----------
 
-This specification describes release 1.5, a new layout from RTL with
+Release 1.5 was a new layout from RTL with
 release 1.4's function. The RTL carries release 1.4's rule of
 ``sfc_mismatches``. Release 1.5 adds clock gates for the macros and for
 register groups that load only under an enable (see Clock gates), and keeps
