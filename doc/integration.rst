@@ -163,7 +163,7 @@ Clocks
 
 The three clocks are asynchronous to each other. The top must balance its
 own tree to the block's insertion delay. The table gives the mean clock
-arrival at the block's registers from its clock pin in the sign-off of r14,
+arrival at the block's registers from its clock pin in the sign-off of r16,
 with the 5% on-chip variation and the ``BUFx2`` driver at the pin. The
 timing models give the same insertion as minimum and maximum clock tree
 paths by input transition, without the variation.
@@ -177,31 +177,32 @@ paths by input transition, without the variation.
      - TT
      - FF
    * - ``clk_core``
-     - 1.16909 ns
-     - 184.8 ps
-     - 134.1 ps
-     - 106.1 ps
+     - 0.98923 ns
+     - 198.4 ps
+     - 144.6 ps
+     - 114.7 ps
    * - ``clk_word``
      - 1.28600 ns
-     - 155.0 ps
-     - 114.7 ps
-     - 92.4 ps
+     - 157.1 ps
+     - 116.5 ps
+     - 93.9 ps
    * - ``clk_ring``
      - 10 ns
-     - 70.0 ps
-     - 51.2 ps
-     - 40.5 ps
+     - 66.5 ps
+     - 49.1 ps
+     - 39.4 ps
 
 The flow's own report of the same layout gives a skew (latest less
-earliest register) of 19.2 ps on ``clk_core`` at SS and 15.6 ps at FF,
-15.6 ps on ``clk_word`` and 3.4 ps on ``clk_ring``, and the sign-off's
-largest offset of a port register from its clock's mean is 12.6 ps.
-``clk_word`` arrives about 30 ps later than in release 1.3, since most of
-its registers now sit behind the FIFO entries' clock gates.
+earliest register) of 17.8 ps on ``clk_core`` at SS and 12.6 ps at FF,
+15.4 ps on ``clk_word`` and 3.0 ps on ``clk_ring``, and the sign-off's
+largest offset of a port register from its clock's mean is 11.4 ps.
+``clk_core`` arrives about 14 ps later than in release 1.5 (184.8 ps at
+SS). The tree was built anew on the new placement, and the top must
+balance to the new figures.
 
 ``clk_core`` enters the south edge at x = 77.00 um, as in release 1.3. The
 eight SRAMs hang on the register tree, each behind its own clock gate and
-buffer, and are clocked within 9.4 ps at SS and 7.5 ps at FF of the
+buffer, and are clocked within 14.0 ps at SS and 9.8 ps at FF of the
 registers that launch their inputs and capture their read data. In
 ``shift`` all three clocks run at 100 MHz from the tester, and every gate
 is open. The spare flops are sinks of their domain's tree, so a change that
@@ -306,7 +307,9 @@ and the top together, since their drops add. The block takes 2.0% of it
 under the feed above at its worst phase, and the top keeps 1.0% from its
 bumps to the block's pins. The IR report (``views/dsfec_ir.rst``) gives the
 block's drop at SS (0.63 V) with the activity of the sustained workload on
-the routed netlist, each SRAM at 2 mW, and the layer resistances of the
+the routed netlist, each SRAM at 2.364 mW (the specification's 2 mW at
+one access per cycle, scaled from 855.36 to 1010.88 MHz), and the layer
+resistances of the
 flow's own settings (the kit's values for M1 to M7 and vias, 8.4 and
 8.9 mOhm per um on M8 and M9).
 
@@ -317,18 +320,21 @@ flow's own settings (the kit's values for M1 to M7 and vias, 8.4 and
      - ``VDD``
      - ``VSS``
    * - Pins held at the supply over their length
-     - 6.4 mV, 1.02%
-     - 6.0 mV, 0.96%
+     - 5.4 mV, 0.86%
+     - 7.1 mV, 1.13%
    * - Pad straps every 20 um, worst phase (the budget)
-     - 6.6 mV, 1.05%
-     - 8.0 mV, 1.27%
+     - 7.8 mV, 1.23%
+     - 9.5 mV, 1.50%
    * - Pin ends alone
-     - 4.23%
-     - 4.46%
+     - 5.00%
+     - 5.26%
 
-Against the 3%, the budget row leaves 1.95% on ``VDD`` and 1.73% on ``VSS``
-for the top, which is given 1.0%. The worst points are a clock buffer beside
-the bank (``VDD``) and the SRAM of slot 3's upper half (``VSS``).
+Against the 3%, the budget row leaves 1.77% on ``VDD`` and 1.50% on ``VSS``
+for the top, which is given 1.0%. Release 1.5 read 1.05% and 1.27% with the
+macros at 2 mW. The worst points are now the macros of the upper halves
+(``u_dl[0].hi`` on ``VDD``, ``u_dl[3].hi`` on ``VSS``), whose current the
+analysis puts on one node near each macro's middle; the worst standard
+cells read 0.59% and 0.73%.
 
 The IR report was run on a case whose drop is worked out by hand: one
 0.4 um M9 strap a rail, one inverter at a fixed 0.015 mW, a single-cut
@@ -388,7 +394,7 @@ Eight mux-D chains, each in one clock domain, stitched in placement order:
      - Flops
    * - ``scan_in[4:0]`` to ``scan_out[4:0]``
      - ``clk_core``
-     - 667, 667, 668, 667, 668
+     - 669 each
    * - ``scan_in[6:5]`` to ``scan_out[6:5]``
      - ``clk_word``
      - 674, 675
@@ -396,12 +402,13 @@ Eight mux-D chains, each in one clock domain, stitched in placement order:
      - ``clk_ring``
      - 200
 
-A load takes 675 shifts, 6.75 us at 100 MHz. Chains 0, 1, 3 and 6 invert
+A load takes 675 shifts, 6.75 us at 100 MHz. Chains 0 to 4 and 6 invert
 their data between ``scan_in`` and ``scan_out`` (the scan flops have only
-an inverted output), and chains 2, 4, 5 and 7 do not. The chains are
-stitched anew on release 1.5's placement, so a pattern set must be
-generated from its netlist. ``make scan-flush`` writes the flops of each
-chain in order to ``build/checks/scan/expected.txt``. The 47 spare flops are
+an inverted output), and chains 5 and 7 do not. The chains hold 4,894
+flops, 8 more than release 1.5's (the faster grade's status delay line),
+and are stitched anew on this placement, so a pattern set must be
+generated from this netlist. ``make scan-flush`` writes the flops of each
+chain in order to ``build/checks/scan/expected.txt``. The 46 spare flops are
 on no chain; their scan inputs and scan enables are tied low. ``scan_en``
 drives the scan flops and the 57 clock gates' test inputs through its own
 tree, so in ``shift`` every gated register and macro is clocked. It is
@@ -441,19 +448,18 @@ The table in Speed grades gives the delay of each grade.
 Spare cells
 ===========
 
-The block holds 47 clusters of spare cells for metal-only changes, 611
-cells in all: 39 clusters clocked by ``clk_core``, 5 over the register
-ring clocked by ``clk_ring`` and 3 by ``clk_word``. They follow release
-1.3's rules on the new placement; the region over the output stage's
-status registers came out smaller, so there are 7 clusters fewer than
-release 1.3's 54. The specification (Spare cells) gives a cluster's
+The block holds 46 clusters of spare cells for metal-only changes, 598
+cells in all: 36 clusters clocked by ``clk_core``, 6 over the register
+ring clocked by ``clk_ring`` and 4 by ``clk_word``. They follow release
+1.3's rules on the new placement (release 1.5: 47 clusters, 611 cells;
+release 1.3: 54). The specification (Spare cells) gives a cluster's
 contents and the grid. ``views/dsfec_spares.csv`` lists every spare with
-its master and place. No standard cell stands farther than 19.3 to 20.3 um
+its master and place. No standard cell stands farther than 19.8 to 20.5 um
 from a spare of any one master, measured between cell centres (``make
-spares-distances``; release 1.3: 19.8 to 20.5 um). A trial mapping of
-release 1.2's change (its 25 gates written as 36 spare cells) found a free
-spare within 20 um of the registers for every cell, the farthest 19.2 um
-away. The spares
+spares-distances``; release 1.5: 19.3 to 20.3 um, release 1.3: 19.8 to
+20.5 um). A trial mapping of release 1.2's change (its 25 gates written as
+36 spare cells) found a free spare within 20 um of the registers for every
+cell, the farthest 18.7 um away. The spares
 that release 1.4 took are free again, since its change is now in the RTL.
 The spares are fixed and ``dont_touch`` (the flops only fixed), so a later
 ECO finds them where the list says.
@@ -469,22 +475,22 @@ power, the IR drop) is an estimate.
 What the top must allow for
 ===========================
 
-* Hold inside the block at FF is +11.7 ps in ``func`` and +11.2 ps in
-  ``shift`` at sign-off, after a hold repair on the routed block's
+* Hold inside the block at FF is +11.6 ps in ``func`` and in ``shift`` at
+  sign-off, after a hold repair on the routed block's
   extraction with a 12 ps aim. Flat timing at the top can read 4 to 6 ps
   less. The top should time the block flat, with its netlist and
   parasitics, before tape-out.
 * The hand-off SDC's port budgets are exact at the corner that binds each
   check (SS for setup, FF for hold) and can be off by tens of ps at the
   other corners.
-* Through the Liberty model a top reads every port within 1.1 ps of flat
+* Through the Liberty model a top reads every port within 1.9 ps of flat
   timing (table below).
 * The GDS holds the SRAMs as empty cells.
 
 The table gives, for each port group, the worst difference between the
 flat block's slack and the slack through the timing model, both timed as a
 top would time the block, with the hand-off constraints and their
-``BUFx2`` drivers (``make port-table``, run r14). A positive figure means
+``BUFx2`` drivers (``make port-table``, run r16). A positive figure means
 the model is pessimistic. Resets, scan inputs and clocks have no timed check
 in the hand-off constraints, and the scan outputs only a longest-path bound.
 
@@ -499,39 +505,39 @@ in the hand-off constraints, and the scan outputs only a longest-path bound.
      - FF setup
      - FF hold
    * - DSP inputs
-     - -0.2
-     - +0.2
-     - -0.2
-     - +0.4
-     - -0.3
-     - +0.4
-   * - Framing outputs
-     - +0.9
-     - -0.4
-     - +1.1
-     - -0.5
-     - +1.0
-     - -0.6
-   * - Ring inputs
      - -0.1
      - +0.2
      - -0.2
      - +0.3
      - -0.2
      - +0.3
+   * - Framing outputs
+     - +1.7
+     - -1.0
+     - +1.7
+     - -1.0
+     - +1.7
+     - -1.2
+   * - Ring inputs
+     - +0.3
+     - +0.1
+     - -0.1
+     - +0.1
+     - -0.1
+     - +0.1
    * - Ring output
-     - +0.4
-     - -0.3
-     - +0.5
-     - -0.2
-     - +0.4
-     - -0.3
+     - +0.3
+     - +0.1
+     - +0.3
+     - -0.1
+     - +0.3
+     - -0.1
    * - Scan outputs
-     - +1.1
+     - +1.9
      - no check
-     - +1.1
+     - +1.8
      - no check
-     - +0.9
+     - +1.8
      - no check
 
 No group differs by more than 2 ps. In
