@@ -149,7 +149,9 @@ Views
    * - Power report
      - ``views/dsfec_power.rst`` (committed)
      - the sign-off's power on the workload at TT by group and unit, with
-       the macros' IR allowance and energy per clock edge
+       the macros' IR allowance and energy per clock edge, each unit beside
+       release 1.5's scaled to the clock, and the cells by threshold
+       flavour
 
 ``make views`` builds them from the routed block, ``make power-report``
 builds the power report from a run of the sign-off's power check, and
