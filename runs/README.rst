@@ -182,11 +182,12 @@ with.
      - not run
      - 6,782 after the clock tree (the stage's design area)
    * - ``r16_grade_release.rst``
-     - @CLEAN_COMMIT@
+     - 3b61808
      - release 1.6: the 1010.88 MHz grade laid out at 0.98923 ns inside
        release 1.3's abstract, every floor met on the first layout (reserve
        +75.2 ps, hold +11.6 ps), 32.046 mW; the status timing bench; whole
-       sign-off from a clean checkout @CLEAN_VERDICT@
+       sign-off from a clean checkout
+       SIGNOFF PASS (29 checks); release run PASS (30)
      - +125.3
      - 0
      - +11.6 (func and shift)
