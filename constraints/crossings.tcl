@@ -50,6 +50,14 @@ set_false_path -hold -from [get_clocks clk_word] -to [get_pins {u_in_fifo.u_wr_s
 set_max_delay -ignore_clock_latency $crossing_limit -from [get_clocks clk_core] -to [get_pins {u_in_fifo.u_rd_sync.stage1*/D}]
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_in_fifo.u_rd_sync.stage1*/D}]
 
+# Core's hold after a reset into the word side's synchronizer
+set_max_delay -ignore_clock_latency $crossing_limit -from [get_clocks clk_core] -to [get_pins {u_in_fifo.u_hold_sync.stage1*/D}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_in_fifo.u_hold_sync.stage1*/D}]
+
+# Write side's acknowledge of the core's reset into the core's synchronizer
+set_max_delay -ignore_clock_latency $crossing_limit -from [get_clocks clk_word] -to [get_pins {u_in_fifo.u_ack_sync.stage1*/D}]
+set_false_path -hold -from [get_clocks clk_word] -to [get_pins {u_in_fifo.u_ack_sync.stage1*/D}]
+
 # Entries are read by the core only below the synchronized write pointer,
 # so they have been still for two core edges when they are read.
 set_max_delay -ignore_clock_latency $crossing_limit -from [get_cells {u_in_fifo.u_entry*.data*}] -to [get_clocks clk_core]
@@ -72,6 +80,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_reg_ring.u_cou
 # Held counters are still until the ring acknowledges the copy.
 set_max_delay -ignore_clock_latency $crossing_limit -from [get_cells {u_reg_ring.count_hold*}] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_cells {u_reg_ring.count_hold*}] -to [get_clocks clk_ring]
+
+# Ring's end of its after-reset marking into the core's synchronizer
+set_max_delay -ignore_clock_latency $crossing_limit -from [get_clocks clk_ring] -to [get_pins {u_reg_ring.u_ring_marking_sync.stage1*/D}]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_pins {u_reg_ring.u_ring_marking_sync.stage1*/D}]
 
 # Counter copy acknowledge toggle into the core's synchronizer
 set_max_delay -ignore_clock_latency $crossing_limit -from [get_clocks clk_ring] -to [get_pins {u_reg_ring.u_count_ack_sync.stage1*/D}]

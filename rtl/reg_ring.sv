@@ -43,6 +43,7 @@ module reg_ring (
   logic [95:0] segment;
   logic [79:0] count_copy;
   logic        count_request_ring;
+  logic [2:0]  ring_rst_after;
 
   sync_cell u_count_request_sync (
     .clk (clk_ring),
@@ -83,9 +84,18 @@ module reg_ring (
   // Counter copy; count_seen is also the acknowledge toggle
   // During its own reset the ring marks every request as seen, so a request
   // met by the reset is acknowledged without a copy and none appears later.
+  // It goes on marking for three edges after the reset, since the core may
+  // reset its toggle until it hears that the reset has ended. The core sends
+  // no request until it hears that the first of those edges has passed.
+  always_ff @(posedge clk_ring) begin
+    ring_rst_after <= {ring_rst_after[1:0], ring_rst};
+  end
+
   always_ff @(posedge clk_ring) begin
     if (ring_rst) begin
       count_copy <= '0;
+      count_seen <= count_request_ring;
+    end else if (ring_rst_after != 3'b000) begin
       count_seen <= count_request_ring;
     end else if (count_request_ring != count_seen) begin
       count_copy <= count_hold;
@@ -97,6 +107,7 @@ module reg_ring (
   logic        threshold_request_core;
   logic        threshold_seen;
   logic [15:0] active_thresholds;
+  logic [1:0]  ring_rst_c_after;
 
   sync_cell u_threshold_sync (
     .clk (clk_core),
@@ -107,10 +118,18 @@ module reg_ring (
   // Active thresholds
   // A core reset leaves this register alone, so the core keeps the held
   // thresholds through it and takes any update that arrives meanwhile. The
-  // units sample the outputs at their own codeword starts.
+  // units sample the outputs at their own codeword starts. The toggle may
+  // reset at the ring reset's last edge, so the core goes on taking it as
+  // seen for two cycles after it hears that the reset has ended.
+  always_ff @(posedge clk_core) begin
+    ring_rst_c_after <= {ring_rst_c_after[0], ring_rst_c};
+  end
+
   always_ff @(posedge clk_core) begin
     if (ring_rst_c) begin
       active_thresholds <= THRESHOLD_DEFAULTS;
+      threshold_seen <= threshold_request_core;
+    end else if (ring_rst_c_after != 2'b00) begin
       threshold_seen <= threshold_request_core;
     end else if (threshold_request_core != threshold_seen) begin
       active_thresholds <= held_thresholds;
@@ -173,6 +192,7 @@ module reg_ring (
   logic count_dirty;
   logic count_due;
   logic count_take;
+  logic ring_marking_c;
 
   sync_cell u_count_ack_sync (
     .clk (clk_core),
@@ -180,8 +200,15 @@ module reg_ring (
     .q   (count_ack_core)
   );
 
+  sync_cell u_ring_marking_sync (
+    .clk (clk_core),
+    .d   (ring_rst_after[0]),
+    .q   (ring_marking_c)
+  );
+
   assign count_due = count_dirty | count_event;
-  assign count_take = ~core_rst & ~ring_rst_c & ~corrected_carry & count_due & (count_ack_core == count_request);
+  assign count_take = ~core_rst & ~ring_rst_c & ~ring_marking_c & ~corrected_carry & count_due &
+      (count_ack_core == count_request);
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
@@ -189,7 +216,7 @@ module reg_ring (
       count_dirty <= 1'b1;
     end else begin
       count_event <= cw_status_valid | sync_loss | sfc_mismatch;
-      count_dirty <= (count_due & ~count_take) | ring_rst_c;
+      count_dirty <= (count_due & ~count_take) | ring_rst_c | ring_marking_c;
     end
   end
 

@@ -60,11 +60,12 @@ from = ["u_core_reset.stage2", "u_ring_reset.stage2", "u_word_reset.stage2"]
 modes = ["func", "shift"]
 reason = "each domain's synchronized reset reaches the other domains through a two-flop synchronizer as an in-reset flag"
 
-# Gray pointers and handshake toggles
+# Gray pointers, handshake toggles and reset handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_in_fifo.rd_gray", "u_in_fifo.wr_gray", "u_reg_ring.count_request", "u_reg_ring.count_seen", "u_reg_ring.threshold_toggle"]
-reason = "FIFO pointers cross as Gray counts; the threshold and counter handshakes cross as toggles"
+from = ["u_in_fifo.rd_gray", "u_in_fifo.wr_gray", "u_reg_ring.count_request", "u_reg_ring.count_seen", "u_reg_ring.threshold_toggle",
+    "u_in_fifo.follow_hold", "u_in_fifo.follow_ack", "u_reg_ring.ring_rst_after"]
+reason = "FIFO pointers cross as Gray counts; the threshold and counter handshakes cross as toggles; the FIFO's hold after a core reset, its acknowledge and the ring's after-reset marking cross as single-bit levels"
 
 # Held words read under a synchronized qualifier
 [[crossing]]
