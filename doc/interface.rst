@@ -266,8 +266,9 @@ edge:
 
 ``ring_update`` copies bits 15 to 0 of the segment as they stand before the
 edge into the held thresholds, whatever the other controls do at that edge.
-The held thresholds reach the core within 40 ns and take effect at the next
-codeword start. The read-only fields are ignored by an update.
+The held thresholds reach the core within 40 ns, and the units sample them at
+the edges that the specification gives (Register ring). The read-only fields
+are ignored by an update.
 
 .. list-table:: Segment
    :header-rows: 1
@@ -301,7 +302,7 @@ codeword start. The read-only fields are ignored by an update.
      - ``codewords``
      - read
      - 0
-     - codewords decoded in PRESYNC and SYNC
+     - codewords with a status on ``fs_status``
    * - 55:40
      - ``uncorrectable``
      - read
@@ -339,8 +340,12 @@ check neither starts nor ends a run, and a return to HUNT or a core reset
 ends it.
 
 The counters count in the core and are copied to the ring domain after
-every event that changes them (a codeword status, a sync loss, a counter
-mismatch), so a capture shows them as they were about 50 ns earlier. A core
+every codeword status, sync loss and counter mismatch, so a capture shows
+them as they were about 50 ns earlier. ``corrected_bytes`` counts the
+changed bytes of each output word as it leaves, and the other counters count
+at the status or the event, so a copy made at a sync loss or a counter
+mismatch while a codeword is leaving can hold part of that codeword's bytes
+before ``codewords`` counts it. A core
 reset clears them, saturated ones included, but not the ring-domain copy,
 which keeps the counts from before the reset while the reset lasts. The
 cleared values are copied once the reset has ended and any copy that was
@@ -385,15 +390,14 @@ Where requests meet
    * - Case
      - Outcome
    * - ``ring_update`` while a codeword is in flight
-     - the codeword finishes with the thresholds it started with; the new
-       ones apply from the first codeword that starts after they reach the core
+     - a codeword past its edge 4 finishes with the ``erase_threshold`` it
+       sampled; new limits, once sampled, judge every later status and PSync
+       check, the statuses of codewords that started before them included
    * - a ring reset while a codeword is in flight
-     - the codeword finishes with the thresholds it started with; the
-       defaults apply from the first codeword that starts after they reach
-       the core
+     - as for ``ring_update``, with the defaults
    * - ``ring_capture`` while counters increment
-     - the capture takes the last complete copy; an increment in the same
-       codeword shows at the next capture
+     - the capture shows the last copy that has landed; later increments
+       show at the next capture
    * - ``ring_capture`` and ``ring_shift`` at one edge
      - the capture wins, no bit is shifted
    * - ``ring_update`` and ``ring_capture`` or ``ring_shift`` at one edge
@@ -408,8 +412,7 @@ Where requests meet
      - the core takes it during the reset as usual; the first codeword after
        the reset uses it
    * - ``ring_update`` at two consecutive ring edges
-     - both reach the core in order; the later one applies from the first
-       codeword that starts after it reached the core
+     - both reach the core in order, and the later one is kept
    * - delay-line slot reuse
      - codeword k and k + 4 share a slot; k's reads end before k + 4 writes,
        so no order needs to be chosen

@@ -697,10 +697,9 @@ sends a synchronized in-reset flag to the domains that need it.
    * - ``rst_ring_n``
      - The ring segment and held thresholds return to their defaults
        (``erase_threshold`` 1), and the core holds its active thresholds at
-       the defaults while the ring is in reset. A codeword in flight
-       finishes with the thresholds it started with, and the defaults apply
-       from the next codeword start. The ring-domain copy of the counters
-       clears. Decoding goes on.
+       the defaults while the ring is in reset. The defaults are sampled as
+       an update would be (see Register ring). The ring-domain copy of the
+       counters clears. Decoding goes on.
 
 The FIFO's Gray pointers are reset only while the word and the core domains
 are both in reset, so neither side ever sees the other's pointer jump. The
@@ -740,7 +739,7 @@ Crossings
    * - Threshold update from the ring to the core
      - request toggle through a two-flop synchronizer, held threshold word
        qualified by it
-   * - Counter copy from the core to the ring, once per codeword
+   * - Counter copy from the core to the ring
      - request toggle and acknowledge toggle through two-flop synchronizers,
        held counter word qualified by the request
    * - In-reset flags
@@ -756,25 +755,27 @@ The ring is a chain of shift segments across the SoC, one of them in this
 block. ``ring_capture`` loads the segment from the ring-domain copy of the
 counters and the held thresholds in the capture cycle itself, so a master can
 shift from the next ring edge. ``ring_update`` copies the threshold fields of
-the segment into the held thresholds and sends them to the core, which uses
-them from the next codeword boundary. The counter copy in the ring domain is
-refreshed once per codeword through the handshake above. The layout of the
-segment is given in the interface document.
+the segment into the held thresholds and sends them to the core. The counter
+copy in the ring domain is refreshed through the handshake above at the
+events that the interface document lists. The layout of the segment is given
+in the interface document.
 
 The core acts on any change of the synchronized request toggle, whatever its
 polarity, and copies the held thresholds into its active thresholds within
 four core cycles, long before the next ring edge. Two updates at consecutive
-ring edges are therefore both taken, in order, and the later one applies from
-the first codeword that starts after it reached the core. A core reset
-leaves the active thresholds and the request's seen flop alone, so an update
-that reaches the core during its reset is taken as usual, and the first
-codeword after the reset uses the last thresholds that reached the core. A
-ring reset sets the held thresholds to their defaults, and the core keeps
-its active thresholds at the defaults while the ring's in-reset flag is set,
-taking no request in that time. The units sample the thresholds at each
-codeword start, so a codeword in flight finishes with the thresholds it
-started with, and the defaults apply from the next codeword start until the
-next update reaches the core.
+ring edges are therefore both taken, in order, and the later one is kept. A
+core reset leaves the active thresholds and the request's seen flop alone, so
+an update that reaches the core during its reset is taken as usual, and the
+first codeword after the reset uses the last thresholds that reached the
+core. A ring reset sets the held thresholds to their defaults, and the core
+keeps its active thresholds at the defaults while the ring's in-reset flag is
+set, taking no request in that time.
+
+``erase_threshold`` is sampled at edge 4 of a codeword, with word 0's marks,
+and a codeword finishes with it. ``enter_count``, ``miss_limit`` and
+``uncorr_limit`` are sampled at the edge that begins each codeword's cycle 0
+(and in HUNT in every cycle), and each status and PSync check is judged with
+the values sampled last.
 
 The interface document gives the counters and their rules, under which
 ``sync_losses`` and ``sfc_mismatches`` stop at 255. The top-level testbench
@@ -982,7 +983,8 @@ edges relative to the codeword's cycle 0, for word w.
      - ``thr_erase[1:0]``, ``thr_enter[3:0]``, ``thr_miss[3:0]``,
        ``thr_uncorr[5:0]``
      - may change in any cycle; ``syndrome`` samples ``thr_erase`` with
-       ``dsc_first``, ``frame_sync`` samples the others at each codeword start
+       ``dsc_first`` and ``frame_sync`` samples the others, at the edges
+       given in Register ring
 
 The status word is laid out as in the interface document. ``kes_lambda`` and
 ``kes_omega`` follow the Decoding section. ``dl_rd_data`` carries the
