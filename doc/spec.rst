@@ -233,12 +233,14 @@ line is used only in HUNT, so a single bit error in the PSBd costs no
 codeword.
 
 A codeword whose burst has removed all its words is always finished and
-output, so a return to HUNT never cuts a codeword at the output. A codeword
-whose burst runs dry is dropped before any of it reaches the output. No codeword starts in
-HUNT. The statuses of codewords that started before the last lock are not
-counted by the sync rules. Every return from SYNC to HUNT counts in
-``sync_losses``, whatever its cause (misses, uncorrectable codewords, a burst
-that ran dry or a word reset).
+output, so a return to HUNT never cuts a codeword at the output. A burst
+that is under way when a status or a PSync miss returns delineation to HUNT
+still removes all its words, and a codeword that it reads is finished and
+output. A codeword whose burst runs dry is dropped before any of it reaches
+the output. No codeword starts in HUNT. The statuses of codewords that
+started before the last lock are not counted by the sync rules. Every return
+from SYNC to HUNT counts in ``sync_losses``, whatever its cause (misses,
+uncorrectable codewords, a burst that ran dry or a word reset).
 
 Superframe counter departures
 -----------------------------
@@ -337,8 +339,10 @@ are then removed as in HUNT, one in each cycle with a nonzero level, and raw
 word r + 6 is the first raw word of codeword 0. If the superframe counter
 structure passes its check, codeword 0's burst starts in the first cycle
 that is at least c + 8, in which raw words up to r + 5 have been removed and
-the remaining level is at least S. Otherwise delineation stays in HUNT and goes on
-reading.
+the remaining level is at least S. Otherwise delineation stays in HUNT and
+goes on reading. A lane matches only in a window of three raw words that
+HUNT has removed while searching, so after a burst, a return to HUNT or a
+failed check the window fills again before a match.
 
 If the level drops to 0 before a codeword burst has removed its last word
 (``dsp_valid`` low, or a word reset), the codeword is dropped. Its slot ends
@@ -388,8 +392,14 @@ A missing look-ahead word matters only at a nonzero offset, where the last
 aligned word needs it, and never for a PSBd. By then the codeword's slot has
 run out, so that codeword is finished on its schedule with the missing bits
 as 0 and their marks as 0, flagged uncorrectable and output, and delineation
-returns to HUNT. With erasures on, as they are by default, the missing bytes
-are erasure candidates.
+returns to HUNT at the edge that ends cycle N + 1 of the burst (cycle N for a
+word reset). With erasures on, as they are by default, the missing bytes are
+erasure candidates.
+
+A PSync miss that ends PRESYNC or SYNC acts at the edge that ends cycle 4 of
+the PSBd burst, where ``fs_sync`` falls if SYNC ends. HUNT reads again from
+cycle 7 of that burst, after the burst's six removals and its look-ahead
+read.
 
 FIFO size
 ---------
@@ -460,7 +470,8 @@ burst rules over three whole frames, at 16 phases of ``clk_word`` against
 ``clk_core``, the testbench's own phase and the testbench's slow word clock
 (``clk_word`` 0.01% slow and ``clk_core`` 0.01% fast), each without and with
 the synchronizer's spread (a pointer that changes within 5 ps of a core edge
-taken old, new or either).
+taken old, new or either). The figures hold with ``clk_word`` and
+``clk_core`` each within 0.01% of nominal.
 
 Start level
 -----------
