@@ -1,13 +1,17 @@
 # Speed grades against release 1.5's RTL
 #
-# The 855.36 MHz grade of this source must be release 1.5's RTL, so its
-# synthesis is proved equal to release 1.5's sources (make equiv-grade). The
-# 1010.88 MHz grade changes the burst start level and the status delay, so
-# the same proof on its synthesis must find a difference (make
-# equiv-grade-case). Release 1.5's sources come from the repository's
-# history, so both need a clone with commit RELEASE_1_5.
+# The 855.36 MHz grade of this source must be release 1.5's RTL with the
+# reset handling of the input FIFO and the ring toggles mended, so its
+# synthesis is proved equal to release 1.5's sources with this source's
+# in_fifo.sv and reg_ring.sv in place of theirs (make equiv-grade). Release
+# 1.6 changed neither file before the mend. The 1010.88 MHz grade changes the
+# burst start level and the status delay, so the same proof on its synthesis
+# must find a difference (make equiv-grade-case). Release 1.5's sources come
+# from the repository's history, so both need a clone with commit
+# RELEASE_1_5.
 
 RELEASE_1_5 := 7ce5233
+GRADE_MENDED := rtl/in_fifo.sv rtl/reg_ring.sv
 GRADE_DIR := $(BUILD)/grade
 GRADE_OLD_RTL := $(GRADE_DIR)/release_1_5
 GRADE_855_DIR := $(GRADE_DIR)/synth_855
@@ -24,7 +28,8 @@ grade-old-rtl:
 	    || { echo "equiv-grade: commit $(RELEASE_1_5) (release 1.5) is not in this clone's history"; exit 1; }
 	@rm -rf $(GRADE_OLD_RTL) && mkdir -p $(GRADE_OLD_RTL)
 	@git archive $(RELEASE_1_5) rtl | tar -x -C $(GRADE_OLD_RTL)
-	@echo "release 1.5's RTL from $(RELEASE_1_5) in $(GRADE_OLD_RTL)"
+	@cp $(GRADE_MENDED) $(GRADE_OLD_RTL)/rtl/
+	@echo "release 1.5's RTL from $(RELEASE_1_5) with this source's $(GRADE_MENDED) in $(GRADE_OLD_RTL)"
 
 $(GRADE_855_DIR)/inputs.sha256: $(MEMORIES) FORCE
 	$(call stamp,$@,$(RTL) rtl/files.f $(CONSTRAINTS) tools/synth.tcl $(MEMORIES),lanes=$(PSYNC_LANES) flavours=$(SYNTH_FLAVOURS) defines=$(GRADE_855_DEFINES) $(TOOL_VERSIONS))
@@ -45,7 +50,7 @@ equiv-grade: EQUIV_RTL = $(addprefix $(GRADE_OLD_RTL)/,$(RTL))
 equiv-grade: SYNTH_DEFINES = $(GRADE_855_DEFINES)
 equiv-grade: grade-old-rtl $(GRADE_855_DIR)/dsfec.v
 	$(call prove_equal,$(GRADE_DIR)/equiv_855,$(GRADE_855_DIR)/dsfec.v,$(GRADE_855_DIR)/stages,$(EQUIV_LIBERTY))
-	@echo "equiv-grade: the 855.36 MHz grade equals release 1.5's RTL ($(RELEASE_1_5))"
+	@echo "equiv-grade: the 855.36 MHz grade equals release 1.5's RTL ($(RELEASE_1_5)) with the mended $(GRADE_MENDED)"
 
 equiv-grade-case: EQUIV_RTL = $(addprefix $(GRADE_OLD_RTL)/,$(RTL))
 equiv-grade-case: SYNTH_DEFINES = $(GRADE_1010_DEFINES)

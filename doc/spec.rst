@@ -696,7 +696,8 @@ sends a synchronized in-reset flag to the domains that need it.
    * - ``rst_core_n``
      - Delineation returns to HUNT, codewords in flight are dropped and
        ``fs_valid`` stays low. The FIFO write side drops words until the core
-       is out of reset, and the core discards what the FIFO held. Counters
+       releases it after the reset, and the core discards every word written
+       before then. Counters
        clear, and the ring-domain copy keeps the old counts until the
        cleared ones are copied after the reset ends. The active thresholds are kept, and an update that reaches the
        core during the reset is taken as usual.
@@ -712,10 +713,26 @@ sends a synchronized in-reset flag to the domains that need it.
        an update would be (see Register ring). The ring-domain copy of the
        counters clears. Decoding goes on.
 
-The FIFO's Gray pointers are reset only while the word and the core domains
-are both in reset, so neither side ever sees the other's pointer jump. The
-handshake toggles between the core and the ring likewise reset only while
-both of their domains are in reset.
+While the core discards, its read pointer copies the synchronized write
+pointer. A core reset raises a hold to the write side, which blocks writes
+while it sees the core's reset or the hold and acknowledges the block once
+it is out of word reset. The write pointer is reset only while the write
+side is both in word reset and blocked. The core drops the hold when the
+acknowledge arrives and its own reset is over, and goes on discarding, with
+the level shown as 0, until the acknowledge has fallen. Every word written
+before the block and every write-pointer reset has then crossed, and the
+first word written after the reset lands in an empty FIFO. A new hold is
+raised only after the last acknowledge has fallen, so an old acknowledge is
+never taken for a new one.
+
+The handshake toggles between the core and the ring reset only while both
+of their domains are in reset. A toggle can reset just as its own side hears
+that the other side's reset has ended, so each seen flop goes on following
+the other side's toggle for a while after its reset. The ring's counter-copy
+seen flop follows for three ring edges after a ring reset, and the core sends
+no copy request until it hears that the first of them has passed. The core's
+threshold seen flop follows for two core cycles after it hears that a ring
+reset has ended. These rely on a ring period of more than five core cycles.
 
 Power-up
 --------
@@ -753,11 +770,13 @@ Crossings
    * - Counter copy from the core to the ring
      - request toggle and acknowledge toggle through two-flop synchronizers,
        held counter word qualified by the request
-   * - In-reset flags
+   * - In-reset flags, the FIFO's hold and acknowledge, the end of the
+       ring's after-reset following
      - two-flop synchronizers
 
-After a reset of one side, each handshake's seen flop takes the synchronized
-value of the other side's toggle, so a reset never creates a false request.
+During and after a reset of either side, each handshake's seen flop takes
+the synchronized value of the other side's toggle until any toggle reset
+has crossed (Clocks and resets), so a reset never creates a false request.
 
 Register ring
 =============
