@@ -31,6 +31,8 @@ UNIT_DELAY_CHECKS_FILES := $(addprefix $(UNIT_SRC)/,rtl/macro_clock_gate.sv rtl/
     tests/unit/delay_line_checks_tb.sv)
 UNIT_COUNT_COPY_FILES := $(addprefix $(UNIT_SRC)/,rtl/sync_cell.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/reg_ring.sv \
     tests/unit/count_copy_tb.sv)
+UNIT_FIFO_RESET_FILES := $(addprefix $(UNIT_SRC)/,rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/in_fifo.sv \
+    tests/unit/fifo_reset_tb.sv)
 
 # $(call unit_bench,NAME,TOP,FILES,PARAMETERS,DEFINES)
 # Passes when both simulators exit 0 and print the bench's PASS line.
@@ -90,14 +92,15 @@ $3 > $1 2>&1; status=$$?; \
 endef
 
 .PHONY: unit unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy \
-    unit-count-copy-early unit-delay-checks unit-front-counts-frames unit-front-run-kept unit-front-lock-frame
+    unit-count-copy-early unit-delay-checks unit-front-counts-frames unit-front-run-kept unit-front-lock-frame \
+    unit-fifo-reset unit-fifo-reset-before
 
 unit: unit-decoder unit-front unit-front-8 unit-front-counts-frames unit-front-run-kept unit-front-lock-frame unit-back unit-back-counters-stop unit-count-copy \
-    unit-count-copy-early unit-delay-checks
+    unit-count-copy-early unit-delay-checks unit-fifo-reset unit-fifo-reset-before
 
 unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy unit-count-copy-early \
-    unit-delay-checks unit-front-counts-frames unit-front-run-kept unit-front-lock-frame bench-four-state \
-    bench-power-broken: $(CELL_MODEL_LVT)
+    unit-delay-checks unit-front-counts-frames unit-front-run-kept unit-front-lock-frame unit-fifo-reset \
+    unit-fifo-reset-before bench-four-state bench-power-broken: $(CELL_MODEL_LVT)
 
 unit-decoder:
 	$(call unit_bench,unit_decoder,decoder_tb,$(UNIT_DECODER_FILES),)
@@ -135,6 +138,33 @@ unit-count-copy:
 
 unit-count-copy-early:
 	$(call unit_bench_fails,unit_count_copy_early,count_copy_tb,$(UNIT_COUNT_COPY_FILES),+early,still shows the old counts)
+
+# The input FIFO across word and core resets at each grade's core clock
+unit-fifo-reset:
+	$(call unit_bench,unit_fifo_reset_855,fifo_reset_tb,$(UNIT_FIFO_RESET_FILES),,)
+	$(call unit_bench,unit_fifo_reset_1010,fifo_reset_tb,$(UNIT_FIFO_RESET_FILES),,DSFEC_GRADE_1010)
+	@grep -h '^FIGURE' $(SIM_DIR)/unit_fifo_reset_855/four_state.log $(SIM_DIR)/unit_fifo_reset_1010/four_state.log
+
+# The same bench against the FIFO before the core's hold and acknowledge.
+# Both reset cases must fail in both simulators at both grades.
+BEFORE_HOLD_DIR = $(SIM_DIR)/unit_fifo_reset_before
+BEFORE_HOLD_FILES = $(subst $(UNIT_SRC)/rtl/in_fifo.sv,$(BEFORE_HOLD_DIR)/in_fifo.sv,$(UNIT_FIFO_RESET_FILES))
+
+unit-fifo-reset-before:
+	@mkdir -p $(BEFORE_HOLD_DIR)
+	patch -s -o $$(realpath $(BEFORE_HOLD_DIR))/in_fifo.sv $(UNIT_SRC)/rtl/in_fifo.sv \
+	    $(UNIT_SRC)/tests/cases/in_fifo_before_hold.patch
+	$(call unit_bench_fails,unit_fifo_reset_before_855,fifo_reset_tb,$(BEFORE_HOLD_FILES),,case [12]. core reset,)
+	$(call unit_bench_fails,unit_fifo_reset_before_1010,fifo_reset_tb,$(BEFORE_HOLD_FILES),,case [12]. core reset,DSFEC_GRADE_1010)
+	@for grade in 855 1010; do \
+	    for case in 1 2; do \
+	        for log in four_state two_state; do \
+	            grep -Eq "(ERROR|%Error).*case $$case, core reset" $(SIM_DIR)/unit_fifo_reset_before_$$grade/$$log.log \
+	                || { echo "unit_fifo_reset_before: no failure of case $$case in the $$log run at grade $$grade"; exit 1; }; \
+	        done; \
+	    done; \
+	    grep -h -e '^fifo_reset_tb: clk_core' -e '^fifo_reset_tb: case .*failed' $(SIM_DIR)/unit_fifo_reset_before_$$grade/four_state.log; \
+	done
 
 # The run cases against delineation that counts every differing frame, as
 # releases 1.0 to 1.3 did. Each case that tells a run from single frames
