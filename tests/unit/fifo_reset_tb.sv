@@ -328,10 +328,13 @@ module fifo_reset_tb;
   // points of a later cycle, which moves edge 1 of the figure.
   int first_kept_min [CORE_LENGTHS];
   int first_kept_max [CORE_LENGTHS];
+  int released_kept_min [CORE_LENGTHS];
+  int released_kept_max [CORE_LENGTHS];
 
   task automatic core_reset_case(int phase, int length_index, int release_index);
     int cycles;
     int release_edge;
+    int core_release_edge;
     int first_edge;
 
     cycles = CORE_LENGTH[length_index];
@@ -344,6 +347,9 @@ module fifo_reset_tb;
     #(RELEASE_AFTER[release_index]);
     rst_core_n = 1'b1;
     release_edge = word_edge;
+    @(negedge core_rst);
+    #0.001;
+    core_release_edge = word_edge;
 
     repeat (50) @(posedge clk_core);
     if (stretch_first < 0) begin
@@ -352,6 +358,11 @@ module fifo_reset_tb;
       first_edge = sample_edge[stretch_first] - release_edge;
       first_kept_min[length_index] = (first_edge < first_kept_min[length_index]) ? first_edge : first_kept_min[length_index];
       first_kept_max[length_index] = (first_edge > first_kept_max[length_index]) ? first_edge : first_kept_max[length_index];
+      first_edge = sample_edge[stretch_first] - core_release_edge;
+      released_kept_min[length_index] = (first_edge < released_kept_min[length_index]) ? first_edge :
+                                        released_kept_min[length_index];
+      released_kept_max[length_index] = (first_edge > released_kept_max[length_index]) ? first_edge :
+                                        released_kept_max[length_index];
     end
     drain();
   endtask
@@ -496,6 +507,8 @@ module fifo_reset_tb;
     for (int length = 0; length < CORE_LENGTHS; length++) begin
       first_kept_min[length] = 1000;
       first_kept_max[length] = -1;
+      released_kept_min[length] = 1000;
+      released_kept_max[length] = -1;
       for (int phase = 0; phase < PHASES; phase++) begin
         for (int release_index = 0; release_index < RELEASES; release_index++) begin
           core_reset_case(phase, length, release_index);
@@ -536,6 +549,16 @@ module fifo_reset_tb;
                                   first_kept_max[length])};
     end
     $display("FIGURE %s: first word kept after a core reset is sampled at clk_word edge (1 = first after rst_core_n rises), earliest to latest over %0d phases and %0d release points: %s",
+             grade, PHASES, RELEASES, figure);
+    figure = "";
+    for (int length = 0; length < CORE_LENGTHS; length++) begin
+      if (figure != "") begin
+        figure = {figure, ", "};
+      end
+      figure = {figure, $sformatf("%0d cycles edge %0d to %0d", CORE_LENGTH[length], released_kept_min[length],
+                                  released_kept_max[length])};
+    end
+    $display("FIGURE %s: first word kept after a core reset is sampled at clk_word edge (1 = first after the core's reset synchronizer releases), earliest to latest over %0d phases and %0d release points: %s",
              grade, PHASES, RELEASES, figure);
 
     $display("fifo_reset_tb: case 2 without a gap: first word kept sampled %0.3f to %0.3f ns after both resets ended",
