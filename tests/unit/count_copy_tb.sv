@@ -1,4 +1,4 @@
-// Counter copy after a core reset, read by ring captures at each ring edge
+// Register ring handshakes across core and ring resets, with ring captures at each ring edge
 `timescale 1ns / 1fs
 
 module count_copy_tb;
@@ -287,6 +287,371 @@ module count_copy_tb;
   real short_lengths [5] = '{1.5, 4.0, 8.0, 12.0, 18.0};
   string landings;
 
+  // Resets that meet at the end of a ring reset
+  // Each trial starts at a ring edge A. rst_ring_n falls 0.25 ns after it and
+  // rises rise_offset after A + 30 ns, so ring_rst is high at the edges
+  // A + 30, A + 40 and A + 50 ns, the last being the edge at which it falls.
+  localparam real LAST_RESET_EDGE = 50.0;
+  localparam int PHASE_BINS = 6;
+  localparam logic [15:0] THRESHOLD_MARK = 16'hFFFF;
+  localparam logic [15:0] THRESHOLD_SHIFTED = {1'b0, THRESHOLD_DEFAULTS[15:1]};
+
+  int counted = 0;
+
+  function automatic real core_phase_at(real at);
+    real since_first = at - CORE_PERIOD / 2;
+    return since_first - CORE_PERIOD * $floor(since_first / CORE_PERIOD);
+  endfunction
+
+  // Waits for a ring edge A whose last reset edge has its core phase in the bin
+  task automatic align_ring(int bin);
+    real phase;
+    do begin
+      @(posedge clk_ring);
+      phase = core_phase_at($realtime + LAST_RESET_EDGE);
+    end while (phase < bin * CORE_PERIOD / PHASE_BINS || phase >= (bin + 1) * CORE_PERIOD / PHASE_BINS);
+  endtask
+
+  task automatic ring_reset_pulse(real rise_offset);
+    #0.25;
+    rst_ring_n = 1'b0;
+    #(29.75 + rise_offset);
+    rst_ring_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(real start, real length);
+    #(start);
+    rst_core_n = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic counted_events(int count);
+    drive_events(count);
+    counted += count;
+  endtask
+
+  // Shift a threshold word into bits 15:0 and update
+  task automatic ring_write(logic [15:0] thresholds);
+    logic [95:0] word;
+    word = {80'd0, thresholds};
+    for (int i = 0; i < 96; i++) begin
+      @(negedge clk_ring);
+      ring_in = word[i];
+      ring_shift = 1'b1;
+    end
+    @(negedge clk_ring);
+    ring_in = 1'b0;
+    ring_shift = 1'b0;
+    ring_update = 1'b1;
+    @(negedge clk_ring);
+    ring_update = 1'b0;
+  endtask
+
+  function automatic logic [15:0] core_thresholds();
+    return {thr_uncorr, thr_miss, thr_enter, thr_erase};
+  endfunction
+
+  // Toggle resets that the ring side may not see or the core may take
+  // A count toggle reset counts when the ring has already left its reset. A
+  // threshold toggle reset counts when it falls at the ring reset's last edge.
+  int count_late_resets [PHASE_BINS];
+  int threshold_last_edge_resets [2][PHASE_BINS];
+  bit count_reset_late;
+  bit threshold_reset_last;
+
+  always @(posedge clk_core) begin
+    if (core_rst && ring_rst_c && !ring_rst && u_reg_ring.count_request === 1'b1) begin
+      count_reset_late = 1'b1;
+    end
+  end
+
+  always @(posedge clk_ring) begin
+    if (ring_rst && core_rst_r && u_ring_reset.stage1 === 1'b1 && u_reg_ring.threshold_toggle === 1'b1) begin
+      threshold_reset_last = 1'b1;
+    end
+  end
+
+  // Ring copy after the ring reset has cleared it
+  // The old counts may come back only when the core took a copy request
+  // after the ring reset began and before its own reset.
+  bit          count_watch = 1'b0;
+  bit          count_cleared;
+  bit          count_failed;
+  bit          count_core_reset;
+  bit          count_old_requested;
+  int          count_old_copies;
+  logic [79:0] count_old;
+  logic [79:0] count_new;
+  string       count_label;
+
+  always @(posedge clk_core) begin
+    if (count_watch) begin
+      if (core_rst === 1'b1) begin
+        count_core_reset = 1'b1;
+      end else if (!count_core_reset && u_reg_ring.count_take === 1'b1) begin
+        count_old_requested = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk_ring) begin
+    if (count_watch) begin
+      #0.001;
+      if (ring_rst && u_reg_ring.count_copy === '0) begin
+        count_cleared = 1'b1;
+      end
+      if (count_cleared && !count_failed) begin
+        if (u_reg_ring.count_copy === count_old && !count_old_requested) begin
+          count_failed = 1'b1;
+          fail($sformatf("%s: false request, the ring copy shows the counts from before the core reset (%h) after the ring reset cleared it",
+                         count_label, count_old));
+        end else if (u_reg_ring.count_copy !== '0 && u_reg_ring.count_copy !== count_new
+                     && u_reg_ring.count_copy !== count_old) begin
+          count_failed = 1'b1;
+          fail($sformatf("%s: the ring copy shows %h, neither cleared nor the counts after the core reset (%h)",
+                         count_label, u_reg_ring.count_copy, count_new));
+        end
+      end
+    end
+  end
+
+  // Count toggle: a core reset whose start sweeps over the end of a ring reset
+  task automatic count_reset_trial(int bin, real start, real length, int events_after, real rise_offset);
+    real trial_start;
+
+    count_label = $sformatf("count toggle after resets, core phase bin %0d, core reset from %0.2f ns for %0.2f ns, %0d events after",
+                            bin, start - LAST_RESET_EDGE, length, events_after);
+
+    // Old counts copied, request toggle at 1
+    counted_events(2 + bin % 3);
+    #150;
+    if (u_reg_ring.count_request !== 1'b1) begin
+      counted_events(1);
+      #150;
+    end
+    count_old = counts_after(counted);
+    if (u_reg_ring.count_request !== 1'b1 || u_reg_ring.count_ack_core !== 1'b1 || u_reg_ring.count_copy !== count_old) begin
+      fail({count_label, ": the ring copy is not idle with the old counts and the request toggle at 1"});
+    end
+    count_new = counts_after(events_after);
+
+    align_ring(bin);
+    trial_start = $realtime;
+    count_cleared = 1'b0;
+    count_failed = 1'b0;
+    count_reset_late = 1'b0;
+    count_core_reset = 1'b0;
+    count_old_requested = 1'b0;
+    count_watch = 1'b1;
+    fork
+      ring_reset_pulse(rise_offset);
+      begin
+        core_reset_pulse(start, length);
+        counted = 0;
+        if (events_after > 0) begin
+          wait (core_rst === 1'b0);
+          counted_events(events_after);
+        end
+      end
+    join
+
+    // Copy of the counts after both resets
+    #(trial_start + 250.0 - $realtime);
+    count_watch = 1'b0;
+    if (!count_cleared) begin
+      fail({count_label, ": the ring reset did not clear the ring copy"});
+    end
+    if (!count_failed && u_reg_ring.count_copy !== count_new) begin
+      fail($sformatf("%s: the ring copy holds %h after the resets, not the core's counts %h, so a copy was lost",
+                     count_label, u_reg_ring.count_copy, count_new));
+    end
+    if (u_reg_ring.count_request !== u_reg_ring.count_ack_core || u_reg_ring.count_dirty !== 1'b0) begin
+      fail({count_label, ": the counter copy handshake is not idle after the resets"});
+    end
+    if (count_reset_late) begin
+      count_late_resets[bin]++;
+    end
+    if (count_old_requested) begin
+      count_old_copies++;
+    end
+  endtask
+
+  // Active thresholds while the held word is marked
+  // After a ring reset the held word is the defaults until the first update,
+  // so a false request would load what the core already holds. The bench
+  // forces a mark onto the held word in that time, which a take would load.
+  bit    threshold_watch = 1'b0;
+  bit    threshold_failed;
+  bit    split_armed = 1'b0;
+  string split_names [2] = '{"", ", split synchronizers"};
+  real   ring_rst_c_fall;
+  real   request_fall;
+  string threshold_label;
+
+  always @(posedge clk_core) begin
+    if (threshold_watch) begin
+      #0.001;
+      if (!threshold_failed && core_thresholds() !== THRESHOLD_DEFAULTS) begin
+        threshold_failed = 1'b1;
+        fail($sformatf("%s: the core took a request it was not sent (active thresholds %h, expected the defaults %h)",
+                       threshold_label, core_thresholds(), THRESHOLD_DEFAULTS));
+      end
+    end
+  end
+
+  always @(negedge ring_rst_c) begin
+    ring_rst_c_fall = $realtime;
+  end
+
+  always @(negedge u_reg_ring.threshold_request_core) begin
+    request_fall = $realtime;
+  end
+
+  // Toggle synchronizer resolving one core edge late
+  // Its first stage keeps the old value over the first core edge after the
+  // reset toggle falls and shows the new one from the edge after. It is
+  // forced to the new value before the release, so the release gives the
+  // same value whichever way a simulator treats it.
+  always @(negedge u_reg_ring.threshold_toggle) begin
+    if (split_armed) begin
+      force u_reg_ring.u_threshold_sync.stage1 = 1'b1;
+      repeat (2) @(posedge clk_core);
+      #0.001;
+      force u_reg_ring.u_threshold_sync.stage1 = u_reg_ring.threshold_toggle;
+      release u_reg_ring.u_threshold_sync.stage1;
+    end
+  end
+
+  // Threshold toggle: a core reset seen by the ring around the ring reset's last edge
+  task automatic threshold_reset_trial(int bin, real start, real length, bit split, real rise_offset, logic [15:0] old);
+    real trial_start;
+    bit  last_edge;
+
+    threshold_label = $sformatf("threshold toggle after resets%s, core phase bin %0d, core reset from %0.2f ns for %0.1f ns",
+                                split_names[split], bin, start - LAST_RESET_EDGE, length);
+
+    // Odd number of updates, toggle at 1
+    ring_write(old);
+    if (u_reg_ring.threshold_toggle !== 1'b1) begin
+      old = old ^ 16'h0400;
+      ring_write(old);
+    end
+    #20;
+    if (u_reg_ring.threshold_toggle !== 1'b1 || core_thresholds() !== old) begin
+      fail($sformatf("%s: the core holds %h and the toggle is %b before the resets, expected %h and 1", threshold_label,
+                     core_thresholds(), u_reg_ring.threshold_toggle, old));
+    end
+
+    align_ring(bin);
+    trial_start = $realtime;
+    threshold_failed = 1'b0;
+    threshold_reset_last = 1'b0;
+    split_armed = split;
+    fork
+      ring_reset_pulse(rise_offset);
+      begin
+        core_reset_pulse(start, length);
+        counted = 0;
+      end
+
+      // Mark the held word from the core's ring reset to the first update
+      begin
+        wait (ring_rst_c === 1'b1);
+        force u_reg_ring.held_thresholds = THRESHOLD_MARK;
+        @(posedge clk_core);
+        #0.01;
+        threshold_watch = 1'b1;
+        #(trial_start + LAST_RESET_EDGE + 19.0 - $realtime);
+        threshold_watch = 1'b0;
+        force u_reg_ring.held_thresholds = THRESHOLD_DEFAULTS;
+        release u_reg_ring.held_thresholds;
+      end
+
+      // One shift at the first edge after the reset and an update at the next
+      begin
+        #(LAST_RESET_EDGE + 5.0);
+        ring_shift = 1'b1;
+        #10;
+        ring_shift = 1'b0;
+        ring_update = 1'b1;
+        #10;
+        ring_update = 1'b0;
+      end
+    join
+    split_armed = 1'b0;
+    last_edge = threshold_reset_last;
+
+    // The update after the reset
+    #(trial_start + 120.0 - $realtime);
+    if (core_thresholds() !== THRESHOLD_SHIFTED) begin
+      fail($sformatf("%s: the core holds %h after the first update after the resets, expected %h", threshold_label,
+                     core_thresholds(), THRESHOLD_SHIFTED));
+    end
+    if (u_reg_ring.threshold_seen !== u_reg_ring.threshold_toggle
+        || u_reg_ring.threshold_request_core !== u_reg_ring.threshold_toggle) begin
+      fail({threshold_label, ": the threshold handshake is not idle after the resets"});
+    end
+
+    // The split must have put the toggle one core edge behind the in-reset flag
+    if (last_edge) begin
+      threshold_last_edge_resets[split][bin]++;
+      if ((request_fall - ring_rst_c_fall) > (split ? 1.5 : 0.5) * CORE_PERIOD
+          || (request_fall - ring_rst_c_fall) < (split ? 0.5 : -0.5) * CORE_PERIOD) begin
+        fail($sformatf("%s: the toggle reached the core %0.3f ns after the ring's in-reset flag fell", threshold_label,
+                       request_fall - ring_rst_c_fall));
+      end
+    end
+  endtask
+
+  // Captures after a ring reset alone, with the counters nonzero and the core quiet
+  localparam int FIGURE_EDGES = 9;
+
+  int  figure_first [PHASE_BINS * 2];
+  real figure_offsets [2] = '{1.5, 7.0};
+
+  task automatic ring_reset_capture(int bin, real rise_offset, int capture_edge, output bit counts_shown);
+    logic [79:0] counts;
+    logic [95:0] word;
+    string       label;
+
+    label = $sformatf("ring reset alone, core phase bin %0d, rise %0.2f ns after a ring edge, capture at edge %0d", bin,
+                      rise_offset, capture_edge);
+    counts = counts_after(counted);
+    if (counted == 0 || u_reg_ring.count_copy !== counts || u_reg_ring.count_request !== u_reg_ring.count_ack_core) begin
+      fail({label, ": the ring copy does not hold nonzero counts before the reset"});
+    end
+
+    align_ring(bin);
+    fork
+      ring_reset_pulse(rise_offset);
+      begin
+        #(30.0 + rise_offset);
+        ring_capture = (capture_edge == 1);
+        for (int e = 1; e < capture_edge; e++) begin
+          @(posedge clk_ring);
+          @(negedge clk_ring);
+          ring_capture = (e + 1 == capture_edge);
+        end
+        @(posedge clk_ring);
+        for (int i = 0; i < 96; i++) begin
+          @(negedge clk_ring);
+          ring_capture = 1'b0;
+          word[i] = ring_out;
+          ring_shift = (i < 95);
+        end
+      end
+    join
+
+    if (word[15:0] !== THRESHOLD_DEFAULTS) begin
+      fail($sformatf("%s: thresholds %h, expected the defaults %h", label, word[15:0], THRESHOLD_DEFAULTS));
+    end
+    counts_shown = (word[95:16] === counts);
+    if (!counts_shown && word[95:16] !== '0) begin
+      fail($sformatf("%s: counts %h are neither cleared nor the core's %h", label, word[95:16], counts));
+    end
+  endtask
+
   initial begin
     for (int which = 0; which < 2; which++) begin
       last_old[which] = STATED_LAST_OLD[which] - ($test$plusargs("early") ? 1 : 0);
@@ -347,6 +712,96 @@ module count_copy_tb;
       end
     end
 
+    // Count toggle: core reset start from 28 ns before the ring reset's last
+    // edge, as ring_rst_c rises, to 12 ns after it, in 0.5 ns steps
+    count_old_copies = 0;
+    for (int bin = 0; bin < PHASE_BINS; bin++) begin
+      count_late_resets[bin] = 0;
+      for (int step = 0; step <= 80; step++) begin
+        for (int cycles = 3; cycles <= 5; cycles += 2) begin
+          for (int events_after = 0; events_after < 2; events_after++) begin
+            count_reset_trial(bin, LAST_RESET_EDGE - 28.0 + 0.5 * step, cycles * CORE_PERIOD + 0.05, events_after,
+                              0.5 + 0.1125 * step);
+          end
+        end
+      end
+    end
+
+    // Threshold toggle: core reset start from 45 ns before the ring reset's
+    // last edge to that edge, in 1 ns steps, plain and with the split
+    for (int split = 0; split < 2; split++) begin
+      for (int bin = 0; bin < PHASE_BINS; bin++) begin
+        threshold_last_edge_resets[split][bin] = 0;
+        for (int step = 0; step <= 45; step++) begin
+          threshold_reset_trial(bin, LAST_RESET_EDGE - 45.0 + step, (step % 2 == 0) ? 25.0 : 12.0, split == 1,
+                                0.5 + 0.2 * step, 16'h3000 + 16'((split * PHASE_BINS + bin) * 64 + step));
+        end
+      end
+    end
+
+    // First capture edge with the counters after a ring reset alone, from
+    // edge 3, the first at which the ring acts on its controls
+    counted_events(3);
+    #150;
+    for (int phase = 0; phase < 2 * PHASE_BINS; phase++) begin
+      bit shown;
+      bit shown_before;
+      figure_first[phase] = 0;
+      shown_before = 1'b0;
+      for (int edge_number = 3; edge_number <= FIGURE_EDGES; edge_number++) begin
+        ring_reset_capture(phase % PHASE_BINS, figure_offsets[phase / PHASE_BINS], edge_number, shown);
+        if (shown_before && !shown) begin
+          fail($sformatf("ring reset alone, phase %0d: the capture at edge %0d shows the cleared copy after edge %0d showed the counters",
+                         phase, edge_number, figure_first[phase]));
+        end
+        if (shown && !shown_before) begin
+          figure_first[phase] = edge_number;
+        end
+        shown_before = shown_before || shown;
+      end
+      if (figure_first[phase] == 0) begin
+        fail($sformatf("ring reset alone, phase %0d: no capture up to edge %0d shows the counters", phase, FIGURE_EDGES));
+      end
+    end
+
+    // Summary of the reset cases
+    landings = "";
+    for (int bin = 0; bin < PHASE_BINS; bin++) begin
+      landings = {landings, $sformatf(" %0d", count_late_resets[bin])};
+      if (count_late_resets[bin] == 0) begin
+        fail($sformatf("count toggle after resets: no trial in core phase bin %0d reset the toggle after the ring left its reset",
+                       bin));
+      end
+    end
+    $display("count_copy_tb: count toggle after resets: toggle reset after the ring left its reset in%s trials by core phase bin",
+             landings);
+    $display("count_copy_tb: count toggle after resets: old counts requested before the core reset in %0d trials", count_old_copies);
+    for (int split = 0; split < 2; split++) begin
+      landings = "";
+      for (int bin = 0; bin < PHASE_BINS; bin++) begin
+        landings = {landings, $sformatf(" %0d", threshold_last_edge_resets[split][bin])};
+        if (threshold_last_edge_resets[split][bin] == 0) begin
+          fail($sformatf("threshold toggle after resets%s: no trial in core phase bin %0d reset the toggle at the ring reset's last edge",
+                         split_names[split], bin));
+        end
+      end
+      $display("count_copy_tb: threshold toggle after resets%s: toggle reset at the ring reset's last edge in%s trials by core phase bin",
+               split_names[split], landings);
+    end
+    begin
+      int first_min;
+      int first_max;
+      first_min = FIGURE_EDGES + 1;
+      first_max = 0;
+      for (int phase = 0; phase < 2 * PHASE_BINS; phase++) begin
+        first_min = (figure_first[phase] < first_min) ? figure_first[phase] : first_min;
+        first_max = (figure_first[phase] > first_max) ? figure_first[phase] : first_max;
+      end
+      $display("count_copy_tb: ring reset alone: captures show the counters again from edge %0d to %0d after rst_ring_n rises, over %0d phases",
+               first_min, first_max, 2 * PHASE_BINS);
+      $display("FIGURE ring_reset_counts_edge %0d", first_max);
+    end
+
     $display("count_copy_tb: %0d errors", errors);
     if (errors == 0) begin
       $display("count_copy_tb: PASS");
@@ -358,7 +813,7 @@ module count_copy_tb;
   end
 
   initial begin
-    #5000000;
+    #20000000;
     $fatal(1, "count_copy_tb: time-out");
   end
 
