@@ -92,14 +92,14 @@ $3 > $1 2>&1; status=$$?; \
 endef
 
 .PHONY: unit unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy \
-    unit-count-copy-early unit-delay-checks unit-front-counts-frames unit-front-run-kept unit-front-lock-frame \
-    unit-fifo-reset unit-fifo-reset-before
+    unit-count-copy-early unit-count-copy-before unit-delay-checks unit-front-counts-frames unit-front-run-kept \
+    unit-front-lock-frame unit-fifo-reset unit-fifo-reset-before
 
 unit: unit-decoder unit-front unit-front-8 unit-front-counts-frames unit-front-run-kept unit-front-lock-frame unit-back unit-back-counters-stop unit-count-copy \
-    unit-count-copy-early unit-delay-checks unit-fifo-reset unit-fifo-reset-before
+    unit-count-copy-early unit-count-copy-before unit-delay-checks unit-fifo-reset unit-fifo-reset-before
 
 unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy unit-count-copy-early \
-    unit-delay-checks unit-front-counts-frames unit-front-run-kept unit-front-lock-frame unit-fifo-reset \
+    unit-count-copy-before unit-delay-checks unit-front-counts-frames unit-front-run-kept unit-front-lock-frame unit-fifo-reset \
     unit-fifo-reset-before bench-four-state bench-power-broken: $(CELL_MODEL_LVT)
 
 unit-decoder:
@@ -134,10 +134,34 @@ unit-back-counters-stop:
 # one earlier, which it must fail
 unit-count-copy:
 	$(call unit_bench,unit_count_copy,count_copy_tb,$(UNIT_COUNT_COPY_FILES),)
-	@grep '^count_copy_tb: .*old counts up to' $(SIM_DIR)/unit_count_copy/four_state.log
+	@grep -E '^count_copy_tb: .*old counts up to|^count_copy_tb: ring reset alone|^FIGURE ring_reset_counts_edge' \
+	    $(SIM_DIR)/unit_count_copy/four_state.log
 
 unit-count-copy-early:
 	$(call unit_bench_fails,unit_count_copy_early,count_copy_tb,$(UNIT_COUNT_COPY_FILES),+early,still shows the old counts)
+
+# The reset cases of the same bench against a ring whose seen flops follow
+# the other side's toggle only while their own in-reset flag is set. Each
+# listed case must fail on its own line in both simulators.
+BEFORE_FOLLOW_DIR = $(SIM_DIR)/unit_count_copy_before
+BEFORE_FOLLOW_FILES = $(subst $(UNIT_SRC)/rtl/reg_ring.sv,$(BEFORE_FOLLOW_DIR)/reg_ring.sv,$(UNIT_COUNT_COPY_FILES))
+BEFORE_FOLLOW_CASES := count threshold split
+BEFORE_FOLLOW_MESSAGE_count := count toggle after resets, .*: false request
+BEFORE_FOLLOW_MESSAGE_threshold := threshold toggle after resets, core .*: the core took a request it was not sent
+BEFORE_FOLLOW_MESSAGE_split := threshold toggle after resets, split synchronizers, .*: the core took a request it was not sent
+
+unit-count-copy-before:
+	@mkdir -p $(BEFORE_FOLLOW_DIR)
+	patch -s -o $$(realpath $(BEFORE_FOLLOW_DIR))/reg_ring.sv $(UNIT_SRC)/rtl/reg_ring.sv \
+	    $(UNIT_SRC)/tests/cases/reg_ring_before_follow.patch
+	$(call unit_bench_fails,unit_count_copy_before,count_copy_tb,$(BEFORE_FOLLOW_FILES),,$(BEFORE_FOLLOW_MESSAGE_count))
+	@$(foreach case,$(BEFORE_FOLLOW_CASES),for log in four_state two_state; do \
+	    failures=$$(grep -E '(ERROR|%Error)' $(BEFORE_FOLLOW_DIR)/$$log.log | grep -cE '$(BEFORE_FOLLOW_MESSAGE_$(case))'); \
+	    [ "$$failures" -gt 0 ] || { echo "unit_count_copy_before: no failure of the $(case) case in the $$log run"; exit 1; }; \
+	    echo "unit_count_copy_before: $(case) case, $$failures failures in the $$log run"; \
+	done;)
+	@$(foreach case,$(BEFORE_FOLLOW_CASES),grep -E '(ERROR|%Error)' $(BEFORE_FOLLOW_DIR)/four_state.log \
+	    | grep -m 1 -E '$(BEFORE_FOLLOW_MESSAGE_$(case))';)
 
 # The input FIFO across word and core resets at each grade's core clock
 unit-fifo-reset:
