@@ -44,7 +44,10 @@ release 1.5's logic-power goal leaves the sign-off configuration with its
 reason, and ``power_mw`` is held to 35.0 mW; the reserve-load floor of the
 grade and its IR figures belong to the grade's layout, which is the next
 step. The grade's layout (run r16) added V-4 to V-6, found by reading the
-record of the first step and the reports of the routed block.
+record of the first step and the reports of the routed block. Two faults of
+the FIFO's reset handling, seen at the ports in simulations of short core
+resets after release 1.6, added V-7 and V-8, and a reading of the ring
+toggles for the same pattern added V-9 (release 1.7, run r17).
 The result column gives the state at the commit that last changed this
 table; every bench run named there passes in the sign-off's runner at that
 commit.
@@ -122,8 +125,9 @@ commit.
        false level.
      - minor
      - Never read past the synchronized write pointer; finish the codeword
-       with zero words as uncorrectable and return to HUNT; Gray pointers
-       reset only while both domains are in reset.
+       with zero words as uncorrectable and return to HUNT; the write
+       pointer resets only in word reset while the core blocks writes, and
+       the read side copies it while it discards (V-7, V-8).
      - ``valid_drop``, ``word_reset``
      - pass
    * - DR-8
@@ -596,3 +600,55 @@ commit.
        line; the sign-off's own drop check keeps the locked 2 mW.
      - ``make ir-report`` (``views/dsfec_ir.rst``), run r16
      - pass (r16)
+   * - V-7
+     - A word sampled while a core reset of three or four cycles is on is
+       written before the write side hears of the reset, and its pointer
+       reaches the core after the core has stopped discarding, so
+       delineation reads it after the reset. A PSync spliced from such a
+       word and the next one was acquired.
+     - serious
+     - A core reset raises a hold to the write side, which blocks writes
+       and acknowledges; the core keeps discarding until the acknowledge
+       has come and gone. Writes resume at the third ``clk_word`` edge after
+       the core's release for resets of six cycles or more, later for
+       shorter ones (interface).
+     - ``make unit-fifo-reset`` (case 1, 48 phases, 3 to 20 cycles, both
+       grades) and ``unit-fifo-reset-before`` (fails on the FIFO before the
+       mend), run r17
+     - pass (r17)
+   * - V-8
+     - A short core reset at the end of a word reset resets the write
+       pointer at the word reset's last edge, and the jumped pointer reaches
+       the core at the edge at which its word-reset flag falls, so the read
+       side stops following one edge early. Stale entries are read, words
+       are read twice and one is dropped, and codeword 0 leaves late.
+     - serious
+     - The write pointer resets only while the write side is blocked by
+       the core, and the core's hold and acknowledge cover the reset; the
+       acknowledge stays low during a word reset, so the core waits for the
+       word reset to end.
+     - ``make unit-fifo-reset`` (case 2, core resets of 3 to 5 cycles ending
+       0.3 to 3 ns before the word reset, 48 phases, both grades) and
+       ``unit-fifo-reset-before``, run r17
+     - pass (r17)
+   * - V-9
+     - The handshake toggles reset only while both domains are in reset,
+       but each seen flop followed only during its own side's reset. A core
+       reset that begins after a ring reset's first edge, while the core
+       still hears the ring in reset, resets the counter-copy request after
+       the ring has stopped following, and the ring copies the counts from
+       before the core reset. The threshold toggle can reset at the ring
+       reset's last edge and reach the core as its in-reset flag falls, and
+       the core then takes it as a request (of the defaults it already
+       holds).
+     - serious
+     - The ring's counter-copy seen flop follows for three ring edges after
+       its reset and the core sends no copy request until it hears that the
+       first of them has passed; the core's threshold seen flop follows for
+       two core cycles after the ring's in-reset flag falls. The copy after
+       a ring reset lands one ring edge later.
+     - ``make unit-count-copy`` (count and threshold toggle cases, the
+       threshold case also with the two synchronizers resolving one edge
+       apart) and ``unit-count-copy-before`` (fails on the ring before the
+       mend), run r17
+     - pass (r17)

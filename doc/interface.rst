@@ -358,16 +358,20 @@ ones. If a copy was under way when the reset began and the reset lasted less
 than about 20 ns, the old counts can show up to the sixth edge.
 
 A ring reset clears the ring-domain copy and loads the segment with the
-defaults, so ``ring_out`` is 1 until the first shift. A capture at the first or second ring edge after the reset ends shows the
-cleared copy (counters 0 and the default thresholds, with
-``erase_threshold`` 1), and from the third edge on the copy holds the core's
-counters again.
+defaults, so ``ring_out`` is 1 until the first shift. A capture at the
+first to fourth ring edge after the reset ends shows the cleared copy
+(counters 0 and the default thresholds, with ``erase_threshold`` 1), and
+from the fifth edge on the copy holds the core's counters again.
 
 A ring reset alone also sets the core's thresholds to the defaults within
 40 ns after ``rst_ring_n`` falls, and they stay there until the next update
 reaches the core.
 
-This describes release 1.6, which adds the 1010.88 MHz grade. Its
+This describes release 1.7, which is release 1.6 with the reset handling
+of the input FIFO and the ring toggles mended. It differs from release 1.6
+at the ports only in when writes resume after a core reset of fewer than
+six cycles and when the counter copy lands after a ring reset (both given
+above). Release 1.6 adds the 1010.88 MHz grade. Its
 855.36 MHz grade is release 1.5 at the ports and registers. The faster
 grade differs only in the burst start level and in the cycle at which a
 status acts on delineation, and so in when codewords start and when
@@ -437,5 +441,12 @@ when this rule is broken.
 
 No port accepts a transfer while the logic behind it is in reset. A reset
 ends at the second edge of its own clock after its pin rises, when the
-synchronizer releases it. From the next edge on, ``dsp_valid`` writes a word
-(once the core is also out of reset) and a ring control acts on the segment.
+synchronizer releases it. From the next edge on, a ring control acts on the
+segment. After a word reset, the first word written is the one sampled at
+the next ``clk_word`` edge, the third after ``rst_word_n`` rises. After a
+core reset held for six core cycles or more, the first word written is the
+one sampled at the third ``clk_word`` edge after the core's release. A
+shorter core reset ends before the write side's acknowledge of it has
+returned, so writes resume later: the first word written is sampled at the
+third or fourth edge after the release of a five-cycle reset, the third to
+fifth after four cycles and the fourth to sixth after three.

@@ -1197,13 +1197,25 @@ above at its worst phase. The top level keeps 1.0% up to the block's pins.
 Releases
 ========
 
+Release 1.7
+-----------
+
+This specification describes release 1.7, which mends the reset handling of
+the input FIFO and of the ring's handshake toggles in both grades (see Clocks
+and resets). No word written before a core reset's end reaches delineation,
+and a write-pointer reset always crosses before the core reads again. Writes
+resume later after a core reset of fewer than six cycles, and the counter
+copy after a ring reset lands one ring edge later (interface). The block is
+laid out anew at 0.98923 ns with release 1.6's flow, floorplan and abstract.
+
 Release 1.6
 -----------
 
-This specification describes release 1.6, which adds the 1010.88 MHz speed
-grade for an SoC that clocks the core at 6.5 times the 155.52 MHz
-reference. Its 855.36 MHz grade is release 1.5's RTL, which an equivalence
-proof against release 1.5's sources shows (``make equiv-grade``). The
+Release 1.6 adds the 1010.88 MHz speed grade for an SoC that clocks the core
+at 6.5 times the 155.52 MHz reference. Its 855.36 MHz grade is release 1.5's
+RTL with release 1.7's reset mend, which an equivalence proof against
+release 1.5's sources with the mended FIFO and ring files shows (``make
+equiv-grade``). The
 faster grade changes the burst start level from 9 to 18 and takes a
 codeword's status into the sync rules 4 cycles later (see Speed grades).
 It is laid out at 0.98923 ns inside release 1.3's abstract, with the same
