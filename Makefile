@@ -346,7 +346,9 @@ ci-function:
 	signoff run signoff/dsfec.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	signoff run signoff/dsfec_855.toml --only design,bench --out build/signoff/ci_855
 
-ci: ci-function cycle-count cycle-count-cases bench-grade-cases status-timing status-timing-cases place equiv early check-floorplan check-floorplan-outline-case placed-checks
+ci: ci-function cycle-count cycle-count-cases bench-grade-cases status-timing status-timing-cases \
+    unit-fifo-reset unit-fifo-reset-before unit-count-copy unit-count-copy-before \
+    place equiv early check-floorplan check-floorplan-outline-case placed-checks
 
 # Spares and port buffers of the placed block, the failing cases of their
 # checks, and the IR report's hand case
