@@ -92,14 +92,15 @@ $3 > $1 2>&1; status=$$?; \
 endef
 
 .PHONY: unit unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy \
-    unit-count-copy-early unit-count-copy-before unit-delay-checks unit-front-counts-frames unit-front-run-kept \
-    unit-front-lock-frame unit-fifo-reset unit-fifo-reset-before
+    unit-count-copy-early unit-count-copy-before unit-count-copy-dirty-stuck unit-delay-checks unit-front-counts-frames \
+    unit-front-run-kept unit-front-lock-frame unit-fifo-reset unit-fifo-reset-before
 
 unit: unit-decoder unit-front unit-front-8 unit-front-counts-frames unit-front-run-kept unit-front-lock-frame unit-back unit-back-counters-stop unit-count-copy \
-    unit-count-copy-early unit-count-copy-before unit-delay-checks unit-fifo-reset unit-fifo-reset-before
+    unit-count-copy-early unit-count-copy-before unit-count-copy-dirty-stuck unit-delay-checks unit-fifo-reset unit-fifo-reset-before
 
 unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy unit-count-copy-early \
-    unit-count-copy-before unit-delay-checks unit-front-counts-frames unit-front-run-kept unit-front-lock-frame unit-fifo-reset \
+    unit-count-copy-before unit-count-copy-dirty-stuck unit-delay-checks unit-front-counts-frames unit-front-run-kept \
+    unit-front-lock-frame unit-fifo-reset \
     unit-fifo-reset-before bench-four-state bench-power-broken: $(CELL_MODEL_LVT)
 
 unit-decoder:
@@ -139,6 +140,17 @@ unit-count-copy:
 
 unit-count-copy-early:
 	$(call unit_bench_fails,unit_count_copy_early,count_copy_tb,$(UNIT_COUNT_COPY_FILES),+early,still shows the old counts)
+
+# Mutant 110 of the sign-off's draw, a copy never marked due after a reset,
+# which the locked bench does not catch
+DIRTY_STUCK_DIR = $(SIM_DIR)/unit_count_copy_dirty_stuck
+DIRTY_STUCK_FILES = $(subst $(UNIT_SRC)/rtl/reg_ring.sv,$(DIRTY_STUCK_DIR)/reg_ring.sv,$(UNIT_COUNT_COPY_FILES))
+
+unit-count-copy-dirty-stuck:
+	@mkdir -p $(DIRTY_STUCK_DIR)
+	patch -s -o $$(realpath $(DIRTY_STUCK_DIR))/reg_ring.sv $(UNIT_SRC)/rtl/reg_ring.sv \
+	    $(UNIT_SRC)/tests/cases/reg_ring_dirty_stuck.patch
+	$(call unit_bench_fails,unit_count_copy_dirty_stuck,count_copy_tb,$(DIRTY_STUCK_FILES),,are neither the old ones)
 
 # The reset cases of the same bench against a ring whose seen flops follow
 # the other side's toggle only while their own in-reset flag is set. Each
