@@ -171,6 +171,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
 # Tree levels above the nearest leaf at which each SRAM's clock gate is hung
 set sram_gate_levels_up 1
+# Driver of the net the gates hang on. The tree may have sized it for a
+# single load, and the eight gates with their wire across the bank then make
+# it slow (the macros' clocks came 43 ps after their registers).
+set sram_feed_buffer BUFx12f_ASAP7_75t_L
 
 # Registers on port paths must stay within 30 ps of their clock's mean.
 set clock_max_skew 30.0

@@ -133,6 +133,10 @@ dict for {name net_name} $sram_clock_nets {
     }
     set gate [dict get $sram_gates $name]
     [$gate findITerm CLK] connect $feeding
+    set feeding_driver [[$feeding getFirstOutput] getInst]
+    if {[string match BUF* [[$feeding_driver getMaster] getName]]} {
+        $feeding_driver swapMaster [[ord::get_db] findMaster $sram_feed_buffer]
+    }
     # Into the channel, beside the pin: the pins face west on the right-hand
     # column and east on the mirrored left-hand one. The gate stands just
     # outside its buffer.
