@@ -194,3 +194,15 @@ with.
      - 1 edge (first global route)
      - 0
      - 6,195 (sign-off's cell area)
+   * - ``r17_reset_mend.rst``
+     - 144d557
+     - release 1.7: the FIFO's and ring toggles' reset handling mended,
+       laid out anew with a strong driver on the macros' gate net;
+       development build only, no clean-checkout run
+       SIGNOFF PASS (29 checks)
+     - +127.0
+     - 0
+     - +11.0
+     - 0 edges
+     - 0
+     - 6,141 (sign-off's cell area)
