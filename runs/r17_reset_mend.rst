@@ -113,8 +113,9 @@ unit benches with every failing case, status timing and cycle count with
 their cases, ``make grade-proofs`` (the 855.36 MHz grade equal to release
 1.5's RTL with the mended ``in_fifo.sv`` and ``reg_ring.sv``), reserve
 timing, targets, macro edges, scan flush, reset-X, spares, port buffers,
-floorplan and the views. ``make release`` and CI were run on this build and
-a fresh clone (see the README). A make signoff from a clean checkout was
+floorplan and the views. ``make release`` on this build gave "SIGNOFF PASS dsfec: 30
+passed", and ``.ci/run`` passed (exit 0) in a fresh clone of 144d557 with
+an empty ``HOME``. A make signoff from a clean checkout was
 not run: the session's time did not allow its two hours. The sign-off's
 ``ir`` rose from 0.60% to 1.71% and the report's VSS figure from 1.50% to
 1.92% of its 2.0% share; the worst VSS point is a ``clk_core`` tree buffer
