@@ -347,7 +347,7 @@ ci-function:
 	signoff run signoff/dsfec_855.toml --only design,bench --out build/signoff/ci_855
 
 ci: ci-function cycle-count cycle-count-cases bench-grade-cases status-timing status-timing-cases \
-    unit-fifo-reset unit-fifo-reset-before unit-count-copy unit-count-copy-before \
+    unit-fifo-reset unit-fifo-reset-before unit-fifo-reset-close-before unit-count-copy unit-count-copy-before \
     place equiv early check-floorplan check-floorplan-outline-case placed-checks
 
 # Spares and port buffers of the placed block, the failing cases of their

@@ -3,10 +3,11 @@
 // cross as 6-bit Gray counts through two-flop synchronizers, and the core
 // never removes an entry at or beyond the write pointer it has seen, so every
 // entry it reads has been stable for at least two core edges. While the core
-// discards, the read side copies the synchronized write pointer. A core reset
-// also raises a hold to the write side, which blocks writes, and the core keeps
-// discarding until the write side's acknowledge of the reset and hold has come
-// and gone, so every write and pointer reset caused by the reset has crossed.
+// discards, the read side copies the synchronized write pointer. Each core
+// reset also raises a hold of its own to the write side, which blocks writes,
+// and the core keeps discarding until the write side has acknowledged that
+// hold and then its release, so every write and pointer reset that the reset
+// did not block has crossed.
 module in_fifo (
   input  logic        clk_word,
   input  logic        scan_en,
@@ -51,10 +52,13 @@ module in_fifo (
   logic [5:0]  wr_gray;
   logic        full;
   logic        write;
-  logic        follow_hold;
-  logic        follow_hold_w;
+  logic [1:0]  hold_phase;
+  logic [1:0]  hold_phase_w;
+  logic [1:0]  hold_phase_w_q;
+  logic        hold_w;
+  logic        core_rst_w_q;
   logic        core_blocks;
-  logic        follow_ack;
+  logic [1:0]  ack_phase;
 
   sync_cell #(.WIDTH(6)) u_rd_sync (
     .clk (clk_word),
@@ -62,19 +66,47 @@ module in_fifo (
     .q   (rd_gray_w)
   );
 
-  sync_cell u_hold_sync (
+  // Holds are numbered by a 2-bit Gray count that steps 00, 01, 11, 10: the
+  // odd steps 01 and 10 are holds, the even ones their releases. The write
+  // side acknowledges by sending back the step it has acted on, so an
+  // acknowledge of one hold is never taken for that of the next.
+  function automatic logic [1:0] next_phase(input logic [1:0] phase);
+    return {phase[0], ~phase[1]};
+  endfunction
+
+  // The hold that a core reset raises: the next step from a release, and the
+  // second next from a hold that has not yet been released
+  function automatic logic [1:0] raised_phase(input logic [1:0] phase);
+    return (^phase) ? ~phase : next_phase(phase);
+  endfunction
+
+  sync_cell #(.WIDTH(2)) u_hold_sync (
     .clk (clk_word),
-    .d   (follow_hold),
-    .q   (follow_hold_w)
+    .d   (hold_phase),
+    .q   (hold_phase_w)
   );
 
-  assign core_blocks = core_rst_w || follow_hold_w;
+  assign hold_w      = ^hold_phase_w;
+  assign core_blocks = core_rst_w || hold_w;
 
-  // Acknowledge of the core's reset and hold
-  // It stays low during a word reset, so the core takes no acknowledge that
-  // was sent before its pointer reset.
+  // Acknowledge of the core's holds
+  // A hold is acknowledged once it or the core reset that raised it blocks
+  // writes, and not during a word reset, so the core takes no acknowledge
+  // that was sent before a pointer reset. The core raises the hold one cycle
+  // after its reset begins, so a new core reset seen here names the hold
+  // raised from the step seen one edge before. A release is acknowledged
+  // once the write side no longer sees the core's reset. Both sides' steps
+  // are cleared while the two domains are in reset together.
   always_ff @(posedge clk_word) begin
-    follow_ack <= core_blocks && !word_rst;
+    core_rst_w_q   <= core_rst_w;
+    hold_phase_w_q <= hold_phase_w;
+    if (word_rst && core_rst_w) begin
+      ack_phase <= 2'b00;
+    end else if (core_rst_w && !core_rst_w_q && !word_rst) begin
+      ack_phase <= raised_phase(hold_phase_w_q);
+    end else if (hold_w ? !word_rst : !core_rst_w) begin
+      ack_phase <= hold_phase_w;
+    end
   end
 
   // Port register
@@ -132,8 +164,10 @@ module in_fifo (
   logic [5:0] wr_ptr_c;
   logic [5:0] rd_ptr;
   logic       empty;
-  logic       follow_ack_c;
-  logic       follow_release;
+  logic [1:0] ack_phase_c;
+  logic       core_rst_q;
+  logic       hold;
+  logic       acked;
   logic       discard;
   logic       flush;
 
@@ -143,37 +177,41 @@ module in_fifo (
     .q   (wr_gray_c)
   );
 
-  sync_cell u_ack_sync (
+  sync_cell #(.WIDTH(2)) u_ack_sync (
     .clk (clk_core),
-    .d   (follow_ack),
-    .q   (follow_ack_c)
+    .d   (ack_phase),
+    .q   (ack_phase_c)
   );
 
-  // Hold and release after a core reset
-  // The hold stands until the write side acknowledges it, then the core waits
-  // for the acknowledge to fall. A new hold is raised only after that, so an
-  // old acknowledge is never taken for a new one. The word reset check keeps
-  // the hold through a word reset, whose acknowledge only comes after it.
+  assign hold  = ^hold_phase;
+  assign acked = (ack_phase_c == hold_phase);
+
+  // Holds and releases
+  // Every core reset raises a new hold in the cycle after it begins, also
+  // while an earlier hold or release is still on its way. A core reset that
+  // meets a word reset raises a hold too, since the write pointer is reset
+  // then. The core drops a hold once it is acknowledged outside a word reset,
+  // and discards, with the level shown as 0, while a hold stands or its
+  // release is not yet acknowledged. The hold 01 raised after the write side
+  // has cleared its step also gives the steps a known value after power-up.
   always_ff @(posedge clk_core) begin
-    if (core_rst && word_rst_c) begin
-      follow_hold    <= 1'b1;
-      follow_release <= 1'b0;
-    end else if (follow_hold) begin
-      if (follow_ack_c && !word_rst_c) begin
-        follow_hold    <= 1'b0;
-        follow_release <= 1'b1;
+    core_rst_q <= core_rst;
+    if (core_rst && !core_rst_q) begin
+      hold_phase <= raised_phase(hold_phase);
+    end else if (core_rst && word_rst_c) begin
+      if (hold) begin
+        hold_phase <= hold_phase;
+      end else if (ack_phase_c == 2'b00) begin
+        hold_phase <= 2'b01;
+      end else begin
+        hold_phase <= next_phase(hold_phase);
       end
-    end else if (follow_release) begin
-      if (!follow_ack_c) begin
-        follow_hold    <= core_rst;
-        follow_release <= 1'b0;
-      end
-    end else if (core_rst) begin
-      follow_hold <= 1'b1;
+    end else if (hold && acked && !word_rst_c) begin
+      hold_phase <= next_phase(hold_phase);
     end
   end
 
-  assign flush      = follow_hold || (follow_release && follow_ack_c);
+  assign flush      = hold || !acked;
   assign discard    = core_rst || word_rst_c || flush;
   assign wr_ptr_c   = gray_to_binary(wr_gray_c);
   assign fifo_level = flush ? 6'd0 : wr_ptr_c - rd_ptr;

@@ -64,8 +64,8 @@ reason = "each domain's synchronized reset reaches the other domains through a t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_in_fifo.rd_gray", "u_in_fifo.wr_gray", "u_reg_ring.count_request", "u_reg_ring.count_seen", "u_reg_ring.threshold_toggle",
-    "u_in_fifo.follow_hold", "u_in_fifo.follow_ack", "u_reg_ring.ring_rst_after"]
-reason = "FIFO pointers cross as Gray counts; the threshold and counter handshakes cross as toggles; the FIFO's hold after a core reset, its acknowledge and the ring's after-reset marking cross as single-bit levels"
+    "u_in_fifo.hold_phase", "u_in_fifo.ack_phase", "u_reg_ring.ring_rst_after"]
+reason = "FIFO pointers, and the FIFO's holds after a core reset and their acknowledges, cross as Gray counts; the threshold and counter handshakes cross as toggles; the ring's after-reset marking crosses as a single-bit level"
 
 # Held words read under a synchronized qualifier
 [[crossing]]

@@ -12,7 +12,7 @@ module fifo_reset_tb;
 
   localparam real WORD_PERIOD      = 1.286;
   parameter int   PHASES           = 48;
-  localparam int  MAX_WORDS        = 1 << 20;
+  localparam int  MAX_WORDS        = 1 << 21;
   localparam int  POWER_UP_CYCLES  = 48;
   localparam int  EVENT_CYCLE      = 130;
   localparam int  SHOWN_PER_TRIAL  = 3;
@@ -26,6 +26,19 @@ module fifo_reset_tb;
   localparam real CORE_LEAD [LEADS] = '{0.3, 0.75, 1.2, 1.65, 2.1, 2.55, 3.0};
   localparam real GAP [4]          = '{0.0, 10.0, 15.0, 20.0};
   localparam real WORD_LENGTH [2]  = '{4.0, 25.0};
+  localparam int  FIRST_LENGTHS    = 4;
+  localparam int  FIRST_LENGTH [FIRST_LENGTHS] = '{3, 4, 5, 6};
+  localparam int  CLOSE_GAPS       = 11;
+  localparam real CLOSE_GAP [CLOSE_GAPS] = '{1.0, 1.5, 2.0, 2.5, 3.0, 3.5, 4.0, 4.5, 5.0, 5.5, 6.0};
+  localparam int  OVERLAP_CORE_LENGTHS = 6;
+  localparam int  OVERLAP_CORE_LENGTH [OVERLAP_CORE_LENGTHS] = '{3, 4, 5, 6, 7, 8};
+  localparam real OVERLAP_WORD_LENGTH [2] = '{5.0, 20.0};
+  localparam int  OVERLAP_RISES    = 9;
+  localparam real OVERLAP_RISE [OVERLAP_RISES] = '{-15.0, -12.5, -10.0, -7.5, -5.0, -2.5, 0.0, 2.5, 5.0};
+  localparam int  LONG_LENGTHS     = 2;
+  localparam int  LONG_LENGTH [LONG_LENGTHS] = '{20, 30};
+  localparam int  LONG_STARTS      = 5;
+  localparam real LONG_START [LONG_STARTS] = '{2.0, 6.0, 10.0, 14.0, 18.0};
 
   // Kinds of failure, for the summary of each case
   localparam int OLD_WORD   = 0;
@@ -442,6 +455,138 @@ module fifo_reset_tb;
     drain();
   endtask
 
+  // Case 3: two core resets close together, the second of three cycles
+  // falling CLOSE_GAP core cycles after the first rises. With a word reset,
+  // that reset falls midway between the two core resets and lasts 4 ns. The
+  // first word kept after the second reset is counted from the second
+  // release.
+  int close_kept_min [2];
+  int close_kept_max [2];
+
+  task automatic close_resets_case(int phase, int length_index, int gap_index, bit with_word_reset);
+    int  cycles;
+    int  core_release_edge;
+    int  first_edge;
+    int  later_release_edge;
+
+    cycles = FIRST_LENGTH[length_index];
+    power_up(phase, 5 + (13 * phase + 3 * gap_index + length_index) % 31,
+             $sformatf("case 3, core resets of %0d and 3 cycles, the second falling %0.1f cycles after the first rises%s, phase %0d",
+                       cycles, CLOSE_GAP[gap_index], with_word_reset ? ", a word reset between them" : "", phase));
+
+    rst_core_n = 1'b0;
+    #(cycles * CORE_PERIOD);
+    rst_core_n = 1'b1;
+    fork
+      begin
+        #(CLOSE_GAP[gap_index] * CORE_PERIOD);
+        rst_core_n = 1'b0;
+        #(3 * CORE_PERIOD);
+        rst_core_n = 1'b1;
+      end
+      begin
+        if (with_word_reset) begin
+          #(CLOSE_GAP[gap_index] * CORE_PERIOD / 2);
+          rst_word_n = 1'b0;
+          #4.0;
+          rst_word_n = 1'b1;
+        end
+      end
+    join
+    @(negedge core_rst);
+    #0.001;
+    core_release_edge = word_edge;
+    later_release_edge = word_edge;
+    if (with_word_reset) begin
+      wait (word_rst === 1'b0);
+      #0.001;
+      later_release_edge = word_edge;
+    end
+
+    repeat (50) @(posedge clk_core);
+    if (stretch_first < 0) begin
+      fail(FIRST_WORD, "no word was read after the resets");
+    end else begin
+      first_edge = sample_edge[stretch_first] - (with_word_reset ? later_release_edge : core_release_edge);
+      close_kept_min[with_word_reset] = (first_edge < close_kept_min[with_word_reset]) ? first_edge :
+                                        close_kept_min[with_word_reset];
+      close_kept_max[with_word_reset] = (first_edge > close_kept_max[with_word_reset]) ? first_edge :
+                                        close_kept_max[with_word_reset];
+      // The interface gives edges 4 to 6 after a three-cycle reset's release
+      if (!with_word_reset && (first_edge < 4 || first_edge > 6)) begin
+        fail(FIRST_WORD, $sformatf("the first word kept after the second reset was sampled at clk_word edge %0d after its release, expected 4 to 6",
+                                   first_edge));
+      end
+    end
+    drain();
+  endtask
+
+  // Case 4: a core reset and a word reset that overlap or come close. The
+  // first word kept is counted from the later of the two releases.
+  int overlap_kept_min = 1000;
+  int overlap_kept_max = -1000;
+
+  task automatic overlap_measure(real word_start, real word_length, real core_start, int cycles);
+    int core_release_edge;
+    int word_release_edge;
+    int first_edge;
+
+    fork
+      begin
+        #(word_start);
+        rst_word_n = 1'b0;
+        #(word_length);
+        rst_word_n = 1'b1;
+        @(negedge word_rst);
+        #0.001;
+        word_release_edge = word_edge;
+      end
+      begin
+        #(core_start);
+        rst_core_n = 1'b0;
+        #(cycles * CORE_PERIOD);
+        rst_core_n = 1'b1;
+        @(negedge core_rst);
+        #0.001;
+        core_release_edge = word_edge;
+      end
+    join
+
+    repeat (50) @(posedge clk_core);
+    if (stretch_first < 0) begin
+      fail(FIRST_WORD, "no word was read after the resets");
+    end else begin
+      first_edge = sample_edge[stretch_first] -
+                   ((core_release_edge > word_release_edge) ? core_release_edge : word_release_edge);
+      overlap_kept_min = (first_edge < overlap_kept_min) ? first_edge : overlap_kept_min;
+      overlap_kept_max = (first_edge > overlap_kept_max) ? first_edge : overlap_kept_max;
+    end
+    drain();
+  endtask
+
+  // Core pin rising OVERLAP_RISE ns after the word pin
+  task automatic overlap_case(int phase, int word_index, int length_index, int rise_index);
+    real word_start;
+    real core_start;
+
+    power_up(phase, 5 + (17 * phase + 5 * rise_index + length_index + word_index) % 31,
+             $sformatf("case 4, word reset of %0.0f ns, core reset of %0d cycles rising %0.1f ns after it, phase %0d",
+                       OVERLAP_WORD_LENGTH[word_index], OVERLAP_CORE_LENGTH[length_index], OVERLAP_RISE[rise_index],
+                       phase));
+    word_start = 20.0;
+    core_start = word_start + OVERLAP_WORD_LENGTH[word_index] + OVERLAP_RISE[rise_index] -
+                 OVERLAP_CORE_LENGTH[length_index] * CORE_PERIOD;
+    overlap_measure(word_start, OVERLAP_WORD_LENGTH[word_index], core_start, OVERLAP_CORE_LENGTH[length_index]);
+  endtask
+
+  // Long core reset with a word reset starting LONG_START ns after it
+  task automatic long_overlap_case(int phase, int word_index, int length_index, int start_index);
+    power_up(phase, 5 + (19 * phase + 3 * start_index + length_index + word_index) % 31,
+             $sformatf("case 4, core reset of %0d cycles, word reset of %0.0f ns from %0.1f ns after it falls, phase %0d",
+                       LONG_LENGTH[length_index], OVERLAP_WORD_LENGTH[word_index], LONG_START[start_index], phase));
+    overlap_measure(LONG_START[start_index], OVERLAP_WORD_LENGTH[word_index], 0.0, LONG_LENGTH[length_index]);
+  endtask
+
   // Trials and phases that failed, by case
   string failed;
   int    failed_count;
@@ -536,6 +681,41 @@ module fifo_reset_tb;
       end
       report($sformatf("word reset of %0.1f ns", WORD_LENGTH[length]));
     end
+
+    for (int with_word = 0; with_word < 2; with_word++) begin
+      close_kept_min[with_word] = 1000;
+      close_kept_max[with_word] = -1;
+      for (int length = 0; length < FIRST_LENGTHS; length++) begin
+        for (int gap = 0; gap < CLOSE_GAPS; gap++) begin
+          for (int phase = 0; phase < PHASES; phase++) begin
+            close_resets_case(phase, length, gap, with_word[0]);
+            note_trial(phase);
+          end
+        end
+        report($sformatf("case 3, core resets of %0d and 3 cycles%s", FIRST_LENGTH[length],
+                         with_word ? ", a word reset between them" : ""));
+      end
+    end
+
+    for (int word = 0; word < 2; word++) begin
+      for (int length = 0; length < OVERLAP_CORE_LENGTHS; length++) begin
+        for (int rise = 0; rise < OVERLAP_RISES; rise++) begin
+          for (int phase = 0; phase < PHASES; phase += 2) begin
+            overlap_case(phase, word, length, rise);
+            note_trial(phase);
+          end
+        end
+      end
+      for (int length = 0; length < LONG_LENGTHS; length++) begin
+        for (int start = 0; start < LONG_STARTS; start++) begin
+          for (int phase = 0; phase < PHASES; phase += 2) begin
+            long_overlap_case(phase, word, length, start);
+            note_trial(phase);
+          end
+        end
+      end
+      report($sformatf("case 4, word reset of %0.0f ns with core resets", OVERLAP_WORD_LENGTH[word]));
+    end
     clocks_on = 1'b0;
 
     // First kept word after a core reset alone, edge 1 being the first
@@ -561,6 +741,12 @@ module fifo_reset_tb;
     $display("FIGURE %s: first word kept after a core reset is sampled at clk_word edge (1 = first after the core's reset synchronizer releases), earliest to latest over %0d phases and %0d release points: %s",
              grade, PHASES, RELEASES, figure);
 
+    $display("FIGURE %s: first word kept after two close core resets, the second of 3 cycles, is sampled at clk_word edge %0d to %0d after the second release",
+             grade, close_kept_min[0], close_kept_max[0]);
+    $display("FIGURE %s: with a word reset between the two, at clk_word edge %0d to %0d after the later release",
+             grade, close_kept_min[1], close_kept_max[1]);
+    $display("FIGURE %s: first word kept after a core reset and a word reset that overlap or come close is sampled at clk_word edge %0d to %0d after the later release",
+             grade, overlap_kept_min, overlap_kept_max);
     $display("fifo_reset_tb: case 2 without a gap: first word kept sampled %0.3f to %0.3f ns after both resets ended",
              first_after_both_min, first_after_both_max);
     $display("fifo_reset_tb: %0d words sampled, %0d read, %0d errors", sampled, reads, errors);
@@ -574,7 +760,7 @@ module fifo_reset_tb;
   end
 
   initial begin
-    #5000000;
+    #10000000;
     $fatal(1, "fifo_reset_tb: time-out");
   end
 
