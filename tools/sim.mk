@@ -93,15 +93,16 @@ endef
 
 .PHONY: unit unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy \
     unit-count-copy-early unit-count-copy-before unit-count-copy-dirty-stuck unit-delay-checks unit-front-counts-frames \
-    unit-front-run-kept unit-front-lock-frame unit-fifo-reset unit-fifo-reset-before
+    unit-front-run-kept unit-front-lock-frame unit-fifo-reset unit-fifo-reset-before unit-fifo-reset-close-before
 
 unit: unit-decoder unit-front unit-front-8 unit-front-counts-frames unit-front-run-kept unit-front-lock-frame unit-back unit-back-counters-stop unit-count-copy \
-    unit-count-copy-early unit-count-copy-before unit-count-copy-dirty-stuck unit-delay-checks unit-fifo-reset unit-fifo-reset-before
+    unit-count-copy-early unit-count-copy-before unit-count-copy-dirty-stuck unit-delay-checks unit-fifo-reset unit-fifo-reset-before \
+    unit-fifo-reset-close-before
 
 unit-decoder unit-front unit-front-8 unit-back unit-back-counters-stop unit-count-copy unit-count-copy-early \
     unit-count-copy-before unit-count-copy-dirty-stuck unit-delay-checks unit-front-counts-frames unit-front-run-kept \
     unit-front-lock-frame unit-fifo-reset \
-    unit-fifo-reset-before bench-four-state bench-power-broken: $(CELL_MODEL_LVT)
+    unit-fifo-reset-before unit-fifo-reset-close-before bench-four-state bench-power-broken: $(CELL_MODEL_LVT)
 
 unit-decoder:
 	$(call unit_bench,unit_decoder,decoder_tb,$(UNIT_DECODER_FILES),)
@@ -200,6 +201,26 @@ unit-fifo-reset-before:
 	        done; \
 	    done; \
 	    grep -h -e '^fifo_reset_tb: clk_core' -e '^fifo_reset_tb: case .*failed' $(SIM_DIR)/unit_fifo_reset_before_$$grade/four_state.log; \
+	done
+
+# The same bench against release 1.7's FIFO, whose single-bit hold lets a
+# core reset close behind another go without a hold of its own. Case 3 must
+# fail in both simulators at both grades.
+BEFORE_RENEW_DIR = $(SIM_DIR)/unit_fifo_reset_close_before
+BEFORE_RENEW_FILES = $(subst $(UNIT_SRC)/rtl/in_fifo.sv,$(BEFORE_RENEW_DIR)/in_fifo.sv,$(UNIT_FIFO_RESET_FILES))
+
+unit-fifo-reset-close-before:
+	@mkdir -p $(BEFORE_RENEW_DIR)
+	patch -s -o $$(realpath $(BEFORE_RENEW_DIR))/in_fifo.sv $(UNIT_SRC)/rtl/in_fifo.sv \
+	    $(UNIT_SRC)/tests/cases/in_fifo_before_renew.patch
+	$(call unit_bench_fails,unit_fifo_reset_close_before_855,fifo_reset_tb,$(BEFORE_RENEW_FILES),,case 3. core resets,)
+	$(call unit_bench_fails,unit_fifo_reset_close_before_1010,fifo_reset_tb,$(BEFORE_RENEW_FILES),,case 3. core resets,DSFEC_GRADE_1010)
+	@for grade in 855 1010; do \
+	    for log in four_state two_state; do \
+	        grep -Eq "(ERROR|%Error).*case 3, core resets.*from before the reset was read" $(SIM_DIR)/unit_fifo_reset_close_before_$$grade/$$log.log \
+	            || { echo "unit_fifo_reset_close_before: no word of the second reset read in the $$log run at grade $$grade"; exit 1; }; \
+	    done; \
+	    grep -h -e '^fifo_reset_tb: clk_core' -e '^fifo_reset_tb: case 3.*failed' $(SIM_DIR)/unit_fifo_reset_close_before_$$grade/four_state.log; \
 	done
 
 # The run cases against delineation that counts every differing frame, as
