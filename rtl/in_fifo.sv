@@ -95,14 +95,11 @@ module in_fifo (
   // that was sent before a pointer reset. The core raises the hold one cycle
   // after its reset begins, so a new core reset seen here names the hold
   // raised from the step seen one edge before. A release is acknowledged
-  // once the write side no longer sees the core's reset. Both sides' steps
-  // are cleared while the two domains are in reset together.
+  // once the write side no longer sees the core's reset.
   always_ff @(posedge clk_word) begin
     core_rst_w_q   <= core_rst_w;
     hold_phase_w_q <= hold_phase_w;
-    if (word_rst && core_rst_w) begin
-      ack_phase <= 2'b00;
-    end else if (core_rst_w && !core_rst_w_q && !word_rst) begin
+    if (core_rst_w && !core_rst_w_q && !word_rst) begin
       ack_phase <= raised_phase(hold_phase_w_q);
     end else if (hold_w ? !word_rst : !core_rst_w) begin
       ack_phase <= hold_phase_w;
@@ -192,8 +189,8 @@ module in_fifo (
   // meets a word reset raises a hold too, since the write pointer is reset
   // then. The core drops a hold once it is acknowledged outside a word reset,
   // and discards, with the level shown as 0, while a hold stands or its
-  // release is not yet acknowledged. The hold 01 raised after the write side
-  // has cleared its step also gives the steps a known value after power-up.
+  // release is not yet acknowledged. The hold that a word reset meets is
+  // written out step by step, so the steps get a known value at power-up.
   always_ff @(posedge clk_core) begin
     core_rst_q <= core_rst;
     if (core_rst && !core_rst_q) begin
@@ -201,10 +198,10 @@ module in_fifo (
     end else if (core_rst && word_rst_c) begin
       if (hold) begin
         hold_phase <= hold_phase;
-      end else if (ack_phase_c == 2'b00) begin
-        hold_phase <= 2'b01;
+      end else if (hold_phase == 2'b11) begin
+        hold_phase <= 2'b10;
       end else begin
-        hold_phase <= next_phase(hold_phase);
+        hold_phase <= 2'b01;
       end
     end else if (hold && acked && !word_rst_c) begin
       hold_phase <= next_phase(hold_phase);
