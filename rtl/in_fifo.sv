@@ -95,11 +95,16 @@ module in_fifo (
   // that was sent before a pointer reset. The core raises the hold one cycle
   // after its reset begins, so a new core reset seen here names the hold
   // raised from the step seen one edge before. A release is acknowledged
-  // once the write side no longer sees the core's reset.
+  // once the write side no longer sees the core's reset. While both domains
+  // are in reset the core holds 01, and the write side clears its step to
+  // 00, which gives it a known value at power-up and matches no step that
+  // the core can be in.
   always_ff @(posedge clk_word) begin
     core_rst_w_q   <= core_rst_w;
     hold_phase_w_q <= hold_phase_w;
-    if (core_rst_w && !core_rst_w_q && !word_rst) begin
+    if (word_rst && core_rst_w && hold_phase_w == 2'b01) begin
+      ack_phase <= 2'b00;
+    end else if (core_rst_w && !core_rst_w_q && !word_rst) begin
       ack_phase <= raised_phase(hold_phase_w_q);
     end else if (hold_w ? !word_rst : !core_rst_w) begin
       ack_phase <= hold_phase_w;
@@ -185,24 +190,20 @@ module in_fifo (
 
   // Holds and releases
   // Every core reset raises a new hold in the cycle after it begins, also
-  // while an earlier hold or release is still on its way. A core reset that
-  // meets a word reset raises a hold too, since the write pointer is reset
-  // then. The core drops a hold once it is acknowledged outside a word reset,
-  // and discards, with the level shown as 0, while a hold stands or its
-  // release is not yet acknowledged. The hold that a word reset meets is
-  // written out step by step, so the steps get a known value at power-up.
+  // while an earlier hold or release is still on its way. While a core reset
+  // meets a word reset the hold is 01, since the write pointer is reset
+  // then. That also gives the steps a known value at power-up, and an
+  // acknowledge of an earlier 01 that stands through the word reset is safe
+  // to take, since the write side has stayed blocked since it was sent. The
+  // core drops a hold once it is acknowledged outside a word reset, and
+  // discards, with the level shown as 0, while a hold stands or its release
+  // is not yet acknowledged.
   always_ff @(posedge clk_core) begin
     core_rst_q <= core_rst;
-    if (core_rst && !core_rst_q) begin
+    if (core_rst && word_rst_c) begin
+      hold_phase <= 2'b01;
+    end else if (core_rst && !core_rst_q) begin
       hold_phase <= raised_phase(hold_phase);
-    end else if (core_rst && word_rst_c) begin
-      if (hold) begin
-        hold_phase <= hold_phase;
-      end else if (hold_phase == 2'b11) begin
-        hold_phase <= 2'b10;
-      end else begin
-        hold_phase <= 2'b01;
-      end
     end else if (hold && acked && !word_rst_c) begin
       hold_phase <= next_phase(hold_phase);
     end
