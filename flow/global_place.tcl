@@ -226,7 +226,21 @@ foreach bterm [$block getBTerms] {
 }
 puts [format "pins: every port buffer fixed within %.2f um of its pin" $farthest]
 
+# The scan_en tree is built below, so the repairs of timing-driven placement
+# must not buffer its trunk. They once strung inverters on it, which the tree
+# step cannot take out.
+set scan_enable_trunk {}
+foreach iterm [[$block findInst scan_en_port] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set scan_enable_trunk [$iterm getNet]
+    }
+}
+if {$scan_enable_trunk eq {}} {
+    error "the scan_en port buffer drives no net"
+}
+$scan_enable_trunk setDoNotTouch 1
 global_placement -timing_driven -density $placement_density
+$scan_enable_trunk setDoNotTouch 0
 
 # scan_en tree
 # The placer's repair strings the scan enable pins on chains of up to 13
