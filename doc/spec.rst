@@ -337,12 +337,13 @@ Suppose a lane matches in the window of raw words r to r + 2, and raw word
 r + 2 was removed in cycle c. Raw words r + 3 to r + 5 (the rest of the PSBd)
 are then removed as in HUNT, one in each cycle with a nonzero level, and raw
 word r + 6 is the first raw word of codeword 0. If the superframe counter
-structure passes its check, codeword 0's burst starts in the first cycle
-that is at least c + 8, in which raw words up to r + 5 have been removed and
-the remaining level is at least S. Otherwise delineation stays in HUNT and
-goes on reading. A lane matches only in a window of three raw words that
-HUNT has removed while searching, so after a burst, a return to HUNT or a
-failed check the window fills again before a match.
+structure passes its check, codeword 0's burst starts in the cycle after the
+first cycle that is at least c + 8 in which raw words up to r + 5 have been
+removed and the remaining level is at least S, so no earlier than c + 9.
+Otherwise delineation stays in HUNT and goes on reading. A lane matches only
+in a window of three raw words that HUNT has removed while searching, so
+after a burst, a return to HUNT or a failed check the window fills again
+before a match.
 
 If the level drops to 0 before a codeword burst has removed its last word
 (``dsp_valid`` low, or a word reset), the codeword is dropped. Its slot ends
@@ -378,9 +379,9 @@ codeword):
        hands nothing over
    * - b + 5
      - ``era_drop`` gives the slot back to the delay line
-   * - b + 13
-     - earliest start of the next codeword burst, by the c + 8 rule of
-       acquisition
+   * - b + 14
+     - earliest start of the next codeword burst, by the rule of
+       acquisition with c = b + 5
 
 We drop the codeword rather than finish its slot with zero words to keep the
 FIFO from filling up. With a word reset early in a burst and a PSync in the
@@ -491,9 +492,8 @@ more than the read needs, so a word clock that runs a little slow or a word
 that the synchronizer shows one edge late cannot make the burst run dry.
 The faster grade takes the least level that leaves the same 4 words, which
 is S = 18. A higher level only holds more words in the FIFO and adds to the
-delay from ``dsp_data``. Acquisition follows the same level, so codeword 0
-starts in the first cycle at least c + 8 in which the remaining level is at
-least S.
+delay from ``dsp_data``. Codeword 0 after an acquisition waits for the same
+level.
 
 The FIFO peaks in the PSBd after the shortened codeword. That codeword
 removes 40 words, but the next codeword burst waits for the end of its
