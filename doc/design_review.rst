@@ -47,7 +47,9 @@ step. The grade's layout (run r16) added V-4 to V-6, found by reading the
 record of the first step and the reports of the routed block. Two faults of
 the FIFO's reset handling, seen at the ports in simulations of short core
 resets after release 1.6, added V-7 and V-8, and a reading of the ring
-toggles for the same pattern added V-9 (release 1.7, run r17).
+toggles for the same pattern added V-9 (release 1.7, run r17). A second
+core reset close behind a first, seen at the ports after release 1.7, added
+V-10 (release 1.8, run r18).
 The result column gives the state at the commit that last changed this
 table; every bench run named there passes in the sign-off's runner at that
 commit.
@@ -608,8 +610,8 @@ commit.
        word and the next one was acquired.
      - serious
      - A core reset raises a hold to the write side, which blocks writes
-       and acknowledges; the core keeps discarding until the acknowledge
-       has come and gone. Writes resume at the third ``clk_word`` edge after
+       and acknowledges; the core keeps discarding until the hold and its
+       release are acknowledged. Writes resume at the third ``clk_word`` edge after
        the core's release for resets of six cycles or more, later for
        shorter ones (interface).
      - ``make unit-fifo-reset`` (case 1, 48 phases, 3 to 20 cycles, both
@@ -624,9 +626,9 @@ commit.
        are read twice and one is dropped, and codeword 0 leaves late.
      - serious
      - The write pointer resets only while the write side is blocked by
-       the core, and the core's hold and acknowledge cover the reset; the
-       acknowledge stays low during a word reset, so the core waits for the
-       word reset to end.
+       the core, and the core's hold and acknowledge cover the reset; a
+       hold is acknowledged only outside a word reset, so the core waits for
+       the word reset to end.
      - ``make unit-fifo-reset`` (case 2, core resets of 3 to 5 cycles ending
        0.3 to 3 ns before the word reset, 48 phases, both grades) and
        ``unit-fifo-reset-before``, run r17
@@ -652,3 +654,23 @@ commit.
        apart) and ``unit-count-copy-before`` (fails on the ring before the
        mend), run r17
      - pass (r17)
+   * - V-10
+     - A three-cycle core reset that begins and ends while the core waits
+       for the last acknowledge to fall raises no hold. The write side has
+       a gap between the end of the old hold and the new reset's in-reset
+       flag, writes a word sampled during the new reset, and that word
+       reaches the core after it has stopped discarding. Delineation locked
+       on a PSync spliced from such a word and the frame's second word.
+     - serious
+     - The holds are numbered by a 2-bit Gray step that the write side
+       sends back, so every core reset raises a hold of its own at once,
+       also while the last hold or release is on its way. The write side
+       acknowledges a new reset's hold as soon as its in-reset flag rises,
+       so the first word after it comes at the same edges as after a lone
+       reset.
+     - ``make unit-fifo-reset`` (case 3, first resets of 3 to 6 cycles, the
+       second of 3 cycles falling 1 to 6 cycles after the first rises, also
+       with a word reset between them, 48 phases, both grades) and
+       ``unit-fifo-reset-close-before`` (fails on release 1.7's FIFO), run
+       r18
+     - pass (r18)

@@ -367,11 +367,15 @@ A ring reset alone also sets the core's thresholds to the defaults within
 40 ns after ``rst_ring_n`` falls, and they stay there until the next update
 reaches the core.
 
-This describes release 1.7, which is release 1.6 with the reset handling
-of the input FIFO and the ring toggles mended. It differs from release 1.6
-at the ports only in when writes resume after a core reset of fewer than
-six cycles and when the counter copy lands after a ring reset (both given
-above). Release 1.6 adds the 1010.88 MHz grade. Its
+This describes release 1.8, which is release 1.7 with the input FIFO's
+holds numbered so that every core reset has one of its own. It differs from
+release 1.7 at the ports only after a core reset that begins close behind
+another, whose words are now dropped, and in when writes resume after such
+a reset or after a core reset that meets a word reset (given above). Release 1.7 is release
+1.6 with the reset handling of the input FIFO and the ring toggles mended.
+It differs from release 1.6 at the ports only in when writes resume after a
+core reset of fewer than six cycles and when the counter copy lands after a
+ring reset (both given above). Release 1.6 adds the 1010.88 MHz grade. Its
 855.36 MHz grade is release 1.5 at the ports and registers. The faster
 grade differs only in the burst start level and in the cycle at which a
 status acts on delineation, and so in when codewords start and when
@@ -449,4 +453,8 @@ one sampled at the third ``clk_word`` edge after the core's release. A
 shorter core reset ends before the write side's acknowledge of it has
 returned, so writes resume later: the first word written is sampled at the
 third or fourth edge after the release of a five-cycle reset, the third to
-fifth after four cycles and the fourth to sixth after three.
+fifth after four cycles and the fourth to sixth after three. This holds for
+a core reset that begins soon after another too. When a core reset and a
+word reset overlap, or a word reset begins before the first word after a
+core reset is written, the first word written is sampled up to the seventh
+``clk_word`` edge after the later of the two releases.

@@ -714,16 +714,25 @@ sends a synchronized in-reset flag to the domains that need it.
        counters clears. Decoding goes on.
 
 While the core discards, its read pointer copies the synchronized write
-pointer. A core reset raises a hold to the write side, which blocks writes
-while it sees the core's reset or the hold and acknowledges the block once
-it is out of word reset. The write pointer is reset only while the write
-side is both in word reset and blocked. The core drops the hold when the
-acknowledge arrives and its own reset is over, and goes on discarding, with
-the level shown as 0, until the acknowledge has fallen. Every word written
-before the block and every write-pointer reset has then crossed, and the
-first word written after the reset lands in an empty FIFO. A new hold is
-raised only after the last acknowledge has fallen, so an old acknowledge is
-never taken for a new one.
+pointer. Each core reset raises a hold of its own to the write side, which
+blocks writes while it sees the core's reset or a hold. The holds are
+numbered by a 2-bit Gray count (00, 01, 11, 10), in which 01 and 10 are
+holds and 00 and 11 their releases, and the write side acknowledges by
+sending back the step that it has acted on. A hold is acknowledged once the
+write side is blocked and out of word reset, and a release once the write
+side no longer sees the core's reset. The core raises the next hold in the
+cycle after its reset begins, even while an earlier hold or release is
+still on its way. It drops a hold when the hold's acknowledge arrives
+outside a word reset, and goes on discarding, with the level shown as 0,
+until the release is acknowledged. Every word written before the block and
+every write-pointer reset has then crossed, and the first word written after
+the reset lands in an empty FIFO. The write side acknowledges the hold of a
+new core reset as soon as its in-reset flag rises, so a core reset close
+behind another is handled as one alone. While a core reset meets a word
+reset, the core holds 01, since the write pointer is reset only while the
+write side is both in word reset and blocked, and the write side clears its
+step to 00 once it sees that hold. This gives both steps a known value at
+power-up.
 
 The handshake toggles between the core and the ring reset only while both
 of their domains are in reset. A toggle can reset just as its own side hears
@@ -770,8 +779,9 @@ Crossings
    * - Counter copy from the core to the ring
      - request toggle and acknowledge toggle through two-flop synchronizers,
        held counter word qualified by the request
-   * - In-reset flags, the FIFO's hold and acknowledge, the end of the
-       ring's after-reset following
+   * - FIFO hold and acknowledge
+     - 2-bit Gray steps through two-flop synchronizers
+   * - In-reset flags, the end of the ring's after-reset following
      - two-flop synchronizers
 
 During and after a reset of either side, each handshake's seen flop takes
@@ -1197,10 +1207,21 @@ above at its worst phase. The top level keeps 1.0% up to the block's pins.
 Releases
 ========
 
+Release 1.8
+-----------
+
+This specification describes release 1.8, which numbers the input FIFO's
+holds so that every core reset has a hold of its own, also one that begins
+while the hold or release of the last is still on its way (see Clocks and
+resets). No word sampled during either of two close core resets reaches
+delineation, and writes after a lone core reset resume at the same edges as
+in release 1.7. The block is laid out anew at 0.98923 ns with release 1.7's
+flow, floorplan and abstract.
+
 Release 1.7
 -----------
 
-This specification describes release 1.7, which mends the reset handling of
+Release 1.7 mends the reset handling of
 the input FIFO and of the ring's handshake toggles in both grades (see Clocks
 and resets). No word written before a core reset's end reaches delineation,
 and a write-pointer reset always crosses before the core reads again. Writes
@@ -1213,8 +1234,8 @@ Release 1.6
 
 Release 1.6 adds the 1010.88 MHz speed grade for an SoC that clocks the core
 at 6.5 times the 155.52 MHz reference. Its 855.36 MHz grade is release 1.5's
-RTL with release 1.7's reset mend, which an equivalence proof against
-release 1.5's sources with the mended FIFO and ring files shows (``make
+RTL with the reset mends of releases 1.7 and 1.8, which an equivalence proof
+against release 1.5's sources with the mended FIFO and ring files shows (``make
 equiv-grade``). The
 faster grade changes the burst start level from 9 to 18 and takes a
 codeword's status into the sync rules 4 cycles later (see Speed grades).
