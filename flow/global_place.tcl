@@ -230,9 +230,14 @@ puts [format "pins: every port buffer fixed within %.2f um of its pin" $farthest
 # must not buffer its trunk. They once strung inverters on it, which the tree
 # step cannot take out.
 set scan_enable_trunk {}
-foreach iterm [[$block findInst scan_en_port] getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set scan_enable_trunk [$iterm getNet]
+foreach port_iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    if {![$port_iterm isInputSignal]} {
+        continue
+    }
+    foreach iterm [[$port_iterm getInst] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set scan_enable_trunk [$iterm getNet]
+        }
     }
 }
 if {$scan_enable_trunk eq {}} {
