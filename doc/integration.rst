@@ -8,14 +8,16 @@ framing sublayer on the east edge, joins the register ring on the north edge
 and has its clock, reset and scan pins on the south edge. These notes are for
 the engineer who places it in the SoC.
 
-These notes cover release 1.7, the 1010.88 MHz speed grade, laid out from
+These notes cover release 1.8, the 1010.88 MHz speed grade, laid out from
 RTL at a ``clk_core`` period of 0.98923 ns. The top sees release 1.3's
 abstract: the outline, the pin order and every pin's layer, shape and
 place, the grid, the M7 stripes and the M8/M9 mesh are unchanged, so a top
-built around release 1.3, 1.4, 1.5 or 1.6 takes it as it stands. The clock
-trees, the placement and the timing models are new. Figures come from run
-r17 (see ``runs/``). Release 1.5, the 855.36 MHz grade, builds from commit
-7ce5233, and its figures are those of run r14.
+built around release 1.3, 1.4, 1.5, 1.6 or 1.7 takes it as it stands. The
+clock trees, the placement and the timing models are new. Figures come
+from run r18 (see ``runs/``), the sign-off of the development build of
+this layout, and the README gives the result of the sign-off from a clean
+checkout. Release 1.5, the 855.36 MHz grade, builds from commit 7ce5233,
+and its figures are those of run r14.
 
 Speed grades
 ============
@@ -31,7 +33,7 @@ later (the specification, Speed grades). The delay from ``dsp_data`` to
 
    * - Figure
      - 855.36 MHz (release 1.5)
-     - 1010.88 MHz (release 1.7)
+     - 1010.88 MHz (release 1.8)
    * - ``clk_core`` period
      - 1.16909 ns
      - 0.98923 ns
@@ -49,7 +51,7 @@ later (the specification, Speed grades). The delay from ``dsp_data`` to
      - 21 / 24
    * - Power budget on the workload at TT (``power_mw``)
      - 34.0 mW (31.573 mW measured)
-     - 35.0 mW (32.093 mW measured)
+     - 35.0 mW (32.122 mW measured)
    * - Abstract
      - release 1.3's
      - release 1.3's
@@ -66,8 +68,8 @@ same delay on each codeword it checks (``FIGURE pin_delay_min_ns`` and
 Power
 -----
 
-On the sustained workload at TT the sign-off reads 32.093 mW, of which the
-logic takes 11.198 mW. Release 1.5's logic at 855.36 MHz was 10.680 mW, or
+On the sustained workload at TT the sign-off reads 32.122 mW, of which the
+logic takes 11.226 mW. Release 1.5's logic at 855.36 MHz was 10.680 mW, or
 12.62 mW scaled to the new clock, so the faster clock's cells cost less
 than the clock's own increase. The power report (``views/dsfec_power.rst``)
 splits the figure by unit and group and sets each unit beside release
@@ -80,14 +82,14 @@ splits the figure by unit and group and sets each unit beside release
      - Budget for the top
      - Kit model on the workload
    * - Logic (cells, clock tree, leakage)
-     - 11.20
-     - 11.20
+     - 11.23
+     - 11.23
    * - Eight macros
      - 16.00 (2 mW each, the sign-off's allowance)
      - 4.90 (clock pins, leakage)
    * - Total
-     - 27.20
-     - 16.09
+     - 27.23
+     - 16.12
 
 The budget takes each macro at the specification's 2 mW, which holds at one
 access per cycle at 855.36 MHz; at 1010.88 MHz one access per cycle draws
@@ -96,7 +98,7 @@ figure rests on a Liberty view that charges 1.345 pJ on every clock edge
 whatever the chip enable, and the gated clocks follow the line's words, not
 the core clock, so the macros' model power hardly changes with the grade.
 The sign-off's ``power_mw`` adds the 16 mW allowance to the kit model's
-figure, which is how it reads 32.093 mW.
+figure, which is how it reads 32.122 mW.
 
 Views
 =====
@@ -165,7 +167,7 @@ Clocks
 
 The three clocks are asynchronous to each other. The top must balance its
 own tree to the block's insertion delay. The table gives the mean clock
-arrival at the block's registers from its clock pin in the sign-off of r17,
+arrival at the block's registers from its clock pin in the sign-off of r18,
 with the 5% on-chip variation and the ``BUFx2`` driver at the pin. The
 timing models give the same insertion as minimum and maximum clock tree
 paths by input transition, without the variation.
@@ -180,31 +182,31 @@ paths by input transition, without the variation.
      - FF
    * - ``clk_core``
      - 0.98923 ns
-     - 201.5 ps
-     - 146.3 ps
-     - 115.6 ps
+     - 192.4 ps
+     - 142.3 ps
+     - 114.3 ps
    * - ``clk_word``
      - 1.28600 ns
-     - 152.8 ps
-     - 113.6 ps
-     - 91.6 ps
+     - 157.1 ps
+     - 115.9 ps
+     - 93.2 ps
    * - ``clk_ring``
      - 10 ns
-     - 76.4 ps
-     - 55.0 ps
-     - 43.5 ps
+     - 68.7 ps
+     - 50.0 ps
+     - 39.6 ps
 
 The flow's own report of the same layout gives a skew (latest less
-earliest register) of 17.0 ps on ``clk_core`` at SS and 15.4 ps at FF,
-13.8 ps on ``clk_word`` and 1.9 ps on ``clk_ring``, and the sign-off's
-largest offset of a port register from its clock's mean is 10.3 ps.
-``clk_core`` arrives about 3 ps later than in release 1.6 (198.4 ps at
+earliest register) of 18.3 ps on ``clk_core`` at SS and 17.6 ps at FF,
+10.7 ps on ``clk_word`` and 2.1 ps on ``clk_ring``, and the sign-off's
+largest offset of a port register from its clock's mean is 10.9 ps.
+``clk_core`` arrives about 9 ps earlier than in release 1.7 (201.5 ps at
 SS). The tree was built anew on the new placement, and the top must
 balance to the new figures.
 
 ``clk_core`` enters the south edge at x = 77.00 um, as in release 1.3. The
 eight SRAMs hang on the register tree, each behind its own clock gate and
-buffer, and are clocked within 12.6 ps at SS and 8.8 ps at FF of the
+buffer, and are clocked within 14.3 ps at SS and 12.2 ps at FF of the
 registers that launch their inputs and capture their read data. In
 ``shift`` all three clocks run at 100 MHz from the tester, and every gate
 is open. The spare flops are sinks of their domain's tree, so a change that
@@ -224,11 +226,17 @@ After that, any reset may be asserted alone. The specification's section on
 clocks and resets gives what a reset of one domain alone does and what
 happens when the power-up rule is broken.
 
-Release 1.7 mends the reset handling of the input FIFO and the ring's
-handshake toggles, and differs from release 1.6 at the pins only after a
-reset. After a core reset of fewer than six core cycles writes resume
-later, and after a ring reset the counter copy lands one ring edge later.
-The interface document gives the edges of both.
+Release 1.8 differs from release 1.7 at the pins only after core resets.
+A core reset that begins close behind another is handled as one alone, so
+no word sampled during either reset reaches delineation and writes resume
+at the same edges as after a single reset. When a core reset and a word
+reset overlap, or the word reset begins before the first word after the
+core reset is written, the first word written is sampled up to the seventh
+``clk_word`` edge after the later of the two releases. Release 1.7 differed
+from release 1.6 after a core reset of fewer than six core cycles, after
+which writes resume later, and after a ring reset, after which the counter
+copy lands one ring edge later. The interface document gives the edges of
+each case.
 
 The timing models carry setup and hold arcs on ``rst_core_n``,
 ``rst_word_n`` and ``rst_ring_n``, because the model leaves out the block's
@@ -328,22 +336,21 @@ flow's own settings (the kit's values for M1 to M7 and vias, 8.4 and
      - ``VDD``
      - ``VSS``
    * - Pins held at the supply over their length
-     - 5.8 mV, 0.92%
-     - 11.9 mV, 1.88%
+     - 5.4 mV, 0.86%
+     - 8.7 mV, 1.37%
    * - Pad straps every 20 um, worst phase (the budget)
      - 7.8 mV, 1.23%
-     - 12.1 mV, 1.92%
+     - 9.5 mV, 1.50%
    * - Pin ends alone
-     - 5.00%
-     - 5.27%
+     - 4.99%
+     - 5.26%
 
-Against the 3%, the budget row leaves 1.77% on ``VDD`` and 1.08% on ``VSS``
-for the top, which is given 1.0%. Release 1.6 read 1.23% and 1.50%. The
-worst point on ``VDD`` is the macro ``u_dl[0].hi``, whose current the
-analysis puts on one node near the macro's middle, and the worst standard
-cell on ``VDD`` reads 0.94%. The worst point on ``VSS`` is a ``clk_core``
-tree buffer at (91.8, 53.5) um, which reads 1.88% even with every pin held
-at the supply.
+Against the 3%, the budget row leaves 1.77% on ``VDD`` and 1.50% on ``VSS``
+for the top, which is given 1.0%. Release 1.7 read 1.23% and 1.92%. The
+worst points are the macros of the upper halves (``u_dl[0].hi`` on
+``VDD``, ``u_dl[3].hi`` on ``VSS``), whose current the analysis puts on one
+node near each macro's middle, and the worst standard cells read 0.71% and
+1.40%.
 
 The IR report was run on a case whose drop is worked out by hand: one
 0.4 um M9 strap a rail, one inverter at a fixed 0.015 mW, a single-cut
@@ -352,13 +359,13 @@ figures match the hand figures within 1% and half its last digit, and with
 M9's resistance doubled the far-feed figures miss by 4.2 mV, as they
 should. The report therefore stays the budget figure.
 
-The sign-off's own drop check reads a lower figure, 5.8 mV (0.83%) on the
+The sign-off's own drop check reads a lower figure, 7.8 mV (1.12%) on the
 worse rail. It feeds every M9 pin over its whole length at TT (0.70 V),
 takes the layer resistances from the kit, and loads each macro with its
 Liberty power plus the 2 mW (2.56 to 2.66 mW a macro now that the macros'
 clocks are gated, 20.9 mW in all). The IR report repeats that load at TT
 with its own resistances, with 2.364 mW in place of the 2 mW (23.8 mW in
-all), and reads 6.5 mV (0.93%) on ``VDD`` and 13.4 mV (1.92%) on ``VSS``.
+all), and reads 6.2 mV (0.89%) on ``VDD`` and 9.7 mV (1.39%) on ``VSS``.
 That
 difference is listed and not explained further. The analysis behind the
 report spreads a macro's current over all its pin shapes, joins pin metal
@@ -404,22 +411,21 @@ Eight mux-D chains, each in one clock domain, stitched in placement order:
      - Flops
    * - ``scan_in[4:0]`` to ``scan_out[4:0]``
      - ``clk_core``
-     - 670, 671, 670, 671, 671
+     - 671, 671, 671, 671, 672
    * - ``scan_in[6:5]`` to ``scan_out[6:5]``
      - ``clk_word``
-     - 676 each
+     - 678, 679
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``clk_ring``
      - 203
 
-A load takes 676 shifts, 6.76 us at 100 MHz. Chains 1, 3, 4 and 7 invert
+A load takes 679 shifts, 6.79 us at 100 MHz. Chains 0 to 3, 6 and 7 invert
 their data between ``scan_in`` and ``scan_out`` (the scan flops have only
-an inverted output), and chains 0, 2, 5 and 6 do not. The chains hold 4,908
-flops, 14 more than release 1.6's (the mended reset handling of the input
-FIFO and the ring's toggles, 7 each),
-and are stitched anew on this placement, so a pattern set must be
-generated from this netlist. ``make scan-flush`` writes the flops of each
-chain in order to ``build/checks/scan/expected.txt``. The 53 spare flops are
+an inverted output), and chains 4 and 5 do not. The chains hold 4,916
+flops, 8 more than release 1.7's (the input FIFO's numbered holds), and are
+stitched anew on this placement, so a pattern set must be generated from
+this netlist. ``make scan-flush`` writes the flops of each chain in order
+to ``build/checks/scan/expected.txt``. The 47 spare flops are
 on no chain; their scan inputs and scan enables are tied low. ``scan_en``
 drives the scan flops and the 57 clock gates' test inputs through its own
 tree, so in ``shift`` every gated register and macro is clocked. It is
@@ -459,19 +465,20 @@ The table in Speed grades gives the delay of each grade.
 Spare cells
 ===========
 
-The block holds 53 clusters of spare cells for metal-only changes, 689
-cells in all: 43 clusters clocked by ``clk_core``, 6 over the register ring
-clocked by ``clk_ring`` and 4 by ``clk_word``. They follow release 1.3's
-rules on the new placement (release 1.6: 46 clusters, 598 cells; release
-1.5: 47 clusters, 611 cells; release 1.3: 54). The specification (Spare
-cells) gives a cluster's contents and the grid. ``views/dsfec_spares.csv``
-lists every spare with its master and place. No standard cell stands
-farther than 19.5 to 20.4 um from a spare of any one master, measured
-between cell centres (``make spares-distances``; release 1.6: 19.8 to 20.5
-um, release 1.5: 19.3 to 20.3 um, release 1.3: 19.8 to 20.5 um). A trial
-mapping of release 1.2's change (its 25 gates written as 36 spare cells)
-found a free spare within 20 um of the registers for every cell, the
-farthest 13.2 um away. The spares that release 1.4 took are free again,
+The block holds 47 clusters of spare cells for metal-only changes, 611
+cells in all: 37 clusters clocked by ``clk_core``, 7 over the register ring
+clocked by ``clk_ring`` and 3 by ``clk_word``. They follow release 1.3's
+rules on the new placement (release 1.7: 53 clusters, 689 cells; release
+1.6: 46 clusters, 598 cells; release 1.5: 47 clusters, 611 cells; release
+1.3: 54). The specification (Spare cells) gives a cluster's contents and
+the grid. ``views/dsfec_spares.csv`` lists every spare with its master and
+place. No standard cell stands farther than 19.3 to 20.1 um from a spare
+of any one master, measured between cell centres (``make
+spares-distances``; release 1.7: 19.5 to 20.4 um, release 1.6: 19.8 to
+20.5 um, release 1.5: 19.3 to 20.3 um, release 1.3: 19.8 to 20.5 um). A
+trial mapping of release 1.2's change (its 25 gates written as 36 spare
+cells) found a free spare within 20 um of the registers for every cell,
+the farthest 18.3 um away. The spares that release 1.4 took are free again,
 since its change is now in the RTL. The spares are fixed and ``dont_touch``
 (the flops only fixed), so a later ECO finds them where the list says.
 
@@ -486,7 +493,7 @@ power, the IR drop) is an estimate.
 What the top must allow for
 ===========================
 
-* Hold inside the block at FF is +11.0 ps in ``func`` and in ``shift`` at
+* Hold inside the block at FF is +11.1 ps in ``func`` and in ``shift`` at
   sign-off, after a hold repair on the routed block's
   extraction with a 12 ps aim. Flat timing at the top can read 4 to 6 ps
   less. The top should time the block flat, with its netlist and
@@ -494,14 +501,14 @@ What the top must allow for
 * The hand-off SDC's port budgets are exact at the corner that binds each
   check (SS for setup, FF for hold) and can be off by tens of ps at the
   other corners.
-* Through the Liberty model a top reads every port within 1.6 ps of flat
+* Through the Liberty model a top reads every port within 0.7 ps of flat
   timing (table below).
 * The GDS holds the SRAMs as empty cells.
 
 The table gives, for each port group, the worst difference between the
 flat block's slack and the slack through the timing model, both timed as a
 top would time the block, with the hand-off constraints and their
-``BUFx2`` drivers (``make port-table``, run r17). A positive figure means
+``BUFx2`` drivers (``make port-table``, run r18). A positive figure means
 the model is pessimistic. Resets, scan inputs and clocks have no timed check
 in the hand-off constraints, and the scan outputs only a longest-path bound.
 
@@ -516,42 +523,42 @@ in the hand-off constraints, and the scan outputs only a longest-path bound.
      - FF setup
      - FF hold
    * - DSP inputs
+     - +0.0
+     - -0.1
      - -0.2
      - +0.2
-     - -0.2
-     - +0.3
-     - -0.2
-     - +0.3
+     - -0.1
+     - +0.2
    * - Framing outputs
-     - +1.4
-     - -0.8
-     - +1.4
-     - -0.8
-     - +1.4
-     - -1.0
-   * - Ring inputs
+     - +0.4
+     - +0.3
+     - +0.3
      - +0.1
-     - +0.2
-     - -0.3
-     - +0.4
-     - -0.3
-     - +0.4
-   * - Ring output
-     - +0.5
+     - +0.3
+     - -0.1
+   * - Ring inputs
+     - -0.1
+     - +0.1
      - -0.2
-     - +0.6
-     - -0.4
-     - +0.6
-     - -0.4
+     - +0.2
+     - -0.1
+     - +0.2
+   * - Ring output
+     - +0.4
+     - -0.2
+     - +0.4
+     - -0.2
+     - +0.3
+     - -0.2
    * - Scan outputs
-     - +1.6
+     - +0.6
      - no check
-     - +1.6
+     - +0.7
      - no check
-     - +1.5
+     - +0.6
      - no check
 
-No group differs by more than 2 ps. In
+No group differs by more than 1 ps. In
 release 1.1 the ring inputs read 1.8 ps of setup pessimism and 1.5 ps of
 hold optimism by the same measure at SS (up to 2.3 and 2.0 ps at TT and
 FF), because their buffers stood up to 85 um from the pins. The 7.5 and
