@@ -206,3 +206,14 @@ with.
      - 0 edges
      - 0
      - 6,141 (sign-off's cell area)
+   * - ``r18_fifo_holds.rst``
+     - c89c3d7
+     - release 1.8: the FIFO's holds numbered so that every core reset has
+       its own, laid out anew; SIGNOFF PASS from a clean checkout (28
+       checks) and in ``make release`` (30 checks)
+     - +121.5
+     - 0
+     - +11.1
+     - 0 edges
+     - 0
+     - 6,097 (sign-off's cell area)
