@@ -662,12 +662,11 @@ commit.
        reaches the core after it has stopped discarding. Delineation locked
        on a PSync spliced from such a word and the frame's second word.
      - serious
-     - The holds are numbered by a 2-bit Gray step that the write side
-       sends back, so every core reset raises a hold of its own at once,
-       also while the last hold or release is on its way. The write side
-       acknowledges a new reset's hold as soon as its in-reset flag rises,
-       so the first word after it comes at the same edges as after a lone
-       reset.
+     - The holds are numbered by a 2-bit step that the write side sends
+       back, so every core reset raises a hold of its own at once, also
+       while the last hold or release is on its way. The write side
+       acknowledges a new reset's hold as soon as its in-reset flag rises
+       (the interface gives the first word's edges).
      - ``make unit-fifo-reset`` (case 3, first resets of 3 to 6 cycles, the
        second of 3 cycles falling 1 to 6 cycles after the first rises, also
        with a word reset between them, 48 phases, both grades) and

@@ -226,17 +226,14 @@ After that, any reset may be asserted alone. The specification's section on
 clocks and resets gives what a reset of one domain alone does and what
 happens when the power-up rule is broken.
 
-Release 1.8 differs from release 1.7 at the pins only after core resets.
-A core reset that begins close behind another is handled as one alone, so
-no word sampled during either reset reaches delineation and writes resume
-at the same edges as after a single reset. When a core reset and a word
-reset overlap, or the word reset begins before the first word after the
-core reset is written, the first word written is sampled up to the seventh
-``clk_word`` edge after the later of the two releases. Release 1.7 differed
-from release 1.6 after a core reset of fewer than six core cycles, after
-which writes resume later, and after a ring reset, after which the counter
-copy lands one ring edge later. The interface document gives the edges of
-each case.
+Release 1.8 differs from release 1.7 at the pins only after core resets. No
+word sampled during either of two close core resets reaches delineation, and
+writes can resume at other edges than in release 1.7 after a core reset
+close behind another and after overlapping core and word resets. Release 1.7
+differed from release 1.6 after a core reset of fewer than six core cycles,
+after which writes resume later, and after a ring reset, after which the
+counter copy lands one ring edge later. The interface document gives the
+edges of each case.
 
 The timing models carry setup and hold arcs on ``rst_core_n``,
 ``rst_word_n`` and ``rst_ring_n``, because the model leaves out the block's

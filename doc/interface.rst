@@ -454,7 +454,9 @@ shorter core reset ends before the write side's acknowledge of it has
 returned, so writes resume later: the first word written is sampled at the
 third or fourth edge after the release of a five-cycle reset, the third to
 fifth after four cycles and the fourth to sixth after three. This holds for
-a core reset that begins soon after another too. When a core reset and a
-word reset overlap, or a word reset begins before the first word after a
-core reset is written, the first word written is sampled up to the seventh
-``clk_word`` edge after the later of the two releases.
+a core reset that begins soon after another too, except that if
+``rst_core_n`` is high at only one ``clk_core`` edge between the two, the
+first word can come one edge later. When a core reset and a word reset
+overlap, or a word reset begins before the first word after a core reset is
+written, the first word written is sampled up to the seventh ``clk_word``
+edge after the later of the two releases.

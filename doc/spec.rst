@@ -716,23 +716,38 @@ sends a synchronized in-reset flag to the domains that need it.
 While the core discards, its read pointer copies the synchronized write
 pointer. Each core reset raises a hold of its own to the write side, which
 blocks writes while it sees the core's reset or a hold. The holds are
-numbered by a 2-bit Gray count (00, 01, 11, 10), in which 01 and 10 are
+numbered by a 2-bit step that counts 00, 01, 11, 10, in which 01 and 10 are
 holds and 00 and 11 their releases, and the write side acknowledges by
 sending back the step that it has acted on. A hold is acknowledged once the
 write side is blocked and out of word reset, and a release once the write
 side no longer sees the core's reset. The core raises the next hold in the
-cycle after its reset begins, even while an earlier hold or release is
-still on its way. It drops a hold when the hold's acknowledge arrives
-outside a word reset, and goes on discarding, with the level shown as 0,
-until the release is acknowledged. Every word written before the block and
-every write-pointer reset has then crossed, and the first word written after
-the reset lands in an empty FIFO. The write side acknowledges the hold of a
-new core reset as soon as its in-reset flag rises, so a core reset close
-behind another is handled as one alone. While a core reset meets a word
-reset, the core holds 01, since the write pointer is reset only while the
-write side is both in word reset and blocked, and the write side clears its
-step to 00 once it sees that hold. This gives both steps a known value at
-power-up.
+cycle after its reset begins, even while an earlier hold or release is still
+on its way, and renews a standing hold to the other hold code. It drops a
+hold when the hold's acknowledge arrives outside a word reset, and goes on
+discarding, with the level shown as 0, until the release is acknowledged.
+Every word written before the block and every write-pointer reset has then
+crossed, and the first word written after the reset lands in an empty FIFO.
+The write side acknowledges the hold of a new core reset as soon as its
+in-reset flag rises, so a core reset close behind another is handled as one
+alone, unless the release between them lasts one core cycle: the flag need
+not show it, and the second reset's hold is then acknowledged once it has
+crossed. While a core reset meets a word reset, the core holds 01, since the
+write pointer is reset only while the write side is both in word reset and
+blocked, and the write side clears its step to 00 once it sees that hold.
+This gives both steps a known value at power-up.
+
+A step changes both bits only from one hold to the other or from one release
+to the other: when a core reset renews a standing hold or meets a word reset
+in hold 10, when the write side acknowledges a hold right after the other
+hold or a release right after the other release, and when it clears its step
+from 11. A synchronizer can then deliver a mixed value for one edge, a
+release in place of a hold or a hold in place of a release. The core takes
+an acknowledge only when it equals its own step, and it is at a hold
+whenever either step goes from one hold to the other, so it takes no release
+read in this way. A word that the write side lets in at such an edge is
+written before the hold is acknowledged and is discarded. A hold read in
+place of a release can at most end the core's hold early, and the core still
+discards until its release is acknowledged.
 
 The handshake toggles between the core and the ring reset only while both
 of their domains are in reset. A toggle can reset just as its own side hears
@@ -780,7 +795,8 @@ Crossings
      - request toggle and acknowledge toggle through two-flop synchronizers,
        held counter word qualified by the request
    * - FIFO hold and acknowledge
-     - 2-bit Gray steps through two-flop synchronizers
+     - 2-bit steps through two-flop synchronizers; a change of both bits,
+       read mixed for one edge, is harmless (Clocks and resets)
    * - In-reset flags, the end of the ring's after-reset following
      - two-flop synchronizers
 

@@ -17,7 +17,7 @@ interface gives the fourth to sixth for three cycles.
 Fix
 ===
 
-The hold now crosses as a 2-bit Gray step (01 and 10 are holds, 00 and 11
+The hold now crosses as a 2-bit step (01 and 10 are holds, 00 and 11
 their releases), and the write side sends back the step that it has acted
 on (189ef1a). Every core reset raises the next hold in the cycle after it
 begins, also while the last hold or release is on its way, so an old
