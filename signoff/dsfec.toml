@@ -65,7 +65,7 @@ reason = "each domain's synchronized reset reaches the other domains through a t
 scheme = "synchroniser"
 from = ["u_in_fifo.rd_gray", "u_in_fifo.wr_gray", "u_reg_ring.count_request", "u_reg_ring.count_seen", "u_reg_ring.threshold_toggle",
     "u_in_fifo.hold_phase", "u_in_fifo.ack_phase", "u_reg_ring.ring_rst_after"]
-reason = "FIFO pointers, and the FIFO's holds after a core reset and their acknowledges, cross as Gray counts; the threshold and counter handshakes cross as toggles; the ring's after-reset marking crosses as a single-bit level"
+reason = "FIFO pointers cross as Gray counts; the FIFO's holds after a core reset and their acknowledges cross as 2-bit steps compared whole, whose changes of both bits go only between the two holds or the two releases, where a value read mixed for one edge is not taken or at most ends a hold early while the core discards until the release is acknowledged; the threshold and counter handshakes cross as toggles; the ring's after-reset marking crosses as a single-bit level"
 
 # Held words read under a synchronized qualifier
 [[crossing]]
