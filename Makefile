@@ -313,7 +313,7 @@ signoff: final
 	$(MAKE) spares-check port-buffers-check spares-check-cases port-buffers-check-cases spares-chain-cases check-floorplan check-floorplan-outline-case
 	$(MAKE) unit ir-hand ir-hand-doubled eco-cases abstract-cases abstract-floorplan-case power-cases
 	$(MAKE) macro-edges macro-edges-case macro-gate-stuck-cases reserve-timing reserve-case
-	$(MAKE) cycle-count cycle-count-cases status-timing status-timing-cases grade-proofs
+	$(MAKE) cycle-count cycle-count-cases status-timing status-timing-cases lookahead-hunt lookahead-hunt-cases grade-proofs
 	signoff run signoff/dsfec_855.toml --only design,bench --out build/signoff/bench_855
 	signoff run signoff/dsfec.toml --only power --out build/signoff/power
 	$(MAKE) power-report POWER_RUN=build/signoff/power
@@ -336,6 +336,7 @@ include reserve.mk
 include grade.mk
 include cycle.mk
 include status.mk
+include lookahead.mk
 
 # Reference model cross-check and the vectors in tests/cases
 model:
@@ -346,7 +347,7 @@ ci-function:
 	signoff run signoff/dsfec.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	signoff run signoff/dsfec_855.toml --only design,bench --out build/signoff/ci_855
 
-ci: ci-function cycle-count cycle-count-cases bench-grade-cases status-timing status-timing-cases \
+ci: ci-function cycle-count cycle-count-cases bench-grade-cases status-timing status-timing-cases lookahead-hunt lookahead-hunt-cases \
     unit-fifo-reset unit-fifo-reset-before unit-fifo-reset-close-before unit-count-copy unit-count-copy-before \
     place equiv early check-floorplan check-floorplan-outline-case placed-checks
 
