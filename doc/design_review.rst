@@ -49,7 +49,9 @@ the FIFO's reset handling, seen at the ports in simulations of short core
 resets after release 1.6, added V-7 and V-8, and a reading of the ring
 toggles for the same pattern added V-9 (release 1.7, run r17). A second
 core reset close behind a first, seen at the ports after release 1.7, added
-V-10 (release 1.8, run r18).
+V-10 (release 1.8, run r18). A one-line change of HUNT's read decision that
+passed every test in CI, seen at the ports after release 1.8, added V-11
+(a bench only; no RTL change).
 The result column gives the state at the commit that last changed this
 table; every bench run named there passes in the sign-off's runner at that
 commit.
@@ -673,3 +675,19 @@ commit.
        ``unit-fifo-reset-close-before`` (fails on release 1.7's FIFO), run
        r18
      - pass (r18)
+   * - V-11
+     - HUNT's read decision in ``frame_sync`` with its last AND turned into
+       an OR passes every test in CI in both grades. It removes the
+       look-ahead word of a PSBd burst at which a PSync miss ended SYNC in
+       the burst's cycle 6, so no window that HUNT searches begins with that
+       word, and a PSync that begins in it is found a frame later. No bench
+       put a PSync there.
+     - moderate
+     - No design change. A bench of the whole block in each grade ends
+       SYNC by a second PSync miss where a frame's PSBd was due and starts
+       that frame's PSync in the look-ahead word, and checks at the ports
+       that the frame is found and decoded in that frame (specification,
+       Input FIFO and read bursts: HUNT reads again from cycle 7).
+     - ``make lookahead-hunt`` and ``lookahead-hunt-cases`` (fails on the
+       changed decision at each grade), CI and ``make signoff``
+     - pass
