@@ -332,10 +332,11 @@ A burst therefore never finds fewer than S - 1 words at its cycle 0.
 
 The order is PSBd, codewords 0 to 1567, PSBd of the next frame.
 
-In HUNT a word is removed in every cycle in which the level is nonzero.
-Suppose a lane matches in the window of raw words r to r + 2, and raw word
-r + 2 was removed in cycle c. Raw words r + 3 to r + 5 (the rest of the PSBd)
-are then removed as in HUNT, one in each cycle with a nonzero level, and raw
+In HUNT, once it reads, a word is removed in each cycle that follows a cycle
+whose remaining level is nonzero. Suppose a lane matches in the window of raw
+words r to r + 2, and raw word r + 2 was removed in cycle c. Raw words r + 3
+to r + 5 (the rest of the PSBd) are then removed as in HUNT, except that
+nothing is removed in cycles c + 2 and c + 3, where the match is taken. Raw
 word r + 6 is the first raw word of codeword 0. If the superframe counter
 structure passes its check, codeword 0's burst starts in the cycle after the
 first cycle that is at least c + 8 in which raw words up to r + 5 have been
